@@ -30,3 +30,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# The outline is fixed at RTL freeze: a 142.02 um square die (140.94 um core) sized for 53% utilization
+# of the routed partition. Both bounds hold it, since all four instances and the top's floorplan rest on it.
+[[goal]]
+figure = "die_area_um2"
+min = 20169.0
+max = 20170.5
