@@ -132,9 +132,9 @@ flat_check_inputs = missing=0; for input in $(1); do \
 flat_inputs:
 	@$(call flat_check_inputs,$(FLAT_INPUTS))
 
-flat_modes = mkdir -p $(FLAT) && failed=0; for mode in $(FLAT_MODES); do \
-		$(call flat_run,$$mode,$(FLAT_SDC_DIR)/$$mode.sdc,$(FLAT)/$$mode.log) || failed=1; \
-		grep "^flat " $(FLAT)/$$mode.log || { tail -5 $(FLAT)/$$mode.log; failed=1; }; done; \
+flat_modes = mkdir -p $(FLAT) && failed=0; for mode in $(FLAT_MODES); do for corner in slow fast; do \
+		READ_CORNERS=$$corner $(call flat_run,$$mode,$(FLAT_SDC_DIR)/$$mode.sdc,$(FLAT)/$${mode}_$$corner.log) || failed=1; \
+		grep "^flat " $(FLAT)/$${mode}_$$corner.log || { tail -5 $(FLAT)/$${mode}_$$corner.log; failed=1; }; done; done; \
 	if [ $$failed = 1 ]; then echo "flat_timing: fail"; exit 1; else echo "flat_timing: pass"; fi
 
 flat_timing: flat_inputs
@@ -143,7 +143,7 @@ flat_timing: flat_inputs
 # a clock of 50 ps, which no path meets, and a netlist that is not there
 flat_timing_selftest: flat_inputs
 	@mkdir -p $(FLAT)
-	@if $(call flat_run,func,$(PROJECT_ROOT)/tests/cases/flat_tight.sdc,$(FLAT)/selftest.log); then \
+	@if READ_CORNERS=slow $(call flat_run,func,$(PROJECT_ROOT)/tests/cases/flat_tight.sdc,$(FLAT)/selftest.log); then \
 		echo "selftest failed: a 50 ps clock passed"; exit 1; fi
 	@grep -q "negative slack" $(FLAT)/selftest.log && echo "selftest passed: the 50 ps clock fails"
 	@if ( $(call flat_check_inputs,$(FLAT)/absent.v $(FLAT_INPUTS)) ) > $(FLAT)/absent.log 2>&1; then \
