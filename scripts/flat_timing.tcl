@@ -1,5 +1,6 @@
-# flat timing of the top with its partitions in one mode, at the slow and fast corners
-# every partition instance gets its own copy of the partition's parasitics
+# flat timing of the top with its partitions in one mode and at one corner
+# Each corner runs in a session of its own, as at sign-off: with both loaded, the port budgets' reference
+# arrival came out 5.4 ps early at the slow corner.
 
 source [file join [file dirname [info script]] read_corners.tcl]
 foreach netlist $::env(FLAT_NETLISTS) {
@@ -12,7 +13,7 @@ set spef_names {slow slow fast fast}
 if {[info exists ::env(FLAT_SPEF_NAMES)]} {
   set spef_names $::env(FLAT_SPEF_NAMES)
 }
-foreach corner {slow fast} {
+foreach corner $corners {
   set spef [dict get $spef_names $corner].spef
   read_spef -corner $corner [file join $::env(FLAT_TOP_SPEF) $spef]
   foreach instance $::env(FLAT_PARTITIONS) {
@@ -26,7 +27,7 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 set negative 0
-foreach corner {slow fast} {
+foreach corner $corners {
   set setup_wns [worst_slack -max -corner $corner]
   set setup_tns [total_negative_slack -max -corner $corner]
   set hold_wns [worst_slack -min -corner $corner]
@@ -38,6 +39,26 @@ foreach corner {slow fast} {
     report_checks -path_delay [expr {$setup_wns < 0 ? "max" : "min"}] -corner $corner -format end -group_path_count 5
   }
 }
+# worst hold paths, for the record of the thinnest margin
+if {[info exists ::env(FLAT_PATHS_DIR)]} {
+  file mkdir $::env(FLAT_PATHS_DIR)
+  foreach corner $corners {
+    set prefix [file join $::env(FLAT_PATHS_DIR) $::env(FLAT_MODE)_$corner]
+    report_checks -path_delay min -corner $corner -group_path_count 20 -endpoint_path_count 1 -format end \
+      > ${prefix}_hold_end.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 20 -endpoint_path_count 1 \
+      -fields {input_pin slew cap} -digits 2 > ${prefix}_hold_paths.rpt
+
+    # paths that cross a partition's boundary, in and out
+    set boundary [get_pins -hierarchical -filter "direction == input" u_field_*/*]
+    report_checks -path_delay min -corner $corner -through $boundary -group_path_count 10 -endpoint_path_count 1 \
+      -fields {input_pin} -digits 2 > ${prefix}_hold_into_partitions.rpt
+    set boundary [get_pins -hierarchical -filter "direction == output" u_field_*/*]
+    report_checks -path_delay min -corner $corner -through $boundary -group_path_count 10 -endpoint_path_count 1 \
+      -fields {input_pin} -digits 2 > ${prefix}_hold_out_of_partitions.rpt
+  }
+}
+
 if {$negative} {
   error "negative slack in mode $::env(FLAT_MODE)"
 }
