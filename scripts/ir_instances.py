@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop of the top at each partition instance and along the partition's M5 power pins."""
+"""Static IR drop at each partition instance: the top's drop at its M5 pins plus the partition's own."""
 
 # split-lef writes a run-time copy of the partition's abstract in which every M5 power strap is cut into
 # segments, each a pin of its own (VDD, VDD_1, ...). The solver then gives a voltage for each segment where the
@@ -9,6 +9,7 @@
 import argparse
 import collections
 import csv
+import json
 import pathlib
 import re
 import sys
@@ -57,9 +58,40 @@ def split_lef(source, target):
     print(f"{target}: M5 power straps cut into segments of about {SEGMENT_LENGTH:g} um")
 
 
-def report(folder, limit_pct):
+def partition_figures(path):
+    """The partition's own worst drop on each net and its power, from its sign-off report."""
+    checks = json.loads(pathlib.Path(path).read_text())["checks"]
+    drops = {}
+    for item in checks["ir"]["items"]:
+        match = re.fullmatch(r"drop/(\w+)", item["name"])
+        volts = re.search(r"([0-9.]+) mV", item["text"])
+        if match and volts:
+            drops[match.group(1)] = float(volts.group(1)) * 1e-3
+    if set(drops) != set(NETS):
+        raise SystemExit(f"{path}: no drop of {' and '.join(sorted(set(NETS) - set(drops)))} in its ir check")
+    power = checks["power"]["figures"]["power_mw"]["value"]
+    return drops, power
+
+
+def report(folder, limit_pct, partition_report, scale, runs):
     failed = []
-    lines = [f"{'net':4} {'instance':10} {'worst mV':>8} {'worst %':>7} {'mean mV':>7} {'pins':>5}  worst pin at (um)"]
+    own_drops, partition_mw = partition_figures(partition_report)
+    power_path = pathlib.Path(folder) / "power.rpt"
+    if not power_path.exists():
+        raise SystemExit(f"{power_path}: missing")
+    lines = [f"static drop at each partition instance, at {scale:g} times the peak workload's power",
+             "",
+             "power fed to the top's grid (mW, already multiplied):",
+             power_path.read_text().rstrip(),
+             "",
+             f"partition's own drop: its sign-off run ({runs['partition']}) at {partition_mw:.2f} mW, "
+             f"multiplied by {scale:g}, since a static drop scales with current",
+             f"top's drop at the pins: solved here with the powers above, the top's cells from its sign-off run "
+             f"({runs['top']}) and each partition at {scale:g} x {partition_mw:.2f} mW",
+             "",
+             f"{'net':4} {'instance':10} {'top mV':>7} {'own mV':>7} {'sum mV':>7} {'sum %':>6} {'limit mV':>8}  "
+             f"worst top pin at (um)"]
+    limit_mv = 1e3 * SUPPLY * limit_pct / 100
     profiles = []
     for net in NETS:
         path = pathlib.Path(folder) / f"{net}.voltage.csv"
@@ -76,17 +108,18 @@ def report(folder, limit_pct):
                 pins[instance].append((drop, float(row["X location"]), float(row["Y location"])))
         if len(pins) != 4:
             raise SystemExit(f"{path}: {len(pins)} partition instances found, 4 expected")
+        own = own_drops[net] * scale
         for instance in sorted(pins):
             drops = pins[instance]
             if len(drops) < 2:
                 raise SystemExit(f"{path}: {instance} has one {net} pin; run split-lef on its abstract first")
             worst = max(drops)
-            mean = sum(drop for drop, _, _ in drops) / len(drops)
-            pct = 100 * worst[0] / SUPPLY
-            lines.append(f"{net:4} {instance:10} {1e3 * worst[0]:8.2f} {pct:7.2f} {1e3 * mean:7.2f} {len(drops):5}"
-                         f"  ({worst[1]:.1f}, {worst[2]:.1f})")
+            total = worst[0] + own
+            pct = 100 * total / SUPPLY
+            lines.append(f"{net:4} {instance:10} {1e3 * worst[0]:7.2f} {1e3 * own:7.2f} {1e3 * total:7.2f} "
+                         f"{pct:6.2f} {limit_mv:8.2f}  ({worst[1]:.1f}, {worst[2]:.1f})")
             if pct > limit_pct:
-                failed.append(f"{net} {instance}: {pct:.2f}% over {limit_pct:.2f}%")
+                failed.append(f"{net} {instance}: {1e3 * total:.2f} mV, {pct:.2f}% over {limit_pct:.2f}%")
 
             # worst drop in each fifth of the instance's height, south to north
             low = min(y for _, _, y in drops)
@@ -97,12 +130,12 @@ def report(folder, limit_pct):
                 bands[band] = max(bands[band], drop)
             profiles.append(f"{net:4} {instance:10} " + " ".join(f"{1e3 * drop:6.2f}" for drop in bands))
     print("\n".join(lines))
-    print("\nworst drop along the M5 pins in mV, by fifth of the partition height, south to north")
+    print("\ntop's worst drop along the M5 pins in mV, by fifth of the partition height, south to north")
     print("\n".join(profiles))
     if failed:
         print("\nFAIL: " + "; ".join(failed))
         return 1
-    print(f"\nPASS: every partition pin within {limit_pct:.2f}% of {SUPPLY} V")
+    print(f"\nPASS: every instance's sum within {limit_pct:.2f}% of {SUPPLY} V ({limit_mv:.2f} mV)")
     return 0
 
 
@@ -115,11 +148,21 @@ def main():
     check = commands.add_parser("report")
     check.add_argument("--dir", required=True)
     check.add_argument("--limit-pct", type=float, required=True)
+    check.add_argument("--partition-report", required=True)
+    check.add_argument("--scale", type=float, required=True)
+    check.add_argument("--top-run", default="not named")
+    check.add_argument("--partition-run", default="not named")
+    power = commands.add_parser("partition-power")
+    power.add_argument("report")
     args = parser.parse_args()
     if args.command == "split-lef":
         split_lef(args.source, args.target)
         return 0
-    return report(args.dir, args.limit_pct)
+    if args.command == "partition-power":
+        print(f"{partition_figures(args.report)[1]:.4f}")
+        return 0
+    return report(args.dir, args.limit_pct, args.partition_report, args.scale,
+                  {"top": args.top_run, "partition": args.partition_run})
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 .PHONY: classifier_outline classifier_bumps classifier_synth classifier_floorplan classifier_place classifier_cts \
-	classifier_grt classifier_route classifier_eco classifier_final classifier_views classifier_picture classifier_ir \
+	classifier_grt classifier_route classifier_eco classifier_final classifier_views classifier_picture classifier_ir classifier_ir_selftest \
 	classifier_early
 
 # top level
@@ -112,22 +112,42 @@ classifier_picture: classifier_final
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/classifier/picture.tcl \
 		> $(TOP_FINAL)/picture.log 2>&1)
 
-# static IR drop fed at the bumps, per partition instance and along each partition's M5 pins
+# static IR drop at each partition instance, at 1.25 times the peak workload's power
+# The top's cells draw their sign-off power by instance, each partition its own sign-off run's power, and
+# the check adds the partition's own drop to the top's drop at its pins.
 IR_DEF ?= $(firstword $(wildcard $(TOP_FINAL)/classifier.def) $(TOP)/place/classifier.def)
-IR_PARTITION_MW ?= 30
-IR_LIMIT_PCT ?= 2.0
+IR_SCALE ?= 1.25
+IR_LIMIT_PCT ?= 3.0
+IR_POWER_TSV ?= $(BUILD)/signoff/classifier/power/instances.tsv
+IR_PARTITION_REPORT ?= $(BUILD)/signoff/field_tree/report.json
+IR_TOP_RUN ?= the top's last sign-off run in this build
+IR_PARTITION_RUN ?= the partition's last sign-off run in this build
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 classifier_ir:
 	mkdir -p $(TOP)/ir
 	python3 scripts/ir_instances.py split-lef $(FIELD_VIEWS)/field_tree.lef $(TOP)/ir/field_tree_ir.lef
-	IR_DEF=$(IR_DEF) IR_OUT=$(TOP)/ir IR_BUMPS=$(TOP)/bumps PLATFORM_DIR=$(ASAP7) \
-	IR_PARTITION_MW=$(IR_PARTITION_MW) IR_RULE_MACRO_MW=4.8 IR_SDC=$(PROJECT_ROOT)/$(TOP_SDC) \
+	partition_mw=$$(python3 scripts/ir_instances.py partition-power $(IR_PARTITION_REPORT)) && \
+	IR_DEF=$(IR_DEF) IR_OUT=$(TOP)/ir IR_BUMPS=$(TOP)/bumps PLATFORM_DIR=$(ASAP7) IR_SCALE=$(IR_SCALE) \
+	IR_POWER_TSV=$(IR_POWER_TSV) IR_PARTITION_MW=$$partition_mw IR_RULE_MACRO_MW=4.8 IR_SDC=$(PROJECT_ROOT)/$(TOP_SDC) \
 	IR_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(ASAP7)/lef/fakeram7_256x256.lef $(TOP)/ir/field_tree_ir.lef" \
 	IR_LIBS="$(sort $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_*.lib*)) $(BUILD)/views/fakeram7_256x256.lib \
 		$(wildcard $(FIELD_VIEWS)/field_tree_typical.lib)" \
 	openroad -exit -no_splash scripts/classifier_ir.tcl > $(TOP)/ir.log 2>&1 || (tail -30 $(TOP)/ir.log; exit 1)
-	python3 scripts/ir_instances.py report --dir $(TOP)/ir --limit-pct $(IR_LIMIT_PCT) | tee $(TOP)/ir/instances.rpt
+	python3 scripts/ir_instances.py report --dir $(TOP)/ir --limit-pct $(IR_LIMIT_PCT) --scale $(IR_SCALE) \
+		--partition-report $(IR_PARTITION_REPORT) --top-run "$(IR_TOP_RUN)" --partition-run "$(IR_PARTITION_RUN)" \
+		> $(TOP)/ir/instances.rpt; status=$$?; cat $(TOP)/ir/instances.rpt; exit $$status
+
+# the same check on a made-up partition report whose own drop alone is 22 mV, which it has to fail
+classifier_ir_selftest:
+	@mkdir -p $(TOP)/ir/selftest
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		[item.update(text="3.14 % (at most 0.4), 22.0 mV at made_up") for item in report["checks"]["ir"]["items"]]; \
+		json.dump(report, open(sys.argv[2], "w"))' $(IR_PARTITION_REPORT) $(TOP)/ir/selftest/partition.json
+	@if python3 scripts/ir_instances.py report --dir $(TOP)/ir --limit-pct $(IR_LIMIT_PCT) --scale $(IR_SCALE) \
+		--partition-report $(TOP)/ir/selftest/partition.json > $(TOP)/ir/selftest/instances.rpt; then \
+		echo "selftest failed: a 22 mV partition drop passed"; exit 1; fi
+	@grep "^FAIL: .*u_field_0" $(TOP)/ir/selftest/instances.rpt && echo "selftest passed: the drop over 3% is reported"
 
 # constraints and taps before routing
 classifier_early: classifier_place
