@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Scan chains of a stitched netlist: trace, shift stimulus and the check of a shift simulation."""
+"""Scan chains of a stitched netlist: trace, shift stimulus, the check of a shift simulation and the chain list."""
 
 import argparse
+import csv
 import random
 import re
 import sys
@@ -179,15 +180,22 @@ class Netlist:
                 raise SystemExit(f"chain {chain} does not end")
 
 
-def trace_command(args):
+def load(args):
+    for path in args.netlist:
+        if not Path(path).is_file():
+            raise SystemExit(f"no netlist {path}")
     modules = parse(args.netlist)
     if args.top not in modules:
         raise SystemExit(f"no module {args.top} in {' '.join(args.netlist)}")
-    netlist = Netlist(modules, args.top)
     top = modules[args.top]
     chains = sum(1 for port in top.ports if port.startswith("scan_in["))
     if chains == 0:
         raise SystemExit("no scan_in port")
+    return modules, Netlist(modules, args.top), top, chains
+
+
+def trace_command(args):
+    modules, netlist, top, chains = load(args)
 
     rows = []
     for chain in range(chains):
@@ -229,6 +237,52 @@ def trace_command(args):
     lines += [",\n".join(bindings), ");"]
     (out / "scan_dut.svh").write_text("\n".join(lines) + "\n")
     print(f"traced {chains} chains, {sum(row[1] for row in rows)} flops, {cycles} shift cycles")
+
+
+def first_flops(modules, name):
+    """The chain that starts at each first flop of a module's own chains, for chains that pass through it."""
+    module = modules[name]
+    netlist = Netlist(modules, name)
+    chains = sum(1 for port in module.ports if port.startswith("scan_in["))
+    return {netlist.trace(chain)[0][0][1]: chain for chain in range(chains)}
+
+
+def list_command(args):
+    modules, netlist, top, chains = load(args)
+    inner = {}
+    rows = []
+    for chain in range(chains):
+        flops, inversions = netlist.trace(chain)
+        if not flops:
+            raise SystemExit(f"chain {chain} holds no flop")
+        paths = {flop[0] for flop in flops}
+        path = flops[0][0]
+        level_in = level_out = ""
+        if len(paths) > 1:
+            level = "several"
+        elif not path:
+            level = args.top
+        else:
+            level = "/".join(path)
+            module = netlist.module(path).name
+            if module not in inner:
+                inner[module] = first_flops(modules, module)
+            if flops[0][1] not in inner[module]:
+                raise SystemExit(f"chain {chain}: {level} has no chain of its own that starts at {flops[0][1]}")
+            own = inner[module][flops[0][1]]
+            level_in, level_out = f"{level}/scan_in[{own}]", f"{level}/scan_out[{own}]"
+        domain = ",".join(sorted({flop[2] for flop in flops}))
+        rows.append([chain, domain, len(flops), f"scan_in[{chain}]", f"scan_out[{chain}]", level, level_in, level_out,
+                     inversions % 2])
+
+    out = Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    with open(out, "w", newline="") as handle:
+        table = csv.writer(handle)
+        table.writerow(["chain", "domain", "length", "scan_in", "scan_out", "level", "level_scan_in",
+                        "level_scan_out", "inverting"])
+        table.writerows(rows)
+    print(f"{args.top}: {chains} chains, {sum(row[2] for row in rows)} flops, written to {out}")
 
 
 def check_command(args):
@@ -297,6 +351,10 @@ def main():
     trace.add_argument("--clocks", nargs="+", default=["clk", "ring_clk"])
     trace.add_argument("--out", required=True)
     trace.add_argument("netlist", nargs="+")
+    listing = commands.add_parser("list")
+    listing.add_argument("--top", required=True)
+    listing.add_argument("--out", required=True)
+    listing.add_argument("netlist", nargs="+")
     check = commands.add_parser("check")
     check.add_argument("--out", required=True)
     check.add_argument("--limit", type=int, default=300)
@@ -304,6 +362,9 @@ def main():
     args = parser.parse_args()
     if args.command == "trace":
         trace_command(args)
+        return 0
+    if args.command == "list":
+        list_command(args)
         return 0
     return check_command(args)
 
