@@ -3,7 +3,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 FIELD_FINAL_ODB := $(FIELD_RESULTS)/6_final.odb
 OWN_FINAL_CHECKS := own_scan_field own_scan_top reset_x_sim own_slvt own_clock own_flat own_floorplan own_ir
 
-.PHONY: signoff signoff_field_tree signoff_classifier own_final_checks handoff handoff_selftest $(OWN_FINAL_CHECKS)
+.PHONY: signoff signoff_field_tree signoff_classifier own_final_checks handoff handoff_selftest release_views \
+	$(OWN_FINAL_CHECKS)
 
 # run name for the hand-off manifest
 SIGNOFF_RUN ?= make-signoff-$(shell date -u +%Y%m%dT%H%M%SZ)
@@ -11,17 +12,28 @@ SIGNOFF_RUN ?= make-signoff-$(shell date -u +%Y%m%dT%H%M%SZ)
 # each step runs, and make fails at the end if any failed
 signoff:
 	@failed=""; \
-	for step in field_tree classifier_final classifier_views classifier_picture signoff_field_tree signoff_classifier \
+	for step in field_tree classifier_final classifier_views classifier_picture release_views \
+		signoff_field_tree signoff_classifier \
 		$(OWN_FINAL_CHECKS) handoff; do \
 		echo "== $$step"; $(MAKE) --no-print-directory $$step HANDOFF_RUN=$(SIGNOFF_RUN) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: all passed"
 
+# the release bars by default: nothing may be open
+SIGNOFF_FLAGS ?= --release
+
 signoff_field_tree: field_tree
-	signoff run signoff/field_tree.toml
+	signoff run signoff/field_tree.toml $(SIGNOFF_FLAGS)
 
 signoff_classifier: classifier_final
-	signoff run signoff/classifier.toml
+	signoff run signoff/classifier.toml $(SIGNOFF_FLAGS)
+
+# views committed in views/, which sign-off holds equal to these
+RELEASE_VIEWS := $(BUILD)/release_views
+release_views:
+	python3 scripts/release_views.py --target release_views --out $(RELEASE_VIEWS) \
+		$(FIELD_VIEWS)/field_tree.lef $(foreach corner,slow typical fast,$(FIELD_VIEWS)/field_tree_$(corner).lib) \
+		$(BUILD)/classifier/views/classifier.lef
 
 # scan shift through every chain of the routed partition and of the routed top with its partitions
 own_scan_field:
@@ -46,7 +58,8 @@ own_floorplan:
 		openroad -exit -no_splash scripts/check_floorplan.tcl
 
 own_ir:
-	$(MAKE) --no-print-directory classifier_ir
+	$(MAKE) --no-print-directory classifier_ir IR_TOP_RUN="$(HANDOFF_RUN)" IR_PARTITION_RUN="$(HANDOFF_RUN)"
+	$(MAKE) --no-print-directory classifier_ir_selftest
 
 # hand-off package for chip integration
 # HANDOFF_RUN names the run in the manifest. make signoff passes its SIGNOFF_RUN, and a make handoff of its own

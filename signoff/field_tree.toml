@@ -61,3 +61,12 @@ mode = "func"
 name = "fakeram7_256x256"
 lib = "build/views/fakeram7_256x256.lib"
 model = ["model/macros/fakeram7_256x256.v"]
+
+# committed abstract and timing views, equal to a rebuild
+[[rebuilt]]
+committed = "views/field_tree.lef"
+built = "build/release_views/field_tree.lef"
+
+[[rebuilt]]
+committed = "views/field_tree_*.lib"
+built = "build/release_views/field_tree_*.lib"
