@@ -34,3 +34,6 @@ top-13,classifier,2026-12-25,ebcec7f,gds,29.8,0,9.4,,0,4609,76.4,"slew ECO on th
 top-so1,classifier,2026-12-25,93a9b56,signoff,29.8,0,3.8,,32,4609,76.4,"whole sign-off: every check passes but drc (M9.W.5 at the 16 um bump pads) and record"
 top-14,classifier,2026-12-25,9da3090,gds,36.0,0,9.4,2,0,4609,76.4,"bump pads as five 2.0 um M9 stripes joined by bars, M9 straps 2.0 um in four pairs a gap; drc (no M9.W.5), grid, ir 0.97%, routing, slack, electrical, clocks pass; partition pins 0.54%"
 top-so2,classifier,2026-12-25,8811445,signoff,36.0,0,9.4,,0,4609,76.4,"whole sign-off with --record: SIGNOFF PASS; IR 0.974%, power 108.2 mW"
+ft-08,field_tree,2026-12-25,f55430f,signoff,41.5,0,14.5,,0,10505,52.9,"whole sign-off under the specification's frozen outline: SIGNOFF PASS, goals pass on both die-area bounds; figures equal ft-07"
+top-ir-02,classifier,2026-12-25,c3789d0,ir,,,,,,,,"IR at each partition instance at 1.25 times the peak: worst sum 8.44 mV (1.21%) on VDD at u_field_1, against 21.0 mV"
+flat-02,classifier,2026-12-25,cf005de,flat,34.0,0,9.4,,,,,"flat timing one corner a session: hold +10.10 ps slow and +9.39 ps fast, equal to the top's sign-off; none of the 20 worst paths crosses a partition boundary"
