@@ -106,10 +106,11 @@ classifier_views: classifier_final
 			> $(TOP_VIEWS)/$(corner).log 2>&1 &&) true)
 
 classifier_picture: classifier_final
-	$(call staged,$(TOP)/stamps/picture.sha256,$(TOP_FINAL)/classifier.def flow/classifier/picture.tcl, \
+	$(call staged,$(TOP)/stamps/picture.sha256,$(TOP_FINAL)/classifier.def $(FIELD_VIEWS)/field_tree.lef \
+		flow/classifier/picture.py, \
 		LAYOUT_DEF=$(TOP_FINAL)/classifier.def LAYOUT_PNG=$(TOP_FINAL)/classifier.png \
-		PARTITION_LEF=$(FIELD_VIEWS)/field_tree.lef \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/classifier/picture.tcl \
+		PARTITION_LEF=$(FIELD_VIEWS)/field_tree.lef FLOW_HOME=$(FLOW_HOME) \
+		python3 flow/classifier/picture.py \
 		> $(TOP_FINAL)/picture.log 2>&1)
 
 # static IR drop at each partition instance, at 1.25 times the peak workload's power
