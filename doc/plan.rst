@@ -412,7 +412,7 @@ Because the top's M6 straps cross the partition's M5 pins at right angles and no
 IR budget
 ~~~~~~~~~
 
-The specification limits static drop to 3% of 0.70 V per rail at 1.25 times the peak workload's power. Static drop scales with current, and sign-off runs the analysis at the workload's own power.
+The specification limits static drop to 3% of 0.70 V (21.0 mV) per rail at every partition instance, at 1.25 times the peak workload's power. The drops of the two levels add at every cell of a partition, so the limit is shared out as below. Sign-off runs each level's analysis at the workload's own power, and a static drop scales linearly with the current.
 
 .. list-table::
    :header-rows: 1
@@ -422,30 +422,44 @@ The specification limits static drop to 3% of 0.70 V per rail at 1.25 times the 
      - Drop (mV)
      - Measured
      - Run
-   * - limit at 1.25 times the peak power
-     - 3.0%
-     - 21.0
-     -
-     -
-   * - same limit at the workload's power
-     - 2.4%
-     - 16.8
-     -
-     -
-   * - partition, at every instance
+   * - partition, own grid, at the workload's power
      - 0.4%
      - 2.8
      - 0.173% (VSS), 0.127% (VDD)
-     - ft-06
-   * - top, at the partition pins
+     - ft-08
+   * - top, whole die, at the workload's power
      - 2.0%
      - 14.0
-     - 0.53% (VDD at ``u_field_1``)
-     - top-ir-01 on top-12
+     - 0.974%
+     - top-so2
+   * - sum at each instance, at 1.25 times the peak power
+     - 3.0%
+     - 21.0
+     - at most 8.44 mV (1.21%), table below
+     - top-ir-02
 
-The drops of the two levels add at every cell of a partition. The top takes most of the budget because it carries the whole block's current from 24 bumps of each net down through four layers. A cell in a partition is at most about 2.4 um along an M5 strap from the nearest M6 strap of the top, so the partition's own drop is small. The top's figures are measured on each partition's M5 pins, cut into segments of about 12 um, at each of the four instances. They rest on an estimated 168 mW in all, with 30 mW for each partition, against the partition's measured 17.37 mW at the workload (ft-06).
+The sum at each instance is the project's own IR check (``classifier_ir``). It solves the top's grid on the routed top, fed at the 48 bump pads, with every top cell at 1.25 times its power in the workload run of top-so2 (24.38 mW in all), each rule memory at 1.25 x 4.8 mW, and each partition at 1.25 times its own run's 17.37 mW (ft-08). It reads the top's worst drop on that instance's M5 pins, cut into segments of about 12 um, and adds the partition's own worst drop of ft-08 multiplied by 1.25. M8 and M9, which the platform leaves without resistance, take M7's resistance per length. The check fails where any sum is over 3%.
 
-The worst drop anywhere on the top is 1.9% (13.4 mV on VSS), at the top's own cells, which have no partition below them and so have the whole 2.4% (top-ir-01 on top-12). Sign-off's own IR check was not run on top-12, because it needs the workload's power of the whole block.
+.. list-table:: Drop at each instance at 1.25 times the peak power (top-ir-02)
+   :header-rows: 1
+
+   * - Instance
+     - VDD top / own / sum (mV)
+     - VSS top / own / sum (mV)
+   * - ``u_field_0``
+     - 3.82 / 1.11 / 4.93
+     - 5.84 / 1.51 / 7.35
+   * - ``u_field_1``
+     - 7.33 / 1.11 / 8.44
+     - 3.48 / 1.51 / 4.99
+   * - ``u_field_2``
+     - 3.70 / 1.11 / 4.81
+     - 3.24 / 1.51 / 4.75
+   * - ``u_field_3``
+     - 3.32 / 1.11 / 4.43
+     - 3.39 / 1.51 / 4.90
+
+The top takes most of the budget because it carries the whole block's current from 24 bumps of each net down through four layers. A cell in a partition is at most about 2.4 um along an M5 strap from the nearest M6 strap of the top, so the partition's own drop is small. The worst sum lies at the north-west corner of ``u_field_1``, where the nearest bump is a VSS one.
 
 Timing budgets
 --------------
@@ -502,28 +516,46 @@ Size
 .. list-table::
    :header-rows: 1
 
+   * - Level
+     - Synthesized cells
+     - Placed cells
+     - Run
+   * - partition, one instance
+     - 14,292
+     - 19,704
+     - ft-08
+   * - top's own
+     - 16,918
+     - 35,360
+     - top-so2
+   * - block: four partitions and the top
+     - 74,086
+     - 114,176
+     - ft-08, top-so2
+
+Synthesized cells are those of the netlist from synthesis, before scan, the clock tree and repair. Placed cells are the logic of the routed layout: the synthesized cells with scan, the clock trees, the repair buffers and the tie cells (20 a partition, 32 at the top). Taps, fill and decap cells are not counted, and neither are the 24 macros nor, at the top, the four partition instances. The routed layouts also hold 2,920 taps, 11,124 fill and 28,040 decap cells a partition, and 10,497 taps, 18,238 fill and 89,310 decap cells at the top.
+
+The plan's first estimate was 24,000 cells a partition and 17,000 for the top's own logic, counted at the first synthesis. The top came in at its estimate. The partition synthesizes to 14,292 cells and 2,276 um2 of standard cells, against 24,000 cells and about 3,400 um2, with ``LEAF_INTERVALS`` at 4,096, the largest value that the requirements accept. The estimate was not broken down by part, so the difference can only be placed against the measured netlist:
+
+* 4,460 flops (about 1,300 um2, over half of the cell area). They are the registers that the pipeline, the level-0 node and the eight level-1 words (1,872 flops) need, so the flops are not where the estimate ran over.
+* 9,822 combinational cells (about 975 um2). Of these, 1,932 are the XOR and XNOR cells of the SEC-DED decoders and encoders, and 2,448 are compound AND-OR cells (``AO32``, ``OA332``, ``AO332``, ``OA331``) that map the seven-way compares and the word selects with few cells to a bit. The estimate's count implies about twice this much combinational logic.
+* 9 clock gates and the 5 macros.
+
+The plan now takes the measured size: 14,300 synthesized cells a partition, 17,000 for the top's own logic, and about 114,000 placed cells in the block. Nothing was added to or cut from the design to reach these figures.
+
+.. list-table::
+   :header-rows: 1
+
    * - Budget
      - Value
      - Measured
      - Run
-   * - cells, partition
-     - 24,000
-     - 14,292
-     - ft-07
-   * - cells, top's own
-     - 17,000
-     -
-     -
-   * - cells, placed in the block
-     - about 113,000
-     -
-     -
    * - SLVT share
      - at most 28% of cells at each level
-     - partition 3.1%
-     - ft-05
+     - partition 5.4%, top 11.4%
+     - own SLVT check on ft-08 and top-so2
 
-Cell counts are taken at synthesis. LVT cells are not limited.
+LVT cells are not limited.
 
 RTL freeze
 ----------

@@ -188,6 +188,68 @@ The syndrome range check of the decoders is seen at the ports only for words in 
 
 Sign-off's rtl check left 930 of 14,229 compare points of the partition to 20,000 random cycles instead of a proof (ft-07).
 
+The DRC deck is run on a sample of the layout. The kit has no sign-off deck, so sign-off runs the flow's KLayout deck on 10 um windows: 45 of the partition's 225 (ft-08) and 258 of the top's 1,290 (top-so2). The top's windows, with the margin that each cut keeps, overlap 45 of the 48 bump pads, most of them in part, so no pad was checked whole. No marker fell in a rule that a stock block keeps clean. The markers of the rules that stock blocks also break are not judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Partition (ft-08)
+     - Top (top-so2)
+   * - ``V7.M8.AUX.2``
+     -
+     - 302,636
+   * - ``V6.M7.AUX.2``
+     -
+     - 107,685
+   * - ``V5.M6.AUX.2``
+     -
+     - 64,195
+   * - ``V4.M5.AUX.2``
+     - 8,474
+     - 47,396
+   * - ``V2.M3.AUX.2``
+     - 4,185
+     - 16,113
+   * - ``M1.S.2``
+     - 2,683
+     - 6,401
+   * - ``LIG.S.4-5``
+     - 2,680
+     - 6,386
+   * - ``M4.S.5``
+     - 1,079
+     - 2,927
+   * - ``M5.S.5``
+     -
+     - 760
+   * - ``GATE.S.1``
+     -
+     - 198
+   * - ``LIG.LISD.S.7``
+     -
+     - 132
+   * - ``M4.S.3``
+     - 30
+     - 71
+   * - ``V0.S.1``
+     -
+     - 44
+   * - ``M4.S.4``
+     - 12
+     - 25
+   * - total
+     - 19,143
+     - 554,969
+
+LVS traces the GDS's metal and vias to every pin of the cells, the macros and, at the top, the partitions' LEF pins, supplies included, and checks that every n-well reaches a tap. It extracts no devices, because the kit has no device-level deck, so a wrong transistor inside a cell's layout would not be found. Each cell's layout is held to the library's.
+
+The antenna check does not apply, because the kit has no antenna rules. No antenna repair was run.
+
+In shift mode no hold check is made on paths between ``clk`` and ``ring_clk``, by an exception in the top's shift-mode constraints that gives this reason. Each scan chain stays in one clock domain, and in shift every flop takes its scan input, so no shift data travels on the functional D paths between the domains. The endpoints that missed hold by up to 17 ps on those paths before the exception was added (top-06 to top-12), such as ``u_command.copy_data[151]`` and ``u_command.copy_data[173]``, are scan flops on chains of the ``clk`` domain: their scan enable comes from ``scan_en`` and their scan input from the previous ``clk`` flop of the chain, so in shift they take no data from the ring side. In the functional and BIST modes the same paths are crossings, bounded by a maximum delay and judged by sign-off's crossings check.
+
+The partition's timing view reads hold on paths out of a partition 5.4 ps (fast) to 17.7 ps (slow) higher than flat timing does (flat-02). The worst such path keeps +43.6 ps in flat timing, which make signoff runs, so the top's figure is not affected.
+
 Survivors answered
 ~~~~~~~~~~~~~~~~~~
 
