@@ -3,6 +3,8 @@ Integration
 
 The classifier is handed over as one hardened block, ``classifier``, which contains four placed instances of the hardened partition ``field_tree``. The chip sees only the top's ports, outline and bumps. Its ports, registers and reset behaviour are specified in Interface, and its structure and budgets in Plan.
 
+This is release 1.0 of the block. Its views, figures and run records come from one commit, which the release notes and the hand-off package's ``MANIFEST`` name.
+
 Views
 -----
 
@@ -17,12 +19,32 @@ SPEF     top, partition   SS, TT, FF         extracted parasitics
 SDC      top, partition   func, shift, bist  constraints by mode
 =======  ===============  =================  ===================================================
 
-The bump and grid plan and the IR report at the peak workload are handed over with the views. The fakeram views are typical-only, so timing that rests on them at SS and FF is an estimate with a 10% derate on the macros.
+``make signoff`` writes the package to ``build/handoff``, one folder a level, with a ``MANIFEST`` that lists each file with its size and sha256, the commit and the run. Beside the views, the top's folder holds the bump plan (``bump_plan.txt``, ``bump_plan.csv``, ``bump_pads.csv``), the grid plan (``power_grid.rst`` and the strap and via tables), the IR report at 1.25 times the peak (``instances.rpt``), the power report at the peak workload (``power.rpt``), the scan chain list (``scan_chains.csv``) and a summary of the sign-off timing reports for each mode and corner (``timing_summary.csv``). The partition's LEF and Liberty and the top's LEF are also committed in ``views/``, and sign-off holds them equal to a rebuild. The top's Liberty (4.2 MB a corner) is built only.
+
+Timing views by use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Views
+   * - the block in chip timing, at SS, TT and FF
+     - ``classifier_slow.lib``, ``classifier_typical.lib``, ``classifier_fast.lib`` (functional mode), with ``classifier.lef``
+   * - the block re-timed alone, in each mode
+     - ``classifier.v``, the SPEF of the corner, and ``func.sdc``, ``shift.sdc`` or ``bist.sdc``
+   * - hierarchical timing inside the block
+     - the top's netlist and SPEF with ``field_tree_slow.lib``, ``field_tree_typical.lib`` or ``field_tree_fast.lib`` and ``field_tree.lef`` for the four instances
+   * - flat timing inside the block
+     - both netlists, the top's SPEF, and the partition's SPEF read once for each instance (``read_spef -path u_field_N``)
+
+Each Liberty view was written in a session with only its own corner loaded, from ``views.sdc``: the functional constraints with no driving cell on the inputs. The Liberty views model functional mode only. Shift and BIST timing of the block was signed off with its own constraints and is not in the views. The top's mode constraints count the port budgets from the mean clock arrival at the block's registers. They take that reference from the sign-off command's SDC helper (``at_mean_arrival``), which a chip's timing run of these files must provide, or replace by an equivalent reference arrival.
 
 Outline and placement
 ---------------------
 
-The outline is 424.062 x 298.62 um (top-12) and is fixed at RTL freeze (Plan, sections Die and RTL freeze). The block must be placed in R0, because the package anchors the bump pattern at the block's lower-left corner. The chip must not route over the block. The block uses M1 to M7 for signals and M8 and M9 for its power grid and bump pads.
+The outline is 424.062 x 298.62 um (top-12) and is fixed at RTL freeze (Plan, sections Die and RTL freeze). The block must be placed in R0, with its lower-left corner on the package's bump anchor, because every bump centre is given from that corner. A mirrored or rotated block would move the VDD and VSS bumps off the package's pattern.
+
+The block uses M1 to M7 for signals and M8 and M9 for its power grid and bump pads, so the chip must not route over it on any layer. Chip routing reaches the pins from outside the outline, on the pin's own layer (M4 on the west and east edges, M5 on the north and south edges).
 
 Pins
 ----
@@ -96,7 +118,25 @@ Power and bumps
 
 The block has one supply, VDD at 0.70 V, and ground VSS. Bump centres are at (25 + 50i, 25 + 50j) um from the block's lower-left corner, on a 50 um pitch, with VDD where i + j is even and VSS where it is odd. On the block's outline this is 8 columns and 6 rows, 48 bumps with 24 of each net, each an M9 pad of the block in a 16 um footprint, slotted into five 2.0 um stripes (top-14). The package must connect every bump.
 
-The specification limits static IR drop to 3% of 0.70 V per rail at 1.25 times the peak workload's power, measured from the bumps to the cells of every partition instance. The share of each level is given in Plan, section IR budget. Drop in the package and in the chip ahead of the bumps is outside that limit. The SRAM macros draw 69.6 mW at the peak workload. The block's total power at that workload comes from the sign-off power report and is handed over with the IR report.
+Each pad is a 16 um square on M9, centred on its bump and slotted into five vertical stripes of 2.0 um at a 3.5 um pitch, joined by bars along its top and bottom edges, because the deck allows no M9 shape wider than 2.0 um. The stripes meet the block's M8 straps under them through V8 arrays. The package's bump lands on the whole footprint and joins every stripe. ``bump_plan.txt`` gives the geometry, and ``bump_pads.csv`` every shape.
+
+The specification limits static IR drop to 3% of 0.70 V per rail at 1.25 times the peak workload's power, measured from the bumps to the cells of every partition instance. The share of each level is given in Plan, section IR budget, and ``instances.rpt`` gives the top's drop at each instance's pins, the partition's own drop and their sum (at most 8.44 mV, 1.21%, in top-ir-02). Drop in the package and in the chip ahead of the bumps is outside that limit. The block draws 108.2 mW at the peak workload at TT (top-so2), of which the SRAM macros draw 69.6 mW by the specification's per-instance figures.
+
+Memory BIST
+-----------
+
+All 24 macros are tested by their own March C- engines on ``clk``, started over the register ring. Software writes ``BIST_START`` to ``COMMAND``, polls ``STATUS`` until busy falls, and reads the done and fail bits of each macro (Interface, sections Registers and Commands). Macro numbers 0 to 19 are the partitions' (five a partition), 20 to 23 the rule memories. A run takes under 3,000 ``clk`` cycles, lookups go on with the default action meanwhile, and every word is left at zero, so the tables must be reloaded and ``CLEAR_INVALID`` sent afterwards. ``scan_en`` must be 0 during a BIST.
+
+Known weaknesses
+----------------
+
+These limits of the sign-off bear on integration. Verification, section Known weaknesses, gives them in full.
+
+* The fakeram views are typical only. Every path to or from a macro is timed at SS and FF with a 10% derate, and the macros' power is the specification's per-instance figure, so macro timing and power are estimates until real views replace them.
+* The DRC deck ran on a sample of 10 um windows: 45 of the partition's 225 and 258 of the top's 1,290. The rest of the layout, and the pads whole, were not checked by the deck.
+* LVS traces metal and vias to the pins of the cells, the macros and the partitions' LEF pins, and extracts no devices, because the kit has no device-level deck.
+* The Liberty views leave out exceptions given with ``-to``. The 943 ps bound and the hold exception on ``scan_out`` are not in the model, whose arcs to ``scan_out`` carry the plain path delay (about 0.60 ns from ``clk`` at SS). The chip must constrain ``scan_out`` itself. Exceptions given with ``-from`` on ``scan_in``, ``rst_n`` and ``ring_rst_n`` are in the model as setup arcs with no hold arc.
+* The partition's view reads hold on paths out of a partition 5 to 18 ps higher than flat timing. The worst such path has +43.6 ps flat.
 
 What the chip must provide
 --------------------------
