@@ -585,6 +585,7 @@ module classifier_tb;
   int ring_reset_asserted = -1000;
   int ring_reset_released = -1000;
   int background_percent = 0;
+  bit onset_commands = 0;
   logic [11:0] next_tag = 0;
   logic [31:0] read_value [logic [11:0]];
   bit read_done [logic [11:0]];
@@ -931,7 +932,8 @@ module classifier_tb;
     record.status = RING_NORMAL;
     if (!ring_taken_now())
       record.status = (ring_cycle <= ring_reset_asserted + 1 && ring_rst_n == 1'b0) ? RING_MAYBE : RING_DROPPED;
-    if (ring_taken_now() && ring_queue.size()) begin
+    // a sweep may send its command in the first two cycles of a ring reset, and the response tells whether it was taken
+    if ((ring_taken_now() || onset_commands && record.status == RING_MAYBE) && ring_queue.size()) begin
       record.valid = 1'b1;
       record.data = ring_queue.pop_front();
     end else if (!ring_taken_now()) begin
@@ -1083,13 +1085,17 @@ module classifier_tb;
       ring_write(REG_TARGET, value);
   endtask
 
-  task automatic write_node(int field, int level, int index, boundary_list_t boundaries, logic [31:0] inject = 0,
-                            bit wait_done = 1);
+  task automatic stage_node(int field, int level, int index, boundary_list_t boundaries, logic [31:0] inject = 0);
     wait_ring_drained();
     set_target(field, level, index);
     set_inject(inject);
     for (int j = 0; j < 7; j++)
       stage(j, boundaries[j]);
+  endtask
+
+  task automatic write_node(int field, int level, int index, boundary_list_t boundaries, logic [31:0] inject = 0,
+                            bit wait_done = 1);
+    stage_node(field, level, index, boundaries, inject);
     command(CMD_WRITE, wait_done);
   endtask
 
@@ -2041,6 +2047,157 @@ module classifier_tb;
       end
   endtask
 
+  // reset sweeps across a handshake
+
+  // ring edge 0 is where the request rises, two edges after timed_command, and clk edge 0 is the first clk edge after
+  // it, where the request synchronizer takes the request
+  // spans worked out from the RTL with the marker granted at once, and seen on the request and acknowledge in simulation
+  real request_time;
+  real request_edge_time;
+
+  function automatic int acknowledge_edge(logic [3:0] code);
+    return code == CMD_WRITE ? 23 : 4;
+  endfunction
+
+  function automatic int taken_ring_edge(logic [3:0] code);
+    return code == CMD_WRITE ? 7 : 3;
+  endfunction
+
+  function automatic int done_ring_edge(logic [3:0] code);
+    return code == CMD_WRITE ? 9 : 5;
+  endfunction
+
+  // the first clk edge after the ring side sees the acknowledge fall
+  function automatic int last_core_offset(logic [3:0] code);
+    return $rtoi($ceil(done_ring_edge(code) * ring_period_ns / period_ns));
+  endfunction
+
+  // at a rising ring edge, with the ring idle
+  task automatic timed_command(logic [3:0] code);
+    if (ring_queue.size() || busy)
+      fail("bench: a timed command with the ring not idle");
+    ring_write(REG_COMMAND, 32'(code));
+    request_time = $realtime + 2.0 * ring_period_ns;
+  endtask
+
+  // rst_n low for 8 cycles, first sampled at clk edge `offset`
+  task automatic core_reset_at(int offset);
+    int index;
+    @(posedge clk);
+    index = -($rtoi($floor((request_time - $realtime) / period_ns + 1.0e-6)) + 1);
+    request_edge_time = $realtime - index * period_ns;
+    if (index > offset - 2)
+      fail($sformatf("bench: clk edge %0d is too early for a core reset", offset));
+    while (index < offset - 2) begin
+      @(posedge clk);
+      index++;
+    end
+    core_reset(8);
+  endtask
+
+  task automatic core_reset_case(logic [3:0] code, int offset);
+    logic [31:0] value;
+    bit invalid_before;
+    real reset_time;
+    string where = $sformatf("command %0d, core reset at clk edge %0d", code, offset);
+    if (verbose)
+      $display("%0t cycle %0d: %s", $time, core_cycle, where);
+    if (code == CMD_WRITE) begin
+      prepare_free_write(1);
+      stage_node(planned_field, planned_level, planned_node, planned_boundaries);
+    end
+    wait_ring_drained();
+    invalid_before = model.invalid;
+    key_density = 60;
+    timed_command(code);
+    core_reset_at(offset);
+    wait_command(100);
+
+    // the acknowledged snapshot is the rerun's after a reset by the acknowledge, the first run's after one that
+    // came once the ring side had taken it
+    reset_time = request_edge_time + (offset + 2) * period_ns;
+    snap_flags.mask[0] = 1'b0;
+    ring_read(REG_CORE_FLAGS, value);
+    if (offset + 2 <= acknowledge_edge(code) && value[0] !== 1'b1)
+      fail($sformatf("%s: the acknowledge came from the run before the reset", where));
+    if (reset_time > request_time + taken_ring_edge(code) * ring_period_ns && value[0] !== invalid_before)
+      fail($sformatf("%s: the snapshot that the ring side took changed", where));
+
+    // staging as it was
+    ring_read(REG_COMMAND, value);
+    ring_read(REG_TARGET, value);
+    ring_read(REG_INJECT, value);
+    for (int j = 0; j < 8; j++)
+      ring_read(REG_DATA0 + 12'(j), value);
+
+    stop_keys();
+    snapshot();
+    if (snap_flags.value[0] !== 1'b1)
+      fail($sformatf("%s: tables-invalid not set", where));
+    command(CMD_CLEAR_INVALID);
+    relax_slots = 0;
+    if (code == CMD_WRITE) begin
+      for (int i = 0; i < 4; i++)
+        forced_keys.push_back(retag(free_probe));
+      wait_keys_drained();
+    end
+    run_keys(60, 100);
+  endtask
+
+  // ring_rst_n low for 4 cycles, first sampled at ring edge `offset`; with_core adds rst_n in the same ring cycle
+  task automatic ring_reset_case(logic [3:0] code, int offset, bit with_core);
+    logic [31:0] value;
+    string what = "ring reset";
+    if (with_core)
+      what = "both resets";
+    if (verbose)
+      $display("%0t cycle %0d: command %0d, %s at ring edge %0d", $time, core_cycle, code, what, offset);
+    if (code == CMD_WRITE) begin
+      prepare_free_write(1);
+      stage_node(planned_field, planned_level, planned_node, planned_boundaries);
+    end
+    wait_ring_drained();
+    key_density = with_core ? 60 : 0;
+    onset_commands = 1;
+    fork
+      begin
+        ring_cycles(2);
+        timed_command(code);
+      end
+      begin
+        ring_cycles(offset + 2);
+        ring_reset(4);
+      end
+      if (with_core) begin
+        @(negedge ring_rst_n);
+        core_reset(8);
+      end
+    join
+    onset_commands = 0;
+    if (ring_queue.size())
+      fail("bench: the command was not sent");
+    core_cycles(80);
+
+    // ring side cleared, busy low
+    ring_read(REG_STATUS, value);
+    ring_read(REG_CORE_FLAGS, value);
+    ring_read(REG_REFUSED, value);
+    ring_read(REG_TARGET, value);
+    ring_read(REG_DATA0, value);
+
+    stop_keys();
+    if (with_core) begin
+      snapshot();
+      if (snap_flags.value[0] !== 1'b1)
+        fail($sformatf("command %0d, both resets at ring edge %0d: tables-invalid not set", code, offset));
+      command(CMD_CLEAR_INVALID);
+      relax_slots = 0;
+    end
+    resolve_with_probes();
+    snapshot();
+    run_keys(40, 100);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     start_up();
@@ -2072,6 +2229,12 @@ module classifier_tb;
       relax_slots = 0;
       run_keys(150, 100);
     end
+
+    // rst_n at each clk edge of a write and of a snapshot handshake
+    for (int offset = -2; offset <= last_core_offset(CMD_WRITE); offset++)
+      core_reset_case(CMD_WRITE, offset);
+    for (int offset = -2; offset <= last_core_offset(CMD_SNAPSHOT); offset++)
+      core_reset_case(CMD_SNAPSHOT, offset);
     snapshot();
     read_check(REG_BIST_DONE, 0, "BIST done after core reset");
     check_counters("core reset");
@@ -2100,18 +2263,11 @@ module classifier_tb;
       fail("bench: default action moved");
     run_keys(200, 100);
 
-    // ring reset at each ring cycle of a command handshake
-    for (int delay = 0; delay < 14; delay++) begin
-      key_density = 0;
-      probe_free_write(0);
-      while (ring_queue.size())
-        @(posedge ring_clk);
-      ring_cycles(delay);
-      ring_reset(4);
-      core_cycles(80);
-      resolve_with_probes();
-      snapshot();
-    end
+    // ring reset at each ring cycle of a write and of a snapshot handshake
+    for (int offset = -2; offset <= 14; offset++)
+      ring_reset_case(CMD_WRITE, offset, 0);
+    for (int offset = -2; offset <= 14; offset++)
+      ring_reset_case(CMD_SNAPSHOT, offset, 0);
 
     // a write waiting behind back-to-back keys is cut off; the next command must not take its acknowledge
     prepare_free_write(1);
@@ -2248,6 +2404,12 @@ module classifier_tb;
       resolve_with_probes();
       run_keys(200, 100);
     end
+
+    // both resets at their shortest, at each ring cycle of a write and of a snapshot handshake
+    for (int offset = -2; offset <= done_ring_edge(CMD_WRITE) + 1; offset++)
+      ring_reset_case(CMD_WRITE, offset, 1);
+    for (int offset = -2; offset <= done_ring_edge(CMD_SNAPSHOT) + 1; offset++)
+      ring_reset_case(CMD_SNAPSHOT, offset, 1);
   endtask
 
   task automatic test_handshake();
