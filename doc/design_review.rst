@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. That review gave R1 to R12. The write and reset handling of the specification was reviewed again after it changed, which gave R13 to R15. Each fix is now part of Plan or Interface.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. That review gave R1 to R12. The write and reset handling of the specification was reviewed again after it changed, which gave R13 to R15. The reset sweeps that followed RTL freeze gave R16. Each fix is now part of Plan or Interface.
 
 .. list-table::
    :header-rows: 1
@@ -87,5 +87,10 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - During a BIST the core refuses ``WRITE``, ``WRITE_DEFAULT``, ``BIST_START`` and ``CLEAR_INVALID`` with no effect, and reports the refusal in ``STATUS`` bit 1.
      - bist
+   * - R16
+     - A core reset that began one cycle after the core raised the acknowledge of a ``SNAPSHOT`` cleared the acknowledge again, so the ring domain saw a pulse of one core cycle. Depending on the clocks' phase, the ring took it, took the snapshot and dropped the request, while the core, which had not seen the request fall, ran the command again after the reset and raised a second acknowledge. The ring's busy flag then rose again with no command pending (``STATUS`` read busy 0, then 1), and a command sent in that window would have taken the stray acknowledge and snapshot as its own. Found after RTL freeze by the reset sweep of the core_reset run, in 10 of 12 seeds.
+     - high
+     - A raised acknowledge now falls only with the synchronized request, through a core reset too, and the core starts a command only while its acknowledge is low. A reset before the acknowledge still reruns the command. Interface, section Resets, states both cases. This is the only RTL change after freeze, and it touches the top's command core alone.
+     - core_reset, both_resets
 
 The first review also left four points to the specification, as open choices and not as faults: the ring packet format, the hash functions, the reset lengths and the order of BIST against writes. Interface now defines all four.

@@ -418,13 +418,13 @@ Resets
      - Clears
      - Keeps
    * - ``rst_n`` alone
-     - key pipeline, slip buffer and markers in flight, the core's command copy and acknowledge, the BIST engines (done and fail to 0, BIST not running), the ECC counters. Sets the tables-invalid flag.
-     - the macros' contents, levels 0 and 1, the default action, every ring-domain register
+     - key pipeline, slip buffer and markers in flight, the core's command copy, the BIST engines (done and fail to 0, BIST not running), the ECC counters. Sets the tables-invalid flag.
+     - the macros' contents, levels 0 and 1, the default action, the snapshot, an acknowledge already raised (until the request falls), every ring-domain register
    * - ``ring_rst_n`` alone
      - ring stages, packets in flight, staging registers, ``REFUSED``, the snapshot registers, the request and busy
      - every core-domain register and memory
 
-A write whose command the core has copied always completes, whatever the ring domain does. If the request falls before the core has acknowledged (a ring reset), the core finishes the write, does not acknowledge it, and treats a request that is high after that as a new command. A core reset while the request is high makes the core execute the command again from the staging registers once its reset ends. A ring reset never changes the default action or any table.
+A write whose command the core has copied always completes, whatever the ring domain does. If the request falls before the core has acknowledged (a ring reset), the core finishes the write, does not acknowledge it, and treats a request that is high after that as a new command. A core reset while the request is high and not yet acknowledged makes the core execute the command again from the staging registers once its reset ends. An acknowledge already raised stays high through a core reset until the request falls, so the ring side always sees a whole acknowledge, and the command is not run again. A ring reset never changes the default action or any table.
 
 Outcomes where requests meet
 ----------------------------
@@ -448,6 +448,8 @@ Outcomes where requests meet
      - the copied write completes unacknowledged; busy clears once the acknowledge seen in the ring domain is low
    * - a core reset between command and acknowledge
      - the command runs again from the unchanged staging registers after the reset
+   * - a core reset after the acknowledge, with the request still high
+     - the acknowledge stays until the request falls, the ring side takes the snapshot of the completed command, and the command does not run again
    * - two writes to one word
      - carried out in command order, since the second command waits for the first acknowledge
 

@@ -59,7 +59,7 @@ module command_core
     .q(request_sync)
   );
 
-  assign copy_enable = (state == IDLE) && request_sync;
+  assign copy_enable = (state == IDLE) && request_sync && !acknowledge;
 
   // command copy, loaded only from the synchronized request
   logic        copy_clk;
@@ -203,7 +203,7 @@ module command_core
     end else begin
       case (state)
         IDLE: begin
-          if (request_sync) begin
+          if (request_sync && !acknowledge) begin
             state <= DECODE;
           end
         end
@@ -257,11 +257,13 @@ module command_core
     end
   end
 
+  // A raised acknowledge falls only with the request, core reset or not. Cleared by the reset alone, it could
+  // reach the ring domain as a pulse of one cycle, which the ring may or may not take as the acknowledge.
   always_ff @(posedge clk) begin
     if (reset) begin
-      acknowledge <= 1'b0;
+      acknowledge <= acknowledge && request_sync;
     end else begin
-      acknowledge <= (state == ACKNOWLEDGED && request_sync) || (state == FINISH && bist_settle == 3'd0 && !request_dropped && request_sync);
+      acknowledge <= (acknowledge && request_sync) || (state == FINISH && bist_settle == 3'd0 && !request_dropped && request_sync);
     end
   end
 
