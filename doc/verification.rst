@@ -59,16 +59,16 @@ The design description lists eleven runs, and sign-off runs each of them. The re
      - R8
    * - core_reset
      - ``+test=core_reset``
-     - core reset in mid-traffic with a key in the first cycle after it, and at several points of a command handshake
-     - R14
+     - core reset in mid-traffic with a key in the first cycle after it, and a core reset of 8 cycles at every core cycle of a write handshake (51 cases) and of a ``SNAPSHOT`` handshake (30 cases), from two cycles before the request reaches the core's synchronizer to the first core edge after the ring sees the acknowledge fall
+     - R14, R16
    * - ring_reset
      - ``+test=ring_reset``
-     - ring reset in mid-traffic, at each ring cycle of a handshake, and while a write waits behind keys in every cycle
+     - ring reset in mid-traffic, a ring reset of 4 cycles at every ring cycle of a write handshake and of a ``SNAPSHOT`` handshake (17 cases each, from two cycles before the request rises to past the acknowledge's fall), and while a write waits behind keys in every cycle
      - R2, R3, R13
    * - both_resets
      - ``+test=both_resets``
-     - both resets in either order and overlapping, with and without a command in flight
-     -
+     - both resets in either order and overlapping, with and without a command in flight, and both at their minimum lengths together at every ring cycle of a write handshake (13 cases) and of a ``SNAPSHOT`` handshake (9 cases)
+     - R16
    * - handshake
      - ``+test=handshake``
      - default action changed in a stream of misses, ring reset against the default action, two writes to one word, every command code and register, pass-through packets on a busy ring
@@ -83,6 +83,8 @@ The design description lists eleven runs, and sign-off runs each of them. The re
      - R8
 
 The workload run fails below 0.999 results a cycle.
+
+The handshake spans that the reset sweeps cover were worked out from the RTL and measured with a monitor on the request and acknowledge, in a scratch build outside the bench. Counted from the first core edge after the request rises, a write is acknowledged at edge 23 and the ring sees the acknowledge fall 9 ring cycles after its request rose. A ``SNAPSHOT`` is acknowledged at edge 4 and seen to fall after 5 ring cycles. Each sweep starts two cycles before the request and ends past the acknowledge's fall. The spans hold for an empty slip buffer, which the sweeps ensure. A write that waits behind keys (44 ring cycles in one case) and a ``BIST_START`` handshake (7 ring cycles) are not swept, because the bench's model does not follow a core reset with a BIST start in flight.
 
 .. list-table:: Bench figures
    :header-rows: 1
