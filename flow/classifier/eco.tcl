@@ -58,6 +58,29 @@ if {[llength $nets] > 0} {
 extract_routed 5_4_eco_after
 set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 set left [slew_violators]
+
+# drivers of the wires still over
+# An SLVT twin has the same footprint and pins, so the swap needs no new routing.
+set swapped 0
+foreach pin $left {
+  foreach iterm [[$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin]} continue
+    set master [[ord::get_db] findMaster $twin]
+    if {$master eq "NULL"} continue
+    puts "eco: [$inst getName] $name to $twin"
+    $inst swapMaster $master
+    incr swapped
+  }
+}
+if {$swapped > 0} {
+  extract_routed 5_4_eco_swapped
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  set left [slew_violators]
+}
+
 foreach pin $pins {
   report_slews $pin
 }
