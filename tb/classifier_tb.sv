@@ -62,8 +62,11 @@ module classifier_tb;
   bit verbose = 0;
   int error_count = 0;
   bit finished = 0;
+  string sweep_case = "";
 
   function automatic void fail(string message);
+    if (sweep_case != "")
+      message = {message, " (", sweep_case, ")"};
     $error("%s", message);
     error_count++;
   endfunction
@@ -107,6 +110,39 @@ module classifier_tb;
 
   always @(posedge ring_clk)
     ring_cycle <= ring_cycle + 1;
+
+  // edge times in ps, for resets placed against a command's handshake
+  int clk_edges = 0;
+  longint clk_edge_ps = 0;
+  longint clk_period_ps = 0;
+  longint ring_edge_ps = 0;
+  longint ring_period_ps = 0;
+  longint ring_high_ps = 0;
+
+  // the simulator truncates a cast of $realtime itself to whole time units, so it is read into a real first
+  function automatic longint now_ps();
+    real now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge clk) begin
+    clk_period_ps = now_ps() - clk_edge_ps;
+    clk_edge_ps = now_ps();
+    clk_edges++;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_period_ps = now_ps() - ring_edge_ps;
+    ring_edge_ps = now_ps();
+  end
+
+  always @(negedge ring_clk)
+    ring_high_ps = now_ps() - ring_edge_ps;
+
+  // the first core edge after a time to come, numbered as core_cycle
+  function automatic int core_edge_after(longint time_ps);
+    return clk_edges + int'((time_ps - clk_edge_ps) / clk_period_ps) + 1;
+  endfunction
 
   // watchdog
   initial begin
@@ -513,6 +549,103 @@ module classifier_tb;
     end
   endtask
 
+  // resets placed against a command's handshake, ring offsets counted from the ring edge at which the request
+  // rises and core offsets from the first core edge after it, where the request is first sampled
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int RING_RESET_CYCLES = 4;
+
+  // handshake edges from the RTL, with the marker granted at once
+  // the acknowledge rises this many core edges after the first sample of the request
+  localparam int SNAPSHOT_ACKNOWLEDGE_EDGE = 4;
+  localparam int WRITE_ACKNOWLEDGE_EDGE = 23;
+
+  // the ring side samples it at the next ring edge and takes the snapshot two edges later
+  localparam int SNAPSHOT_TAKEN_EDGE = 3;
+  localparam int WRITE_TAKEN_EDGE = 7;
+
+  // it sees the acknowledge fall two ring edges after that, at most 26 or 47 core edges after the first sample of
+  // the request, and check_span measures both spans again from STATUS
+  localparam int SNAPSHOT_CORE_SPAN = 26;
+  localparam int SNAPSHOT_RING_SPAN = 5;
+  localparam int WRITE_CORE_SPAN = 47;
+  localparam int WRITE_RING_SPAN = 9;
+
+  // the request also rises in each quarter of the core clock period, since the phase between the clocks decides
+  // whether a short acknowledge or request is sampled
+  localparam int REQUEST_PHASES = 4;
+
+  bit placement_armed = 0;
+  int request_phase = 0;
+  bit core_reset_placed = 0;
+  bit ring_reset_placed = 0;
+  int core_reset_offset = 0;
+  int ring_reset_offset = 0;
+  int core_reset_edge = -1;
+  int ring_reset_edge = -1;
+  int request_rise_edge = -1;
+  longint request_rise_ps = -1;
+  int request_sample_edge = -1;
+  longint request_sample_ps = -1;
+  int busy_fall_edge = -1;
+  longint busy_fall_ps = -1;
+
+  function automatic int phase_of_rise(longint rise_ps);
+    longint offset_ps = (rise_ps - clk_edge_ps) % clk_period_ps;
+    if (offset_ps == 0)
+      offset_ps = clk_period_ps;
+    return int'((offset_ps - 1) * REQUEST_PHASES / clk_period_ps);
+  endfunction
+
+  // called just after a rising ring edge, for a command packet that goes out at the second falling edge
+  function automatic void place_resets(longint rise_ps);
+    longint fall_ps;
+    request_rise_edge = ring_cycle + 3;
+    request_rise_ps = rise_ps;
+    request_sample_edge = core_edge_after(rise_ps);
+    request_sample_ps = clk_edge_ps + (request_sample_edge - clk_edges) * clk_period_ps;
+    busy_fall_edge = -1;
+    busy_fall_ps = -1;
+    ring_reset_edge = ring_reset_placed ? request_rise_edge + ring_reset_offset : -1;
+    core_reset_edge = -1;
+
+    // with a ring reset, the core reset falls in the core cycle in which ring_rst_n falls
+    if (core_reset_placed && ring_reset_placed) begin
+      fall_ps = ring_edge_ps + ring_high_ps + (ring_reset_edge - 1 - ring_cycle) * ring_period_ps;
+      core_reset_edge = core_edge_after(fall_ps);
+    end else if (core_reset_placed)
+      core_reset_edge = request_sample_edge + core_reset_offset;
+  endfunction
+
+  task automatic place_command();
+    int waited = 0;
+    longint rise_ps;
+    do begin
+      @(posedge ring_clk);
+      #0.001;
+      rise_ps = ring_edge_ps + 3 * ring_period_ps;
+      waited++;
+    end while (phase_of_rise(rise_ps) != request_phase && waited < 40);
+    if (waited >= 40)
+      fail($sformatf("bench: no request rise in phase %0d", request_phase));
+    place_resets(rise_ps);
+    @(posedge ring_clk);
+    #0.001;
+  endtask
+
+  function automatic void place_core_reset();
+    if (core_reset_edge < 0)
+      return;
+    if (core_cycle == core_reset_edge - 1)
+      rst_n_next = 1'b0;
+    else if (core_cycle == core_reset_edge - 1 + CORE_RESET_CYCLES) begin
+      rst_n_next = 1'b1;
+      core_reset_edge = -1;
+    end else if (core_cycle >= core_reset_edge && rst_n_next) begin
+      fail($sformatf("bench: core reset placed at core edge %0d missed", core_reset_edge));
+      core_reset_edge = -1;
+    end
+  endfunction
+
   // core-side driver and monitor, at the falling edge
   always @(negedge clk) begin
     logic [575:0] payload;
@@ -530,6 +663,7 @@ module classifier_tb;
       expected.delete();
 
     // drive the next cycle
+    place_core_reset();
     if (rst_n != rst_n_next) begin
       rst_n = rst_n_next;
       if (!rst_n_next)
@@ -585,7 +719,6 @@ module classifier_tb;
   int ring_reset_asserted = -1000;
   int ring_reset_released = -1000;
   int background_percent = 0;
-  bit onset_commands = 0;
   logic [11:0] next_tag = 0;
   logic [31:0] read_value [logic [11:0]];
   bit read_done [logic [11:0]];
@@ -763,8 +896,11 @@ module classifier_tb;
       return {kind, hops - 6'd1, packet[55:0]};
 
     if (kind == KIND_READ) begin
-      if (busy && address == REG_STATUS && !seen[0])
+      if (busy && address == REG_STATUS && !seen[0]) begin
+        busy_fall_edge = ring_cycle - 1;
+        busy_fall_ps = ring_edge_ps - ring_period_ps;
         command_completed();
+      end
       value = register_value(address, value_mask);
       mask[31:0] = value_mask;
       if (busy && address == REG_STATUS)
@@ -887,6 +1023,20 @@ module classifier_tb;
     return packet;
   endfunction
 
+  function automatic void place_ring_reset();
+    if (ring_reset_edge < 0)
+      return;
+    if (ring_cycle == ring_reset_edge - 1)
+      ring_rst_n_next = 1'b0;
+    else if (ring_cycle == ring_reset_edge - 1 + RING_RESET_CYCLES) begin
+      ring_rst_n_next = 1'b1;
+      ring_reset_edge = -1;
+    end else if (ring_cycle >= ring_reset_edge && ring_rst_n_next) begin
+      fail($sformatf("bench: ring reset placed at ring edge %0d missed", ring_reset_edge));
+      ring_reset_edge = -1;
+    end
+  endfunction
+
   function automatic bit ring_taken_now();
     return ring_rst_n && ring_cycle >= ring_reset_released + 2;
   endfunction
@@ -919,6 +1069,7 @@ module classifier_tb;
       ring_reset_effects();
 
     // drive the next cycle
+    place_ring_reset();
     if (ring_rst_n != ring_rst_n_next) begin
       ring_rst_n = ring_rst_n_next;
       if (!ring_rst_n_next) begin
@@ -932,10 +1083,16 @@ module classifier_tb;
     record.status = RING_NORMAL;
     if (!ring_taken_now())
       record.status = (ring_cycle <= ring_reset_asserted + 1 && ring_rst_n == 1'b0) ? RING_MAYBE : RING_DROPPED;
-    // a sweep may send its command in the first two cycles of a ring reset, and the response tells whether it was taken
-    if ((ring_taken_now() || onset_commands && record.status == RING_MAYBE) && ring_queue.size()) begin
+    // a placed command goes out even in the first two cycles of a ring reset, and its response tells whether it
+    // was taken
+    if ((ring_taken_now() || placement_armed && record.status == RING_MAYBE) && ring_queue.size()) begin
       record.valid = 1'b1;
       record.data = ring_queue.pop_front();
+      if (placement_armed && record.data[63:56] == {KIND_WRITE, 6'd0} && record.data[55:44] == REG_COMMAND) begin
+        placement_armed = 0;
+        if (ring_cycle + 2 != request_rise_edge)
+          fail("bench: the placed command went out late");
+      end
     end else if (!ring_taken_now()) begin
       record.valid = $urandom_range(1);
       record.data = harmless_packet();
@@ -1067,6 +1224,8 @@ module classifier_tb;
     wait_ring_drained();
     if (busy)
       wait_command();
+    if (placement_armed)
+      place_command();
     ring_write(REG_COMMAND, 32'(code));
     if (wait_done) begin
       ring_cycles(3);
@@ -1085,17 +1244,13 @@ module classifier_tb;
       ring_write(REG_TARGET, value);
   endtask
 
-  task automatic stage_node(int field, int level, int index, boundary_list_t boundaries, logic [31:0] inject = 0);
+  task automatic write_node(int field, int level, int index, boundary_list_t boundaries, logic [31:0] inject = 0,
+                            bit wait_done = 1);
     wait_ring_drained();
     set_target(field, level, index);
     set_inject(inject);
     for (int j = 0; j < 7; j++)
       stage(j, boundaries[j]);
-  endtask
-
-  task automatic write_node(int field, int level, int index, boundary_list_t boundaries, logic [31:0] inject = 0,
-                            bit wait_done = 1);
-    stage_node(field, level, index, boundaries, inject);
     command(CMD_WRITE, wait_done);
   endtask
 
@@ -1378,6 +1533,185 @@ module classifier_tb;
     key_density = density;
     core_cycles(cycles);
     stop_keys();
+  endtask
+
+  // placed resets
+
+  function automatic bit placed_resets_over();
+    return !placement_armed && core_reset_edge < 0 && ring_reset_edge < 0 && rst_n && ring_rst_n &&
+           ring_cycle > request_rise_edge;
+  endfunction
+
+  // STATUS is read every ring cycle from the command until twelve cycles after it is seen done, so that a later
+  // acknowledge shows as busy
+  task automatic issue_swept(logic [3:0] code);
+    int waited = 0;
+    int idle = 0;
+    placement_armed = 1;
+    if (code == CMD_WRITE)
+      issue_free_write(0);
+    else
+      command(code, 0);
+    while (idle < 12 && waited < 100) begin
+      if (ring_queue.size() == 0)
+        ring_write_read_status();
+      @(posedge ring_clk);
+      waited++;
+      if (placed_resets_over() && !busy)
+        idle++;
+    end
+    if (idle < 12)
+      fail($sformatf("command %0d not done 100 ring cycles after it was sent", code));
+    wait_ring_drained();
+  endtask
+
+  // an undisturbed handshake must end within the sweeps, its end taken from STATUS polled every ring cycle
+  task automatic check_span(logic [3:0] code);
+    int core_span;
+    int ring_span;
+    int core_end = code == CMD_WRITE ? WRITE_CORE_SPAN : SNAPSHOT_CORE_SPAN;
+    int ring_end = code == CMD_WRITE ? WRITE_RING_SPAN : SNAPSHOT_RING_SPAN;
+    key_density = 0;
+    core_reset_placed = 0;
+    ring_reset_placed = 0;
+    for (request_phase = 0; request_phase < REQUEST_PHASES; request_phase++) begin
+      if (code == CMD_WRITE)
+        prepare_free_write(0);
+      issue_swept(code);
+      if (busy_fall_edge < 0) begin
+        fail($sformatf("bench: handshake of command %0d not measured", code));
+        continue;
+      end
+      core_span = int'((busy_fall_ps - request_sample_ps) / clk_period_ps);
+      ring_span = busy_fall_edge - request_rise_edge;
+      $display("note: command %0d, phase %0d: the handshake ends %0d core edges after the first sample of the request, %0d ring edges after its rise",
+               code, request_phase, core_span, ring_span);
+      if (core_span > core_end || ring_span > ring_end)
+        fail($sformatf("command %0d handshake ends %0d core and %0d ring edges in, past the sweeps (%0d and %0d)",
+                       code, core_span, ring_span, core_end, ring_end));
+    end
+  endtask
+
+  task automatic probe_free_word();
+    for (int i = 0; i < 4; i++)
+      forced_keys.push_back(retag(free_probe));
+    wait_keys_drained();
+  endtask
+
+  // what a ring reset clears
+  task automatic check_ring_cleared(string what);
+    read_check(REG_STATUS, 0, {"STATUS after ", what});
+    read_check(REG_CORE_FLAGS, 0, {"snapshot after ", what});
+    read_check(REG_REFUSED, 0, {"REFUSED after ", what});
+    read_check(REG_TARGET, 0, {"TARGET after ", what});
+    read_check(REG_DATA0, 0, {"DATA0 after ", what});
+  endtask
+
+  // rst_n from two core edges before the first sample of the request to one edge past the end, keys flowing
+  task automatic sweep_core_reset(logic [3:0] code);
+    int last_offset = (code == CMD_WRITE ? WRITE_CORE_SPAN : SNAPSHOT_CORE_SPAN) + 1;
+    int acknowledge_edge = code == CMD_WRITE ? WRITE_ACKNOWLEDGE_EDGE : SNAPSHOT_ACKNOWLEDGE_EDGE;
+    int taken_edge = code == CMD_WRITE ? WRITE_TAKEN_EDGE : SNAPSHOT_TAKEN_EDGE;
+    logic [31:0] value;
+    bit invalid_before;
+    longint reset_ps;
+    check_span(code);
+    core_reset_placed = 1;
+    for (int step = 0; step < (last_offset + 3) * REQUEST_PHASES; step++) begin
+      core_reset_offset = step / REQUEST_PHASES - 2;
+      request_phase = step % REQUEST_PHASES;
+      sweep_case = $sformatf("command %0d, rst_n first sampled at core edge %0d, phase %0d", code, core_reset_offset,
+                             request_phase);
+      if (code == CMD_WRITE)
+        prepare_free_write(1);
+      invalid_before = model.invalid;
+      key_density = 80;
+      issue_swept(code);
+
+      // the snapshot is the rerun's when the reset acts by the acknowledge's edge, and the first run's when it
+      // acts after the ring side has taken it
+      reset_ps = request_sample_ps + (core_reset_offset + 2) * clk_period_ps;
+      snap_flags.mask[0] = 1'b0;
+      ring_read(REG_CORE_FLAGS, value);
+      if (core_reset_offset + 2 <= acknowledge_edge && value[0] !== 1'b1)
+        fail("the acknowledge came from the run before the reset");
+      if (reset_ps > request_rise_ps + taken_edge * ring_period_ps && value[0] !== invalid_before)
+        fail("the snapshot that the ring side took changed");
+
+      // staging as written, tables invalid
+      read_check(REG_STATUS, {20'b0, code, 8'b0}, "STATUS after a core reset");
+      read_check(REG_COMMAND, 32'(code), "COMMAND after a core reset");
+      read_check(REG_TARGET, reg_target, "TARGET after a core reset");
+      read_check(REG_INJECT, reg_inject, "INJECT after a core reset");
+      for (int i = 0; i < 8; i++)
+        read_check(REG_DATA0 + 12'(i), reg_data[i], "staging after a core reset");
+      stop_keys();
+      snapshot();
+      read_check(REG_CORE_FLAGS, 32'h1, "flags after a core reset");
+
+      // the written word is seen, and lookups are right once the tables are valid again
+      command(CMD_CLEAR_INVALID);
+      relax_slots = 0;
+      if (code == CMD_WRITE)
+        probe_free_word();
+      run_keys(100, 100);
+    end
+    core_reset_placed = 0;
+    sweep_case = "";
+  endtask
+
+  // ring_rst_n from two ring edges before the request's rise (a request that never rises) to five past the end
+  // of a write, no keys
+  task automatic sweep_ring_reset(logic [3:0] code);
+    check_span(code);
+    ring_reset_placed = 1;
+    for (int step = 0; step < (WRITE_RING_SPAN + 8) * REQUEST_PHASES; step++) begin
+      ring_reset_offset = step / REQUEST_PHASES - 2;
+      request_phase = step % REQUEST_PHASES;
+      sweep_case = $sformatf("command %0d, ring_rst_n first sampled at ring edge %0d, phase %0d", code,
+                             ring_reset_offset, request_phase);
+      key_density = 0;
+      if (code == CMD_WRITE)
+        prepare_free_write(1);
+      issue_swept(code);
+      core_cycles(80);
+      check_ring_cleared("a ring reset");
+      resolve_with_probes();
+      snapshot();
+    end
+    ring_reset_placed = 0;
+    sweep_case = "";
+  endtask
+
+  // both resets at their minimum lengths, falling in the same core cycle, from two ring edges before the
+  // request's rise to one past the end
+  task automatic sweep_both_resets(logic [3:0] code);
+    int last_offset = (code == CMD_WRITE ? WRITE_RING_SPAN : SNAPSHOT_RING_SPAN) + 1;
+    check_span(code);
+    core_reset_placed = 1;
+    ring_reset_placed = 1;
+    for (int step = 0; step < (last_offset + 3) * REQUEST_PHASES; step++) begin
+      ring_reset_offset = step / REQUEST_PHASES - 2;
+      request_phase = step % REQUEST_PHASES;
+      sweep_case = $sformatf("command %0d, both resets, ring_rst_n first sampled at ring edge %0d, phase %0d", code,
+                             ring_reset_offset, request_phase);
+      if (code == CMD_WRITE)
+        prepare_free_write(1);
+      key_density = 50;
+      issue_swept(code);
+      ring_cycles(2);
+      stop_keys();
+      check_ring_cleared("both resets");
+      snapshot();
+      read_check(REG_CORE_FLAGS, 32'h1, "flags after both resets");
+      command(CMD_CLEAR_INVALID);
+      relax_slots = 0;
+      resolve_with_probes();
+      run_keys(100, 100);
+    end
+    core_reset_placed = 0;
+    ring_reset_placed = 0;
+    sweep_case = "";
   endtask
 
   // tests
@@ -2047,157 +2381,6 @@ module classifier_tb;
       end
   endtask
 
-  // reset sweeps across a handshake
-
-  // ring edge 0 is where the request rises, two edges after timed_command, and clk edge 0 is the first clk edge after
-  // it, where the request synchronizer takes the request
-  // spans worked out from the RTL with the marker granted at once, and seen on the request and acknowledge in simulation
-  real request_time;
-  real request_edge_time;
-
-  function automatic int acknowledge_edge(logic [3:0] code);
-    return code == CMD_WRITE ? 23 : 4;
-  endfunction
-
-  function automatic int taken_ring_edge(logic [3:0] code);
-    return code == CMD_WRITE ? 7 : 3;
-  endfunction
-
-  function automatic int done_ring_edge(logic [3:0] code);
-    return code == CMD_WRITE ? 9 : 5;
-  endfunction
-
-  // the first clk edge after the ring side sees the acknowledge fall
-  function automatic int last_core_offset(logic [3:0] code);
-    return $rtoi($ceil(done_ring_edge(code) * ring_period_ns / period_ns));
-  endfunction
-
-  // at a rising ring edge, with the ring idle
-  task automatic timed_command(logic [3:0] code);
-    if (ring_queue.size() || busy)
-      fail("bench: a timed command with the ring not idle");
-    ring_write(REG_COMMAND, 32'(code));
-    request_time = $realtime + 2.0 * ring_period_ns;
-  endtask
-
-  // rst_n low for 8 cycles, first sampled at clk edge `offset`
-  task automatic core_reset_at(int offset);
-    int index;
-    @(posedge clk);
-    index = -($rtoi($floor((request_time - $realtime) / period_ns + 1.0e-6)) + 1);
-    request_edge_time = $realtime - index * period_ns;
-    if (index > offset - 2)
-      fail($sformatf("bench: clk edge %0d is too early for a core reset", offset));
-    while (index < offset - 2) begin
-      @(posedge clk);
-      index++;
-    end
-    core_reset(8);
-  endtask
-
-  task automatic core_reset_case(logic [3:0] code, int offset);
-    logic [31:0] value;
-    bit invalid_before;
-    real reset_time;
-    string where = $sformatf("command %0d, core reset at clk edge %0d", code, offset);
-    if (verbose)
-      $display("%0t cycle %0d: %s", $time, core_cycle, where);
-    if (code == CMD_WRITE) begin
-      prepare_free_write(1);
-      stage_node(planned_field, planned_level, planned_node, planned_boundaries);
-    end
-    wait_ring_drained();
-    invalid_before = model.invalid;
-    key_density = 60;
-    timed_command(code);
-    core_reset_at(offset);
-    wait_command(100);
-
-    // the acknowledged snapshot is the rerun's after a reset by the acknowledge, the first run's after one that
-    // came once the ring side had taken it
-    reset_time = request_edge_time + (offset + 2) * period_ns;
-    snap_flags.mask[0] = 1'b0;
-    ring_read(REG_CORE_FLAGS, value);
-    if (offset + 2 <= acknowledge_edge(code) && value[0] !== 1'b1)
-      fail($sformatf("%s: the acknowledge came from the run before the reset", where));
-    if (reset_time > request_time + taken_ring_edge(code) * ring_period_ns && value[0] !== invalid_before)
-      fail($sformatf("%s: the snapshot that the ring side took changed", where));
-
-    // staging as it was
-    ring_read(REG_COMMAND, value);
-    ring_read(REG_TARGET, value);
-    ring_read(REG_INJECT, value);
-    for (int j = 0; j < 8; j++)
-      ring_read(REG_DATA0 + 12'(j), value);
-
-    stop_keys();
-    snapshot();
-    if (snap_flags.value[0] !== 1'b1)
-      fail($sformatf("%s: tables-invalid not set", where));
-    command(CMD_CLEAR_INVALID);
-    relax_slots = 0;
-    if (code == CMD_WRITE) begin
-      for (int i = 0; i < 4; i++)
-        forced_keys.push_back(retag(free_probe));
-      wait_keys_drained();
-    end
-    run_keys(60, 100);
-  endtask
-
-  // ring_rst_n low for 4 cycles, first sampled at ring edge `offset`; with_core adds rst_n in the same ring cycle
-  task automatic ring_reset_case(logic [3:0] code, int offset, bit with_core);
-    logic [31:0] value;
-    string what = "ring reset";
-    if (with_core)
-      what = "both resets";
-    if (verbose)
-      $display("%0t cycle %0d: command %0d, %s at ring edge %0d", $time, core_cycle, code, what, offset);
-    if (code == CMD_WRITE) begin
-      prepare_free_write(1);
-      stage_node(planned_field, planned_level, planned_node, planned_boundaries);
-    end
-    wait_ring_drained();
-    key_density = with_core ? 60 : 0;
-    onset_commands = 1;
-    fork
-      begin
-        ring_cycles(2);
-        timed_command(code);
-      end
-      begin
-        ring_cycles(offset + 2);
-        ring_reset(4);
-      end
-      if (with_core) begin
-        @(negedge ring_rst_n);
-        core_reset(8);
-      end
-    join
-    onset_commands = 0;
-    if (ring_queue.size())
-      fail("bench: the command was not sent");
-    core_cycles(80);
-
-    // ring side cleared, busy low
-    ring_read(REG_STATUS, value);
-    ring_read(REG_CORE_FLAGS, value);
-    ring_read(REG_REFUSED, value);
-    ring_read(REG_TARGET, value);
-    ring_read(REG_DATA0, value);
-
-    stop_keys();
-    if (with_core) begin
-      snapshot();
-      if (snap_flags.value[0] !== 1'b1)
-        fail($sformatf("command %0d, both resets at ring edge %0d: tables-invalid not set", code, offset));
-      command(CMD_CLEAR_INVALID);
-      relax_slots = 0;
-    end
-    resolve_with_probes();
-    snapshot();
-    run_keys(40, 100);
-  endtask
-
   task automatic test_core_reset();
     logic [31:0] value;
     start_up();
@@ -2229,15 +2412,19 @@ module classifier_tb;
       relax_slots = 0;
       run_keys(150, 100);
     end
-
-    // rst_n at each clk edge of a write and of a snapshot handshake
-    for (int offset = -2; offset <= last_core_offset(CMD_WRITE); offset++)
-      core_reset_case(CMD_WRITE, offset);
-    for (int offset = -2; offset <= last_core_offset(CMD_SNAPSHOT); offset++)
-      core_reset_case(CMD_SNAPSHOT, offset);
     snapshot();
     read_check(REG_BIST_DONE, 0, "BIST done after core reset");
     check_counters("core reset");
+
+    sweep_core_reset(CMD_WRITE);
+    check_counters("core reset sweep");
+  endtask
+
+  task automatic test_core_reset_snapshot();
+    start_up();
+    load_tables(6, 3, 24);
+    sweep_core_reset(CMD_SNAPSHOT);
+    check_counters("core reset sweep");
   endtask
 
   task automatic test_ring_reset();
@@ -2263,11 +2450,9 @@ module classifier_tb;
       fail("bench: default action moved");
     run_keys(200, 100);
 
-    // ring reset at each ring cycle of a write and of a snapshot handshake
-    for (int offset = -2; offset <= 14; offset++)
-      ring_reset_case(CMD_WRITE, offset, 0);
-    for (int offset = -2; offset <= 14; offset++)
-      ring_reset_case(CMD_SNAPSHOT, offset, 0);
+    // ring reset at each ring edge of a write and of a snapshot handshake
+    sweep_ring_reset(CMD_WRITE);
+    sweep_ring_reset(CMD_SNAPSHOT);
 
     // a write waiting behind back-to-back keys is cut off; the next command must not take its acknowledge
     prepare_free_write(1);
@@ -2405,11 +2590,8 @@ module classifier_tb;
       run_keys(200, 100);
     end
 
-    // both resets at their shortest, at each ring cycle of a write and of a snapshot handshake
-    for (int offset = -2; offset <= done_ring_edge(CMD_WRITE) + 1; offset++)
-      ring_reset_case(CMD_WRITE, offset, 1);
-    for (int offset = -2; offset <= done_ring_edge(CMD_SNAPSHOT) + 1; offset++)
-      ring_reset_case(CMD_SNAPSHOT, offset, 1);
+    sweep_both_resets(CMD_WRITE);
+    sweep_both_resets(CMD_SNAPSHOT);
   endtask
 
   task automatic test_handshake();
@@ -2507,6 +2689,7 @@ module classifier_tb;
       "bist": test_bist();
       "edges": test_edges();
       "core_reset": test_core_reset();
+      "core_reset_snapshot": test_core_reset_snapshot();
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
       "handshake": test_handshake();
