@@ -120,7 +120,7 @@ The block has one supply, VDD at 0.70 V, and ground VSS. Bump centres are at (25
 
 Each pad is a 16 um square on M9, centred on its bump and slotted into five vertical stripes of 2.0 um at a 3.5 um pitch, joined by bars along its top and bottom edges, because the deck allows no M9 shape wider than 2.0 um. The stripes meet the block's M8 straps under them through V8 arrays. The package's bump lands on the whole footprint and joins every stripe. ``bump_plan.txt`` gives the geometry, and ``bump_pads.csv`` every shape.
 
-The specification limits static IR drop to 3% of 0.70 V per rail at 1.25 times the peak workload's power, measured from the bumps to the cells of every partition instance. The share of each level is given in Plan, section IR budget, and ``instances.rpt`` gives the top's drop at each instance's pins, the partition's own drop and their sum (at most 8.44 mV, 1.21%, in top-ir-02). Drop in the package and in the chip ahead of the bumps is outside that limit. The block draws 108.2 mW at the peak workload at TT (top-so2), of which the SRAM macros draw 69.6 mW by the specification's per-instance figures.
+The specification limits static IR drop to 3% of 0.70 V per rail at 1.25 times the peak workload's power, measured from the bumps to the cells of every partition instance. The share of each level is given in Plan, section IR budget, and ``instances.rpt`` gives the top's drop at each instance's pins, the partition's own drop and their sum (at most 8.70 mV, 1.24%, in top-ir-03). Drop in the package and in the chip ahead of the bumps is outside that limit. The block draws 108.1 mW at the peak workload at TT (top-so3), of which the SRAM macros draw 69.6 mW by the specification's per-instance figures.
 
 Memory BIST
 -----------

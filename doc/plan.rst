@@ -387,7 +387,7 @@ Bumps are on a 50 um pitch with centres at (25 + 50i, 25 + 50j) um from the die'
      - Use
    * - M9
      - vertical
-     - a pad a bump in a 16 um footprint, drawn as five 2.0 um stripes joined by 2.0 um bars, since M9 may be no wider than 2.0 um; four strap pairs in each 34 um gap between pad columns, straps 2.0 um wide, 1.75 um clear of the pads (top-14)
+     - a pad a bump in a 16 um footprint, drawn as five 2.0 um stripes joined by bars of 1.5 x 2.0 um, since M9 may be no wider than 2.0 um; four strap pairs in each 34 um gap between pad columns, straps 2.0 um wide, 1.75 um clear of the pads (top-14)
    * - M8
      - horizontal
      - strap pairs every 6.25 um, eight between two bump rows and two straps of each net under a pad, straps 2.0 um wide and 1.0 um apart, each pad joined by vias to the straps of its own net only
@@ -430,17 +430,17 @@ The specification limits static drop to 3% of 0.70 V (21.0 mV) per rail at every
    * - top, whole die, at the workload's power
      - 2.0%
      - 14.0
-     - 0.974%
-     - top-so2
+     - 0.967%
+     - top-so3
    * - sum at each instance, at 1.25 times the peak power
      - 3.0%
      - 21.0
-     - at most 8.44 mV (1.21%), table below
-     - top-ir-02
+     - at most 8.70 mV (1.24%), table below
+     - top-ir-03
 
-The sum at each instance is the project's own IR check (``classifier_ir``). It solves the top's grid on the routed top, fed at the 48 bump pads, with every top cell at 1.25 times its power in the workload run of top-so2 (24.38 mW in all), each rule memory at 1.25 x 4.8 mW, and each partition at 1.25 times its own run's 17.37 mW (ft-08). It reads the top's worst drop on that instance's M5 pins, cut into segments of about 12 um, and adds the partition's own worst drop of ft-08 multiplied by 1.25. M8 and M9, which the platform leaves without resistance, take M7's resistance per length. The check fails where any sum is over 3%.
+The sum at each instance is the project's own IR check (``classifier_ir``). It solves the top's grid on the routed top, fed at the 48 bump pads, with every top cell at 1.25 times its power in the workload run of top-so3 (24.22 mW in all), each rule memory at 1.25 x 4.8 mW, and each partition at 1.25 times its own run's 17.37 mW (ft-08). It reads the top's worst drop on that instance's M5 pins, cut into segments of about 12 um, and adds the partition's own worst drop of ft-08 multiplied by 1.25. M8 and M9, which the platform leaves without resistance, take M7's resistance per length. The check fails where any sum is over 3%.
 
-.. list-table:: Drop at each instance at 1.25 times the peak power (top-ir-02)
+.. list-table:: Drop at each instance at 1.25 times the peak power (top-ir-03)
    :header-rows: 1
 
    * - Instance
@@ -448,16 +448,16 @@ The sum at each instance is the project's own IR check (``classifier_ir``). It s
      - VSS top / own / sum (mV)
    * - ``u_field_0``
      - 3.82 / 1.11 / 4.93
-     - 5.84 / 1.51 / 7.35
+     - 5.98 / 1.51 / 7.50
    * - ``u_field_1``
-     - 7.33 / 1.11 / 8.44
-     - 3.48 / 1.51 / 4.99
+     - 7.59 / 1.11 / 8.70
+     - 3.62 / 1.51 / 5.13
    * - ``u_field_2``
-     - 3.70 / 1.11 / 4.81
-     - 3.24 / 1.51 / 4.75
+     - 3.68 / 1.11 / 4.79
+     - 3.33 / 1.51 / 4.85
    * - ``u_field_3``
-     - 3.32 / 1.11 / 4.43
-     - 3.39 / 1.51 / 4.90
+     - 3.28 / 1.11 / 4.39
+     - 3.48 / 1.51 / 5.00
 
 The top takes most of the budget because it carries the whole block's current from 24 bumps of each net down through four layers. A cell in a partition is at most about 2.4 um along an M5 strap from the nearest M6 strap of the top, so the partition's own drop is small. The worst sum lies at the north-west corner of ``u_field_1``, where the nearest bump is a VSS one.
 
@@ -525,15 +525,15 @@ Size
      - 19,704
      - ft-08
    * - top's own
-     - 16,918
-     - 35,360
-     - top-so2
+     - 16,914
+     - 35,304
+     - top-so3
    * - block: four partitions and the top
-     - 74,086
-     - 114,176
-     - ft-08, top-so2
+     - 74,082
+     - 114,120
+     - ft-08, top-so3
 
-Synthesized cells are those of the netlist from synthesis, before scan, the clock tree and repair. Placed cells are the logic of the routed layout: the synthesized cells with scan, the clock trees, the repair buffers and the tie cells (20 a partition, 32 at the top). Taps, fill and decap cells are not counted, and neither are the 24 macros nor, at the top, the four partition instances. The routed layouts also hold 2,920 taps, 11,124 fill and 28,040 decap cells a partition, and 10,497 taps, 18,238 fill and 89,310 decap cells at the top.
+Synthesized cells are those of the netlist from synthesis, before scan, the clock tree and repair. Placed cells are the logic of the routed layout: the synthesized cells with scan, the clock trees, the repair buffers and the tie cells (20 a partition, 32 at the top). Taps, fill and decap cells are not counted, and neither are the 24 macros nor, at the top, the four partition instances. The routed layouts also hold 2,920 taps, 11,124 fill and 28,040 decap cells a partition, and 10,497 taps, 17,627 fill and 88,861 decap cells at the top.
 
 The plan's first estimate was 24,000 cells a partition and 17,000 for the top's own logic, counted at the first synthesis. The top came in at its estimate. The partition synthesizes to 14,292 cells and 2,276 um2 of standard cells, against 24,000 cells and about 3,400 um2, with ``LEAF_INTERVALS`` at 4,096, the largest value that the requirements accept. The estimate was not broken down by part, so the difference can only be placed against the measured netlist:
 
@@ -552,8 +552,8 @@ The plan now takes the measured size: 14,300 synthesized cells a partition, 17,0
      - Run
    * - SLVT share
      - at most 28% of cells at each level
-     - partition 5.4%, top 11.4%
-     - own SLVT check on ft-08 and top-so2
+     - partition 5.4%, top 10.9%
+     - own SLVT check on ft-08 and top-so3
 
 LVT cells are not limited.
 

@@ -37,3 +37,5 @@ top-so2,classifier,2026-12-25,8811445,signoff,36.0,0,9.4,,0,4609,76.4,"whole sig
 ft-08,field_tree,2026-12-25,f55430f,signoff,41.5,0,14.5,,0,10505,52.9,"whole sign-off under the specification's frozen outline: SIGNOFF PASS, goals pass on both die-area bounds; figures equal ft-07"
 top-ir-02,classifier,2026-12-25,c3789d0,ir,,,,,,,,"IR at each partition instance at 1.25 times the peak: worst sum 8.44 mV (1.21%) on VDD at u_field_1, against 21.0 mV"
 flat-02,classifier,2026-12-25,cf005de,flat,34.0,0,9.4,,,,,"flat timing one corner a session: hold +10.10 ps slow and +9.39 ps fast, equal to the top's sign-off; none of the 20 worst paths crosses a partition boundary"
+top-so3,classifier,2026-12-25,f27f281,signoff,33.8,0,10.0,,0,4655,76.4,"top rebuilt after the command core's acknowledge change; whole sign-off with --record passes all but levels (the partition's run predates the change); ECO swaps one driver to SLVT"
+top-ir-03,classifier,2026-12-25,f27f281,ir,,,,,,,,"IR at each partition instance at 1.25 times the peak on top-so3: worst sum 8.70 mV (1.24%) on VDD at u_field_1"
