@@ -3,7 +3,7 @@ Integration
 
 The classifier is handed over as one hardened block, ``classifier``, which contains four placed instances of the hardened partition ``field_tree``. The chip sees only the top's ports, outline and bumps. Its ports, registers and reset behaviour are specified in Interface, and its structure and budgets in Plan.
 
-This is release 1.0 of the block. Its views, figures and run records come from one commit, which the release notes and the hand-off package's ``MANIFEST`` name.
+This is release 1.0 of the block, at commit e813560. Its views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.0, whose hand-off package's ``MANIFEST`` names the same commit. The release notes give its figures.
 
 Views
 -----
@@ -15,7 +15,7 @@ GDS      top, partition                      layout, the top's with partitions a
 LEF      top, partition                      abstract: outline, pins, blockages
 Liberty  top, partition   SS, TT, FF         timing model
 netlist  top, partition                      Verilog after scan stitching
-SPEF     top, partition   SS, TT, FF         extracted parasitics
+SPEF     top, partition   SS, TT, FF         extracted parasitics (one file a corner; the three are equal, since the kit has one set of RC rules)
 SDC      top, partition   func, shift, bist  constraints by mode
 =======  ===============  =================  ===================================================
 

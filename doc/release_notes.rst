@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the ACL range classifier for ASAP7 at 0.943 ns (1.06 GHz), laid out at full size and taken through sign-off at both levels: the top ``classifier`` and the partition ``field_tree``, which the top places four times. The figures below come from the sign-off runs ft-08 (partition) and top-so3 (top) and the project's own checks on those layouts. The release run, rel-1.0, rebuilds the release commit from a clean checkout with ``make signoff``, in which the sign-off command runs with ``--release`` at each level, and its record in ``runs/`` compares each figure with these.
+Release 1.0 is the ACL range classifier for ASAP7 at 0.943 ns (1.06 GHz), laid out at full size and taken through sign-off at both levels: the top ``classifier`` and the partition ``field_tree``, which the top places four times. The release commit is e813560. Its figures come from the release run, rel-1.0, which rebuilt that commit from a fresh clone with ``make signoff``: the sign-off command gave SIGNOFF PASS with ``--release`` at both levels, every own check passed, and every figure equalled that of the earlier runs ft-08 (partition) and top-so3 (top), whose layouts it rebuilt exactly.
 
 Contents
 ~~~~~~~~
@@ -36,6 +36,8 @@ The hand-off package holds, for each level, the GDS, LEF, Liberty at SS, TT and 
 Figures
 ~~~~~~~
 
+Each figure below was measured again in rel-1.0 and equals that of the run named beside it.
+
 .. list-table::
    :header-rows: 1
 
@@ -43,10 +45,10 @@ Figures
      - Partition
      - Top
      - Run
-   * - sign-off verdict
-     - SIGNOFF PASS
-     - every check passed but levels, which the release run settles
-     - ft-08, top-so3
+   * - sign-off verdict, ``--release``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+     - rel-1.0
    * - setup slack at SS
      - +41.5 ps
      - +33.8 ps
@@ -92,4 +94,4 @@ The fakeram views are typical only, so macro timing and power are estimates. The
 Rebuilding
 ~~~~~~~~~~
 
-A clean checkout of the release commit rebuilds every result with ``make signoff``, given the tools of the README. It synthesizes, lays out and finishes both levels, writes the committed views again, runs the sign-off command with ``--release`` at each level (which holds the committed views and the recorded figures to the rebuild), runs the project's own checks and writes the hand-off package. The release run's record gives its time and its figures.
+A clean checkout of the release commit rebuilds every result with ``make signoff``, given the tools of the README, in 45 minutes on a machine of 15 cores in rel-1.0. It synthesizes, lays out and finishes both levels, writes the committed views again, runs the sign-off command with ``--release`` at each level (which holds the committed views and the recorded figures to the rebuild), runs the project's own checks and writes the hand-off package. The record of rel-1.0 in ``runs/`` gives its steps, excerpts of both sign-off reports, the hand-off ``MANIFEST`` and each README figure beside the rebuilt one. The three SPEF files of a level are equal, since the kit has one set of RC rules for every corner.

@@ -190,7 +190,7 @@ The syndrome range check of the decoders is seen at the ports only for words in 
 
 Sign-off's rtl check left 930 of 14,229 compare points of the partition to 20,000 random cycles instead of a proof (ft-07).
 
-The DRC deck is run on a sample of the layout. The kit has no sign-off deck, so sign-off runs the flow's KLayout deck on 10 um windows: 45 of the partition's 225 (ft-08) and 258 of the top's 1,290 (top-so2). The top's windows, with the margin that each cut keeps, overlap 45 of the 48 bump pads, most of them in part, so no pad was checked whole. No marker fell in a rule that a stock block keeps clean. The markers of the rules that stock blocks also break are not judged:
+The DRC deck is run on a sample of the layout. The kit has no sign-off deck, so sign-off runs the flow's KLayout deck on 10 um windows: 45 of the partition's 225 (ft-08) and 258 of the top's 1,290 (top-so2). The top's windows, with the margin that each cut keeps, overlap 45 of the 48 bump pads, most of them in part, so no pad was checked whole. No marker fell in a rule that a stock block keeps clean. The markers of the rules that stock blocks also break are not judged. In the release run rel-1.0 the same window counts gave 19,143 such markers in the partition and 553,774 in the top, in the same rules as below; its record gives them by rule. The counts of the runs before:
 
 .. list-table::
    :header-rows: 1

@@ -39,3 +39,5 @@ top-ir-02,classifier,2026-12-25,c3789d0,ir,,,,,,,,"IR at each partition instance
 flat-02,classifier,2026-12-25,cf005de,flat,34.0,0,9.4,,,,,"flat timing one corner a session: hold +10.10 ps slow and +9.39 ps fast, equal to the top's sign-off; none of the 20 worst paths crosses a partition boundary"
 top-so3,classifier,2026-12-25,f27f281,signoff,33.8,0,10.0,,0,4655,76.4,"top rebuilt after the command core's acknowledge change; whole sign-off with --record passes all but levels (the partition's run predates the change); ECO swaps one driver to SLVT"
 top-ir-03,classifier,2026-12-25,f27f281,ir,,,,,,,,"IR at each partition instance at 1.25 times the peak on top-so3: worst sum 8.70 mV (1.24%) on VDD at u_field_1"
+rel-1.0,field_tree,2026-12-25,e813560,release,41.5,0,14.5,,0,10505,52.9,"release 1.0 rebuilt by make signoff from a fresh clone: signoff --release SIGNOFF PASS (30 passed, rebuilt 4/4, goals 2/2, record 16/16); figures equal ft-08"
+rel-1.0,classifier,2026-12-25,e813560,release,33.8,0,10.0,,0,4655,76.4,"release 1.0 rebuilt by make signoff from a fresh clone: signoff --release SIGNOFF PASS (31 passed, levels, rebuilt, goals 3/3, record 18/18); own checks and hand-off pass; figures equal top-so3, 45 minutes"
