@@ -6,7 +6,7 @@ include tools/tools.mk
 -include flow/classifier/classifier.mk
 
 .PHONY: all views field_tree field_tree_synth field_tree_floorplan field_tree_place field_tree_cts \
-	field_tree_grt field_tree_route field_tree_final field_tree_views field_tree_picture field_tree_check
+	field_tree_spares field_tree_grt field_tree_route field_tree_final field_tree_views field_tree_picture field_tree_check
 all: field_tree_place
 
 RTL_FILES := rtl/classifier_pkg.sv $(filter-out rtl/classifier_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -61,9 +61,23 @@ field_tree_floorplan: views field_tree_synth
 		cp $(FIELD_SDC) $(FIELD_RESULTS)/1_2_yosys.sdc && \
 		$(FIELD_FLOW) do-1_synth do-floorplan)
 
-field_tree_place: field_tree_floorplan
+# spare-cell clusters: 2% of the placed logic in clusters of 11, and more where a row area would be over
+# 19 um from one (Plan, Spare cells)
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+SPARE_LEFS := $(foreach vt,L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_REACH := 19.0
+spare_plan = python3 scripts/spare_cells.py plan --def $(1) --lef $(SPARE_LEFS) --clusters $(2) --reach $(SPARE_REACH) \
+	--edge 0.2 --out $(3)
+FIELD_SPARE_CLUSTERS := 36
+field_tree_spares: field_tree_floorplan
+	$(call staged,$(FIELD)/stamps/spares.sha256,$(FIELD_RESULTS)/2_floorplan.odb scripts/spare_cells.py $(MAKE_INPUTS), \
+		mkdir -p $(FIELD)/floorplan $(FIELD)/spares && \
+		$(call write_stage_def,$(FIELD_RESULTS)/2_floorplan.odb,$(FIELD)/floorplan/field_tree.def) && \
+		$(call spare_plan,$(FIELD)/floorplan/field_tree.def,$(FIELD_SPARE_CLUSTERS),$(FIELD)/spares/plan.csv))
+
+field_tree_place: field_tree_spares
 	$(call staged,$(FIELD)/stamps/place.sha256,$(FIELD_RESULTS)/2_floorplan.odb flow/field_tree/scan_stitch.tcl \
-		$(FIELD_FLOW_INPUTS), \
+		$(FIELD)/spares/plan.csv scripts/spare_place.tcl scripts/spare_lock.tcl $(FIELD_FLOW_INPUTS), \
 		$(FIELD_FLOW) do-place && mkdir -p $(FIELD)/place && $(call write_stage_def,$(FIELD_RESULTS)/3_place.odb,$(FIELD)/place/field_tree.def))
 
 field_tree_cts: field_tree_place

@@ -1,4 +1,4 @@
-.PHONY: classifier_outline classifier_bumps classifier_synth classifier_floorplan classifier_place classifier_cts \
+.PHONY: classifier_outline classifier_bumps classifier_synth classifier_floorplan classifier_spares classifier_place classifier_cts \
 	classifier_grt classifier_route classifier_eco classifier_final classifier_views classifier_picture classifier_ir classifier_ir_selftest \
 	classifier_early
 
@@ -56,10 +56,17 @@ classifier_floorplan: views classifier_synth classifier_bumps
 		mkdir -p $(TOP)/floorplan && \
 		$(call write_stage_def,$(TOP_RESULTS)/2_floorplan.odb,$(TOP)/floorplan/classifier.def))
 
-# placement, with the scan chains stitched after the first global placement
-classifier_place: classifier_floorplan
+# spare-cell clusters; the top's strips and channels take more clusters than 2% of its logic would give
+TOP_SPARE_CLUSTERS := 64
+classifier_spares: classifier_floorplan
+	$(call staged,$(TOP)/stamps/spares.sha256,$(TOP)/floorplan/classifier.def scripts/spare_cells.py $(MAKE_INPUTS), \
+		mkdir -p $(TOP)/spares && \
+		$(call spare_plan,$(TOP)/floorplan/classifier.def,$(TOP_SPARE_CLUSTERS),$(TOP)/spares/plan.csv))
+
+# placement, with the scan chains stitched after the first global placement and the spares placed after the second
+classifier_place: classifier_spares
 	$(call staged,$(TOP)/stamps/place.sha256,$(TOP_RESULTS)/2_floorplan.odb flow/classifier/scan_stitch.tcl \
-		$(TOP_FLOW_INPUTS), \
+		$(TOP)/spares/plan.csv scripts/spare_place.tcl scripts/spare_lock.tcl $(TOP_FLOW_INPUTS), \
 		$(TOP_FLOW) do-place > $(TOP)/place.log 2>&1 && \
 		mkdir -p $(TOP)/place && \
 		$(call write_stage_def,$(TOP_RESULTS)/3_place.odb,$(TOP)/place/classifier.def))

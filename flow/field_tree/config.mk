@@ -48,6 +48,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FIELD_FLOW_DIR)/scan_stitch.tcl
 export FIELD_SCAN_CHAINS = 20
 export FIELD_SCAN_CHAIN_LIMIT = 300
 
+# spare cells: placed after global placement, locked after detailed placement
+export SPARE_PLAN = $(FIELD_BUILD)/spares/plan.csv
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/spare_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/scripts/spare_lock.tcl
+
 # clock tree and repair
 # the macros' clock pins come off the clock net for the tree and are fed afterwards by buffers of their own at
 # the leaf level, so they are clocked with the registers and not ahead of them by a macro tree of their own

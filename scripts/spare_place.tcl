@@ -1,0 +1,51 @@
+# spare-cell clusters from the plan, inputs tied low by the cluster's own tie cell
+# Repair and resizing leave dont_touch cells alone. Spare flops stay free of it, because a dont_touch flop
+# stops the tree builder; they sit on no timing path, so repair has no reason to touch them.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set plan [open $::env(SPARE_PLAN)]
+gets $plan header
+set cells {}
+while {[gets $plan line] >= 0} {
+  lassign [split $line ,] cluster name kind master x y orient
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "spare $name: no master $master"
+  }
+  $inst setOrient [dict get {N R0 FS MX S R180 FN MY} $orient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict lappend cells $cluster [list $inst $kind]
+}
+close $plan
+
+dict for {cluster members} $cells {
+  set tie_net [odb::dbNet_create $block [format spare_c%02d_low $cluster]]
+  foreach member $members {
+    lassign $member inst kind
+    if {$kind eq "tielo"} {
+      [$inst findITerm L] connect $tie_net
+      continue
+    }
+    if {$kind eq "tiehi"} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $tie_net
+      }
+    }
+  }
+}
+global_connect
+
+dict for {cluster members} $cells {
+  foreach member $members {
+    lassign $member inst kind
+    if {$kind ne "flop"} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+puts "spare cells: [llength [concat {*}[dict values $cells]]] in [dict size $cells] clusters"
