@@ -47,7 +47,8 @@ own_slvt:
 	$(MAKE) --no-print-directory slvt_share SLVT_LAYOUTS="$(FIELD)/final/field_tree.def $(BUILD)/classifier/final/classifier.def"
 
 own_clock:
-	$(MAKE) --no-print-directory clock_tree CLOCK_ODB=$(FIELD_FINAL_ODB)
+	$(MAKE) --no-print-directory clock_tree CLOCK_RUN="$(HANDOFF_RUN)"
+	$(MAKE) --no-print-directory clock_tree_selftest
 
 own_flat:
 	$(MAKE) --no-print-directory flat_timing FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/classifier/layout/final.v \

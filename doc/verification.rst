@@ -150,8 +150,8 @@ These checks run beside sign-off, from the Makefile. The last column gives the b
      - a layout of 75% SLVT
    * - clock-tree figures
      - ``clock_tree``
-     - latency and skew of the partition's tree at each corner, and its cell count
-     - a database without a tree
+     - insertion delay and skew at the flops, memories, clock gates and partition pins of both levels at SS and FF, from the routed layouts with sign-off's parasitics, against the budgets of Plan, section Clock tree
+     - a clock leaf with 100 times its capacitance, and a top without the partition's figures
    * - flat timing
      - ``flat_timing``
      - the top and its four partitions timed flat in every mode, each partition with its own parasitics
