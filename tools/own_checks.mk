@@ -79,27 +79,59 @@ slvt_share_selftest:
 		echo "selftest failed: a layout of 75% SLVT passed"; exit 1; fi
 	@echo "selftest passed: the SLVT-heavy layout is reported"
 
-# clock tree figures of a database after the tree is built
-CLOCK_ODB ?= $(FIELD_RESULTS)/4_cts.odb
-CLOCK_SDC ?= constraints/field_tree/func.sdc
-CLOCK_RC ?= flow/field_tree/rc.tcl
-CLOCK_MACRO_LIBS ?= $(BUILD)/views/fakeram7_64x256.lib $(BUILD)/views/fakeram_256x128.lib
-clock_tree_run = CLOCK_ODB=$(1) CLOCK_SDC=$(CLOCK_SDC) CLOCK_RC=$(CLOCK_RC) CLOCK_NAME=clk \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MACRO_LIBS="$(CLOCK_MACRO_LIBS)" \
-	$(LAYPNR) -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/clock_tree.tcl > $(OWN)/clock/$(2).log 2>&1
+# clock tree figures of both levels at SS and FF, from the routed databases and sign-off's parasitics
+# One corner runs in a session of its own, and the partition before the top, whose partition pins take the
+# partition's own insertion delay from its figures at the same corner.
+CLOCK := $(OWN)/clock
+CLOCK_CORNERS ?= SS FF
+CLOCK_FIELD_ODB ?= $(FIELD_RESULTS)/6_final.odb
+CLOCK_TOP_ODB ?= $(TOP_ECO)/6_final.odb
+CLOCK_PARASITICS ?= $(BUILD)/signoff
+CLOCK_FIELD_LIBS := $(BUILD)/views/fakeram7_64x256.lib $(BUILD)/views/fakeram_256x128.lib
+clock_role = $(if $(filter FF,$(1)),fast,slow)
+clock_top_libs = $(BUILD)/views/fakeram7_256x256.lib $(FIELD_VIEWS)/field_tree_$(call clock_role,$(1)).lib
+
+# $(1) level, $(2) corner, $(3) database, $(4) parasitics, $(5) views, $(6) figures, $(7) partition figures, $(8) log
+clock_tree_run = READ_CORNERS=$(call clock_role,$(2)) CLOCK_CORNER=$(2) CLOCK_LEVEL=$(1) CLOCK_ODB=$(3) \
+	CLOCK_SPEF=$(4) CLOCK_SDC=constraints/$(1)/func.sdc CLOCK_FIGURES=$(strip $(6)) CLOCK_PARTITION_FIGURES=$(7) \
+	CLOCK_PARTITIONS="$(if $(filter classifier,$(1)),u_field_0 u_field_1 u_field_2 u_field_3)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MACRO_LIBS="$(5)" \
+	$(LAYPNR) -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/clock_tree.tcl > $(8) 2>&1
+
+# $(1) level, $(2) corner, $(3) database, $(4) views
+clock_out = $(CLOCK)/$(1)_$(2)
+clock_tree_level = $(call clock_tree_run,$(1),$(2),$(3),$(CLOCK_PARASITICS)/$(1)/parasitics/$(2).spef,$(4),\
+	$(call clock_out,$(1),$(2)).tsv,$(call clock_out,field_tree,$(2)).tsv,$(call clock_out,$(1),$(2)).log) && \
+	sed -n '/^clock tree of/,$$p' $(call clock_out,$(1),$(2)).log || { tail -8 $(call clock_out,$(1),$(2)).log; failed=1; }
 
 clock_tree:
-	@test -f $(CLOCK_ODB) || { echo "no database $(CLOCK_ODB), run make field_tree_cts"; exit 1; }
-	@mkdir -p $(OWN)/clock
-	@$(call clock_tree_run,$(CLOCK_ODB),clock_tree) || { tail -5 $(OWN)/clock/clock_tree.log; exit 1; }
-	@sed -n '/^corner/,$$p' $(OWN)/clock/clock_tree.log
+	@for input in $(CLOCK_FIELD_ODB) $(CLOCK_TOP_ODB) $(CLOCK_FIELD_LIBS) $(call clock_top_libs,SS) \
+		$(call clock_top_libs,FF) $(foreach level,field_tree classifier,$(foreach corner,$(CLOCK_CORNERS),\
+		$(CLOCK_PARASITICS)/$(level)/parasitics/$(corner).spef)); do \
+		test -f $$input || { echo "clock_tree: missing input $$input"; exit 1; }; done
+	@mkdir -p $(CLOCK) && rm -f $(CLOCK)/*.tsv
+	@failed=0; $(foreach corner,$(CLOCK_CORNERS), \
+		$(call clock_tree_level,field_tree,$(corner),$(CLOCK_FIELD_ODB),$(CLOCK_FIELD_LIBS)); \
+		$(call clock_tree_level,classifier,$(corner),$(CLOCK_TOP_ODB),$(call clock_top_libs,$(corner)));) \
+	python3 scripts/clock_table.py --run "$(CLOCK_RUN)" $(CLOCK) > $(CLOCK)/table.rst || failed=1; \
+	if [ $$failed = 1 ]; then echo "clock_tree: fail"; exit 1; fi; echo "clock_tree: pass, table in $(CLOCK)/table.rst"
 
-# the placed database, which has no tree yet
+# run name for the table of the plan
+CLOCK_RUN ?= manual
+
+# a partition whose first clock leaf carries 100 times its capacitance, and a top without the partition's figures
+SLOW_LEAF = $(CLOCK)/selftest/slow_leaf
 clock_tree_selftest:
-	@mkdir -p $(OWN)/clock
-	@if $(call clock_tree_run,$(FIELD_RESULTS)/3_place.odb,selftest); then \
-		echo "selftest failed: a database without a tree passed"; exit 1; fi
-	@grep -q "no clock tree" $(OWN)/clock/selftest.log && echo "selftest passed: the missing tree is reported"
+	@mkdir -p $(CLOCK)/selftest
+	@python3 tests/clock/slow_leaf.py $(CLOCK_PARASITICS)/field_tree/parasitics/SS.spef $(SLOW_LEAF).spef
+	@if $(call clock_tree_run,field_tree,SS,$(CLOCK_FIELD_ODB),$(SLOW_LEAF).spef,$(CLOCK_FIELD_LIBS),$(SLOW_LEAF).tsv,,$(SLOW_LEAF).log); then \
+		echo "selftest failed: the slow leaf passed"; exit 1; fi
+	@grep "^over budget: flops" $(SLOW_LEAF).log && echo "selftest passed: the slow leaf is reported"
+	@rm -f $(SLOW_LEAF).spef
+	@if $(call clock_tree_run,classifier,SS,$(CLOCK_TOP_ODB),$(CLOCK_PARASITICS)/classifier/parasitics/SS.spef,$(call clock_top_libs,SS),$(CLOCK)/selftest/top.tsv,$(CLOCK)/selftest/absent.tsv,$(CLOCK)/selftest/top.log); then \
+		echo "selftest failed: the top passed without the partition's figures"; exit 1; fi
+	@grep -q "no partition figures" $(CLOCK)/selftest/top.log && \
+		echo "selftest passed: the missing partition figures are reported"
 
 # flat timing of the top and its four partitions, each partition with its own copy of the parasitics
 FLAT := $(OWN)/flat
