@@ -188,7 +188,65 @@ Survivor 100 of the partition's mutants check (the write step of a BIST engine t
 
 The syndrome range check of the decoders is seen at the ports only for words in macros. INJECT inverts at most two positions: one gives a syndrome from 1 to 232, or 0 for the parity bit, and two read as a double error whatever the syndrome. A word in flops (tree levels 0 and 1) can therefore never show an odd-weight error with a syndrome above 232. In macros the bist run adds a planted stuck bit to two injected errors, which reaches the check at levels 2 and 3. No rule macro carries a stuck bit, so the check of the rule entries' decoder is not reached.
 
-Sign-off's rtl check left 930 of 14,229 compare points of the partition to 20,000 random cycles instead of a proof (ft-07).
+Sign-off's rtl check does not prove every compare point. The points that it leaves undecided rest on 64 random runs of 20,000 cycles, which found no difference from the RTL. In the release run rel-1.0 these were 931 of the partition's 14,229 points and 444 of the top's 16,558 (930 of 14,229 in ft-07). All of them lie in the SEC-DED decoders and encoders and in the tree's boundary compares. The table below is printed by ``scripts/rtl_points.py`` from each level's sign-off report and its list of undecided points:
+
+.. code-block:: sh
+
+   python3 scripts/rtl_points.py --run RUN build/signoff/field_tree build/signoff/classifier
+
+.. list-table:: Compare points left to random cycles (rel-1.0)
+   :header-rows: 1
+
+   * - Level
+     - Logic
+     - Points
+     - Registers and pins
+   * - ``field_tree``
+     - ``field_tree``, ``secded_decode`` of the level-0 word or the write codeword, into the corrected copy
+     - 226
+     - ``level0_copy``, ``level0_copy_corrected``, ``level0_copy_uncorrectable``
+   * - ``field_tree``
+     - ``field_tree``, ``secded_decode`` of the level-1 word (E3 to E4)
+     - 226
+     - ``corrected_e4``, ``error_e4``, ``word1_e4``
+   * - ``field_tree``
+     - ``field_tree``, ``secded_decode`` of the level-2 word (E6 to E7)
+     - 226
+     - ``corrected_e7``, ``error_e7``, ``word2_e7``
+   * - ``field_tree``
+     - ``field_tree``, ``secded_decode`` of the level-3 word (E9 to E10)
+     - 226
+     - ``corrected_e10``, ``error_e10``, ``word3_e10``
+   * - ``field_tree``
+     - ``field_child``, the count of the seven 32-bit boundary compares, into the child registers
+     - 12
+     - ``child0_e2``, ``child1_e5``, ``child2_e8``, ``label_out_label``
+   * - ``field_tree``
+     - ``field_child``, the count of the seven 32-bit boundary compares, straight into a memory address
+     - 15
+     - ``g_bank1.u_level3_bank1.u_sram_high.u_ram/addr_in``, ``g_bank1.u_level3_bank1.u_sram_low.u_ram/addr_in``, ``u_level2.u_ram/addr_in``, ``u_level3_bank0.u_sram_high.u_ram/addr_in``, ``u_level3_bank0.u_sram_low.u_ram/addr_in``
+   * - ``field_tree``
+     - all
+     - 931 of 14,229
+     -
+   * - ``classifier``
+     - ``rule_unit``, ``secded_decode`` of the four candidate entries (E13 to E14)
+     - 428
+     - ``u_rule.corrected_e14``, ``u_rule.entry_e14``, ``u_rule.uncorrectable_e14``
+   * - ``classifier``
+     - ``command_core``, check bits of ``secded_encode`` for a node or two entries, with the ``INJECT`` mask
+     - 16
+     - ``u_command.write_word``
+   * - ``classifier``
+     - all
+     - 444 of 16,558
+     -
+
+The proof gives each SAT call a limit of 3,000 conflicts, as its command line in the check's folder shows, and it closes quickly only where it finds nodes of the netlist equal to nodes of the RTL. The decoders offer none. Each corrected data bit depends on the whole codeword through the overall parity and on the syndrome, whose bits are XOR trees over about half of the word each. Synthesis builds these trees from two-input XOR and XNOR cells, with terms shared among the syndrome bits and in an order different from the RTL's reductions. Wide XOR trees that match only at their outputs are the hard case for a SAT solver, so every corrected data bit and both flags of each decoder run out of conflicts: 224 data bits and two flags at each of the partition's four decoders, and 105 data bits and two flags for each of the top's four candidate entries. The write word of the command core is the same case. Its undecided bits are 16 of the 23 positions that carry check bits, XOR trees over the 224 bits of a node or the 105 bits of an entry, selected by the target table and XORed with the ``INJECT`` mask. The data bits of the write word pass through a mux only and are proved.
+
+The child index of a level is the number of nonzero boundaries at or below the 32-bit field, a sum of seven 32-bit magnitude compares. Synthesis maps the compares into compound AND-OR cells and adds the seven results in another order than the RTL's chain, so here too no inner node matches, and the three bits of each count stay undecided. They are the child registers of levels 0 to 2, the three low label bits (level 3), and the three low address bits of the level-2 and level-3 memories, which take the level-1 and level-2 counts straight from the compare.
+
+No undecided point lies in a retimed or merged register. Every register of the netlist has its clock and reset proved against a register of the RTL, and no ``[[retimed]]`` entry is listed. Sequential depth plays no part either, because each point is the next state of one register or the value at one memory pin, compared from matching states. The same logic is also exercised on the final netlist by the bench's ``ecc`` run, with single and double errors at every level and in every rule way, as part of sign-off's gatesim check.
 
 The DRC deck is run on a sample of the layout. The kit has no sign-off deck, so sign-off runs the flow's KLayout deck on 10 um windows: 45 of the partition's 225 (ft-08) and 258 of the top's 1,290 (top-so2). The top's windows, with the margin that each cut keeps, overlap 45 of the 48 bump pads, most of them in part, so no pad was checked whole. No marker fell in a rule that a stock block keeps clean. The markers of the rules that stock blocks also break are not judged. In the release run rel-1.0 the same window counts gave 19,143 such markers in the partition and 553,774 in the top, in the same rules as below; its record gives them by rule. The counts of the runs before:
 
