@@ -141,6 +141,151 @@ Clock tree
 
 The partition builds its own tree. The top's tree drives the top's flops and the four partition clock pins, and it reads each partition's insertion delay from the partition's timing model. Registers on the two sides of a partition port must see the clock within the skew that sign-off checks at port registers.
 
+The memories' clock pins are taken off the clock net before the tree is built and are fed afterwards through a buffer of their own, so the tree builder does not give them a macro tree that runs ahead of the flops. In the partition that buffer is driven by the net that feeds the nearest leaf buffer (ft-05), so a memory is clocked a little after the flops beside it. At the top it is inserted on the nearest leaf net itself, so a rule memory is clocked one buffer after the flops, 54 to 64 ps after their mean at SS. The top's worst setup path, from a partition's label output to a rule memory's address (+33.8 ps at SS in rel-1.0), is timed with that delay, and it would lose much of it if the rule memories were fed as the partition's memories are.
+
+The figures below come from the project's clock-tree check (``clock_tree``), which reads the routed layout of each level with sign-off's extracted parasitics of the corner, one corner a session. The insertion delay of a clock pin is the mean of its early and late arrival of the rising edge with the 5% derates, as sign-off takes it, and the skew of a group is its largest less its smallest insertion delay. At the top, the arrival at a partition's flops is the top's insertion delay at the partition's clock pin plus the partition's own insertion delay at the same corner. The flops' skew agrees with sign-off's own clock skew figure of each level (17.8 ps and 23.6 ps at SS in rel-1.0).
+
+The budgets are these:
+
+* The flops on one clock at one level, and every flop on ``clk`` in the block (the top's and the partitions' together), lie within 30 ps of each other at SS and at FF. The tree builder aims at 20 ps (``-max_skew``), and the other 10 ps is left for routing and extraction. A group within 30 ps of itself keeps every flop well inside the 47 ps (5% of the period) that sign-off allows a register on a port path from the mean arrival, whichever flop faces the port and on either side of a partition port.
+* A memory's clock pin lies between the mean of its level's flops and 70 ps after it. A memory clocked ahead of the flops would need hold buffers on every input against the memories' 50 ps of hold. A later clock shortens the paths out of the memory, which had 80 ps of setup slack at SS at the top and about 500 ps in the partition (rel-1.0). The 70 ps bound is about one buffer driving a memory's clock pin at SS, the 54 to 64 ps that the rule memories follow their flops by, and a little more.
+* The clock gates and the skew of timed paths have no budget. Their figures are explained below.
+
+.. list-table:: Clock arrival (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - SS
+     - FF
+     - Run
+   * - partition flops, insertion delay
+     -
+     - 208.5 to 226.2
+     - 121.6 to 134.8
+     - rel-1.0
+   * - partition flops, skew
+     - at most 30
+     - 17.8
+     - 13.2
+     - rel-1.0
+   * - partition memories, insertion delay
+     -
+     - 236.4 to 243.4
+     - 133.5 to 140.1
+     - rel-1.0
+   * - partition memories, after the mean of the flops
+     - 0 to 70
+     - 20.0 to 27.0
+     - 5.9 to 12.5
+     - rel-1.0
+   * - partition clock gates, insertion delay
+     -
+     - 94.3 to 114.7
+     - 56.6 to 69.2
+     - rel-1.0
+   * - partition setup skew of timed paths
+     -
+     - 176.7 (flop to clock gate)
+     - 111.7 (flop to clock gate)
+     - rel-1.0
+   * - partition hold skew of timed paths
+     -
+     - 105.2 (flop to clock gate)
+     - 56.7 (flop to clock gate)
+     - rel-1.0
+   * - top flops on ``clk``, insertion delay
+     -
+     - 406.0 to 429.6
+     - 247.8 to 261.1
+     - rel-1.0
+   * - top flops on ``clk``, skew
+     - at most 30
+     - 23.6
+     - 13.3
+     - rel-1.0
+   * - top flops on ``ring_clk``, insertion delay
+     -
+     - 444.7 to 464.2
+     - 256.6 to 279.0
+     - rel-1.0
+   * - top flops on ``ring_clk``, skew
+     - at most 30
+     - 19.5
+     - 22.4
+     - rel-1.0
+   * - rule memories, insertion delay
+     -
+     - 473.0 to 482.6
+     - 282.3 to 286.4
+     - rel-1.0
+   * - rule memories, after the mean of the top's flops
+     - 0 to 70
+     - 54.4 to 64.0
+     - 27.5 to 31.6
+     - rel-1.0
+   * - top clock gates on ``clk``, insertion delay
+     -
+     - 279.0 to 301.0
+     - 174.5 to 186.6
+     - rel-1.0
+   * - top clock gates on ``ring_clk``, insertion delay
+     -
+     - 357.5 to 359.1
+     - 210.2 to 212.0
+     - rel-1.0
+   * - partition clock pins ``u_field_0`` to ``u_field_3``
+     -
+     - 196.5 to 205.1
+     - 122.2 to 129.8
+     - rel-1.0
+   * - partition flops at the top (pin and own insertion delay)
+     -
+     - 404.9 to 431.4
+     - 243.8 to 264.5
+     - rel-1.0
+   * - every flop of the block on ``clk``, skew
+     - at most 30
+     - 26.4
+     - 20.8
+     - rel-1.0
+   * - top setup skew of timed paths on ``clk``
+     -
+     - 291.4 (flop to partition pin)
+     - 184.6 (flop to partition pin)
+     - rel-1.0
+   * - the same with the partition's internal latency
+     -
+     - 193.3 (flop to clock gate)
+     - 120.2 (flop to clock gate)
+     - rel-1.0
+   * - top hold skew of timed paths on ``clk``
+     -
+     - -325.5 (partition pin to memory)
+     - -189.9 (partition pin to memory)
+     - rel-1.0
+   * - the same with the partition's internal latency
+     -
+     - -135.1 (partition pin to memory)
+     - -77.3 (partition pin to memory)
+     - rel-1.0
+   * - top setup skew of timed paths on ``ring_clk``
+     -
+     - 162.8 (flop to clock gate)
+     - 113.5 (flop to clock gate)
+     - rel-1.0
+   * - top hold skew of timed paths on ``ring_clk``
+     -
+     - 67.3 (flop to clock gate)
+     - -50.1 (flop to flop)
+     - rel-1.0
+
+The check prints the table for a new run with ``make clock_tree CLOCK_RUN=NAME``, in ``build/own/clock/table.rst``, and fails when a figure is over its budget or cannot be read.
+
+The skew of timed paths is what the timer reports for the pair of clock pins, joined by a timed path, whose late launch and early capture differ most, with the setup or hold uncertainty and without the part of the tree that the two share. Its worst pairs are not two flops, which is why it is much larger than the flops' skew. In the partition it is a flop (``cfg_level_e1``) and the clock gate of a level-1 word, a check of the gate's enable. A clock gate sits about 120 ps ahead of its flops at SS, by its own delay and the subtree behind it, so that the 233 flops of the word are clocked with the others. That enable path had 349 ps of setup slack at SS in rel-1.0. At the top, as timed, the capturing pin is a partition's clock pin. The partition's timing model counts its internal clock path into the setup and hold arcs at its pins, so that pin is early by the partition's own insertion delay, as intended. Counted with the internal latency that the model gives, the worst setup pair is again a flop and a clock gate (the command core's copy), and the worst hold pair is a partition's flops and a rule memory, which the memory's own buffer clocks later. On ``ring_clk`` the worst pairs are a flop and the clock gate of a ring data word.
+
+An earlier version of the check read 205 to 280 ps at SS in the partition (a spread of 74 ps) and a setup skew of 180 ps. It estimated placement parasitics on the routed layout, which put the late end 13 to 20 ps later than the extracted parasitics do. It took its spread over every clock pin, from the early arrival at a flop of a level-1 word to the late arrival of the falling edge at a level-3 memory, so the spread held the derates and the memories' later clock besides the flops' skew. Its setup skew was the flop and clock gate pair above. The tree was not at fault.
+
 Resets
 ------
 
