@@ -90,10 +90,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  set pin [get_pins -of_objects $inst -filter "direction == input && is_clock"]
-  if {[llength $pin] != 1} {
-    set pin [get_pins [get_full_name $inst]/CLK]
-  }
+  set pin [get_pins [get_full_name $inst]/CLK]
   dict lappend sinks [list gates [clock_of $pin]] [insertion $pin]
 }
 foreach name $partitions {
