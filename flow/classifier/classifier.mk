@@ -107,7 +107,7 @@ classifier_views: classifier_final
 
 classifier_picture: classifier_final
 	$(call staged,$(TOP)/stamps/picture.sha256,$(TOP_FINAL)/classifier.def $(FIELD_VIEWS)/field_tree.lef \
-		flow/classifier/picture.py, \
+		flow/classifier/picture.py scripts/floorplan_picture.py, \
 		LAYOUT_DEF=$(TOP_FINAL)/classifier.def LAYOUT_PNG=$(TOP_FINAL)/classifier.png \
 		PARTITION_LEF=$(FIELD_VIEWS)/field_tree.lef FLOW_HOME=$(FLOW_HOME) \
 		python3 flow/classifier/picture.py \
