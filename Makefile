@@ -6,7 +6,8 @@ include tools/tools.mk
 -include flow/classifier/classifier.mk
 
 .PHONY: all views field_tree field_tree_synth field_tree_floorplan field_tree_place field_tree_cts \
-	field_tree_grt field_tree_route field_tree_final field_tree_views field_tree_picture field_tree_check
+	field_tree_grt field_tree_route field_tree_final field_tree_views field_tree_picture \
+	field_tree_picture_selftest field_tree_check
 all: field_tree_place
 
 RTL_FILES := rtl/classifier_pkg.sv $(filter-out rtl/classifier_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -98,10 +99,24 @@ field_tree_views: field_tree_final
 			> $(FIELD_VIEWS)/$(corner).log 2>&1 &&) true)
 
 field_tree_picture: field_tree_final
-	$(call staged,$(FIELD)/stamps/picture.sha256,$(FIELD_FINAL)/field_tree.def flow/field_tree/picture.tcl, \
-		LAYOUT_DEF=$(FIELD_FINAL)/field_tree.def LAYOUT_PNG=$(FIELD_FINAL)/field_tree.png \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/field_tree/picture.tcl \
-		> $(FIELD_FINAL)/picture.log 2>&1)
+	$(call staged,$(FIELD)/stamps/picture.sha256,$(FIELD_FINAL)/field_tree.def flow/field_tree/picture.py \
+		scripts/floorplan_picture.py, \
+		LAYOUT_DEF=$(FIELD_FINAL)/field_tree.def LAYOUT_PNG=$(FIELD_FINAL)/field_tree.png FLOW_HOME=$(FLOW_HOME) \
+		python3 flow/field_tree/picture.py > $(FIELD_FINAL)/picture.log 2>&1)
+
+# the picture of a copy of the partition with four made-up spare clusters and one spare cell outside them
+PICTURE_TEST := $(FIELD)/picture_test
+PICTURE_TEST_DEF ?= $(FIELD_FINAL)/field_tree.def
+field_tree_picture_selftest:
+	@rm -rf $(PICTURE_TEST) && mkdir -p $(PICTURE_TEST)
+	@python3 tests/picture/spare_cells.py $(PICTURE_TEST_DEF) $(PICTURE_TEST)/spares.def > $(PICTURE_TEST)/renamed.txt
+	@LAYOUT_DEF=$(PICTURE_TEST)/spares.def LAYOUT_PNG=$(PICTURE_TEST)/spares.png FLOW_HOME=$(FLOW_HOME) \
+		python3 flow/field_tree/picture.py > $(PICTURE_TEST)/picture.log 2>&1 || { cat $(PICTURE_TEST)/picture.log; exit 1; }
+	@grep -qx "spare clusters: 4, 16 cells" $(PICTURE_TEST)/picture.log && \
+		grep -qx "spare cells outside a spare_cNN_ cluster, not drawn: 1" $(PICTURE_TEST)/picture.log && \
+		[ -s $(PICTURE_TEST)/spares.png ] || { echo "selftest failed: spare clusters not found as made"; \
+		cat $(PICTURE_TEST)/picture.log; exit 1; }
+	@echo "selftest passed: 4 spare clusters drawn"
 
 # floorplan and scan targets of the placed partition
 field_tree_check: field_tree_place
