@@ -186,10 +186,10 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 .. image:: images/field_tree.png
-   :width: 300
-   :alt: routed field partition of run ft-06
+   :width: 600
+   :alt: routed field partition of run rel-1.0, drawn up to M3
 
-The picture is the routed partition of run ft-06: the level-2 memory at the west, the level-3 row with its two channels, and the tree logic around them.
+The picture is the routed partition of run rel-1.0, drawn up to M3 by ``flow/field_tree/picture.py``. The five memories are outlined in orange and named by instance. The level-2 memory stands at the west, and the four level-3 memories form a row east of it with two channels of standard cells. The rows are the light area, where the wires are drawn in light tints of their layer colours, and the dark rims around the memories are their halos, which hold no rows. Power straps are drawn dim. Spare-cell clusters (instances named ``spare_cNN_*``) are outlined in magenta and numbered, and this layout has none.
 
 The outline is sized from the routed area, not from synthesis area, because scan, the clock tree and repair add cells after synthesis. Utilization counts standard cells, taps and macros over the core area of the routed partition, with fill and decap left out. The target is 53%.
 
