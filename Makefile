@@ -111,5 +111,6 @@ field_tree_check: field_tree_place
 include tools/checks.mk
 include tools/equiv.mk
 include tools/own_checks.mk
+include eco.mk
 -include ci.mk
 -include signoff.mk
