@@ -3,7 +3,8 @@ CI := $(BUILD)/ci
 FIELD_MACROS := fakeram7_64x256 fakeram_256x128
 CI_STEPS := ci_function_field_tree ci_function_classifier ci_place_gate ci_place_gate_selftest \
 	ci_equiv ci_equiv_selftest ci_early_field_tree ci_early_classifier ci_floorplan ci_floorplan_selftest \
-	reset_x_sim reset_x_sim_selftest ci_scan_shift scan_shift_sim_selftest ci_slvt_share slvt_share_selftest
+	reset_x_sim reset_x_sim_selftest ci_scan_shift scan_shift_sim_selftest ci_slvt_share slvt_share_selftest \
+	ci_metal_only_selftest
 
 .PHONY: ci ci_list $(CI_STEPS)
 ci_list:
@@ -51,6 +52,10 @@ ci_scan_shift: field_tree_place
 # SLVT share of the placed partition
 ci_slvt_share: field_tree_place
 	$(MAKE) --no-print-directory slvt_share SLVT_LAYOUTS=$(FIELD)/place/field_tree.def
+
+# metal-only check on layouts built from the kit's cells
+ci_metal_only_selftest:
+	$(MAKE) --no-print-directory metal_only_selftest
 
 # the floorplan check on a copy of the placed partition with one level-3 memory turned, which it has to fail
 field_tree_check_selftest: field_tree_place
