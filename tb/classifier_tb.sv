@@ -481,6 +481,8 @@ module classifier_tb;
     definite = slot - ((record.presented > previous_slot + 1) ? record.presented : previous_slot + 1);
     if (definite < 0)
       definite = 0;
+    if (gap > 0)
+      note_skipped_slot(previous_slot + 1);
     previous_slot = slot;
 
     // a command redone after a core reset may take a slot for a word already written
@@ -570,6 +572,22 @@ module classifier_tb;
   localparam int WRITE_CORE_SPAN = 47;
   localparam int WRITE_RING_SPAN = 9;
 
+  // a BIST start is acknowledged once the engines have settled, seven core cycles after they start
+  localparam int BIST_ACKNOWLEDGE_EDGE = 11;
+  localparam int BIST_TAKEN_EDGE = 5;
+  localparam int BIST_CORE_SPAN = 37;
+  localparam int BIST_RING_SPAN = 7;
+
+  // a waiting write is issued behind three writes that fill the slip buffer, with a key in every cycle until
+  // this many core edges after the first sample of its request; a pause of three cycles then lets its marker in
+  localparam int MARKER_TO_ACKNOWLEDGE = 19;
+  localparam int WAITING_KEY_EDGES = 40;
+  localparam int WAITING_MARKER_EDGE = WAITING_KEY_EDGES + 3;
+  localparam int WAITING_ACKNOWLEDGE_EDGE = WAITING_MARKER_EDGE + MARKER_TO_ACKNOWLEDGE;
+  localparam int WAITING_TAKEN_EDGE = 14;
+  localparam int WAITING_CORE_SPAN = 84;
+  localparam int WAITING_RING_SPAN = 16;
+
   // the request also rises in each quarter of the core clock period, since the phase between the clocks decides
   // whether a short acknowledge or request is sampled
   localparam int REQUEST_PHASES = 4;
@@ -588,6 +606,53 @@ module classifier_tb;
   longint request_sample_ps = -1;
   int busy_fall_edge = -1;
   longint busy_fall_ps = -1;
+  bit write_waits = 0;
+  int key_stop_edge = -1;
+  int skipped_slot = -1;
+  int commands_issued = 0;
+  int placed_command = -1;
+  bit followed_up = 0;
+  bit followed_cut_off = 0;
+  int cut_off_count = 0;
+  int keys_paused_cycle = -1;
+
+  // the first slot after the request with no key, which is a marker's when keys come in every cycle
+  function automatic void note_skipped_slot(int slot);
+    if (skipped_slot < 0 && request_sample_edge >= 0 && slot >= request_sample_edge)
+      skipped_slot = slot;
+  endfunction
+
+  function automatic int acknowledge_edge_of(logic [3:0] code);
+    case (code)
+      CMD_WRITE: return write_waits ? WAITING_ACKNOWLEDGE_EDGE : WRITE_ACKNOWLEDGE_EDGE;
+      CMD_BIST_START: return BIST_ACKNOWLEDGE_EDGE;
+      default: return SNAPSHOT_ACKNOWLEDGE_EDGE;
+    endcase
+  endfunction
+
+  function automatic int taken_edge_of(logic [3:0] code);
+    case (code)
+      CMD_WRITE: return write_waits ? WAITING_TAKEN_EDGE : WRITE_TAKEN_EDGE;
+      CMD_BIST_START: return BIST_TAKEN_EDGE;
+      default: return SNAPSHOT_TAKEN_EDGE;
+    endcase
+  endfunction
+
+  function automatic int core_span_of(logic [3:0] code);
+    case (code)
+      CMD_WRITE: return write_waits ? WAITING_CORE_SPAN : WRITE_CORE_SPAN;
+      CMD_BIST_START: return BIST_CORE_SPAN;
+      default: return SNAPSHOT_CORE_SPAN;
+    endcase
+  endfunction
+
+  function automatic int ring_span_of(logic [3:0] code);
+    case (code)
+      CMD_WRITE: return write_waits ? WAITING_RING_SPAN : WRITE_RING_SPAN;
+      CMD_BIST_START: return BIST_RING_SPAN;
+      default: return SNAPSHOT_RING_SPAN;
+    endcase
+  endfunction
 
   function automatic int phase_of_rise(longint rise_ps);
     longint offset_ps = (rise_ps - clk_edge_ps) % clk_period_ps;
@@ -605,6 +670,8 @@ module classifier_tb;
     request_sample_ps = clk_edge_ps + (request_sample_edge - clk_edges) * clk_period_ps;
     busy_fall_edge = -1;
     busy_fall_ps = -1;
+    skipped_slot = -1;
+    key_stop_edge = write_waits ? request_sample_edge + WAITING_KEY_EDGES : -1;
     ring_reset_edge = ring_reset_placed ? request_rise_edge + ring_reset_offset : -1;
     core_reset_edge = -1;
 
@@ -676,6 +743,18 @@ module classifier_tb;
     end
     if (!rst_n && core_cycle == core_reset_asserted + 3)
       core_reset_effects();
+
+    // keys around a waiting write: one in every cycle up to key_stop_edge, none in the next three, which empties
+    // the slip buffer and lets the marker in, then sixteen more, whose first shows the marker's slot
+    if (key_stop_edge >= 0) begin
+      if (core_cycle == key_stop_edge)
+        keys_paused_cycle = core_cycle;
+      if (core_cycle >= key_stop_edge + 19) begin
+        key_density = 0;
+        key_stop_edge = -1;
+      end else
+        key_density = core_cycle >= key_stop_edge && core_cycle < key_stop_edge + 3 ? 0 : 100;
+    end
 
     for (int w = 0; w < 18; w++)
       payload[32 * w +: 32] = $urandom;
@@ -753,7 +832,10 @@ module classifier_tb;
   localparam int BIST_RUNNING = 1;
   localparam int BIST_UNSURE = 2;
   localparam int BIST_FINISHED = 3;
+  localparam int BIST_OPTIONAL = 4;
   int bist_phase = BIST_IDLE;
+  int bist_phase_before = BIST_IDLE;
+  bit bist_stop_at_completion = 0;
   int bist_started_cycle = 0;
   logic [23:0] bist_fail_expected = '0;
   bit command_refused_by_core;
@@ -864,10 +946,14 @@ module classifier_tb;
       snap_uncorrected = unknown();
     end
     snap_flags = known({30'b0, bist_phase == BIST_RUNNING, invalid});
-    if (bist_phase == BIST_UNSURE)
+    if (bist_phase == BIST_UNSURE || bist_phase == BIST_OPTIONAL)
       snap_flags.mask = 32'h1;
     if (!invalid_known)
       snap_flags.mask &= 32'hFFFF_FFFE;
+
+    // a BIST start acknowledged before a core reset: its snapshot shows the BIST running, which the reset stopped
+    if (bist_stop_at_completion)
+      bist_stopped();
   endfunction
 
   // a snapshot read while its mask is open tells the bench what the core had
@@ -943,6 +1029,8 @@ module classifier_tb;
     change_t change;
     busy = 1;
     command_code = code;
+    commands_issued++;
+    bist_phase_before = bist_phase;
     if (verbose)
       $display("%0t cycle %0d: command %0d issued, target %h", $time, core_cycle, code, reg_target);
     command_quiet = expected.size() == 0 && key_density == 0 && forced_keys.size() == 0;
@@ -1090,6 +1178,7 @@ module classifier_tb;
       record.data = ring_queue.pop_front();
       if (placement_armed && record.data[63:56] == {KIND_WRITE, 6'd0} && record.data[55:44] == REG_COMMAND) begin
         placement_armed = 0;
+        placed_command = commands_issued + 1;
         if (ring_cycle + 2 != request_rise_edge)
           fail("bench: the placed command went out late");
       end
@@ -1120,7 +1209,10 @@ module classifier_tb;
       if (optional_item >= 0 && optional_item != pending.size() - 1)
         fail("bench: two unresolved commands");
       optional_item = pending.size() - 1;
+      cut_off_count++;
     end
+    if (busy && command_code == CMD_BIST_START && !command_refused_by_core)
+      bist_phase = BIST_OPTIONAL;
     if (busy && command_code == CMD_CLEAR_COUNTERS)
       counters_known = 0;
     ring_registers_reset();
@@ -1134,12 +1226,25 @@ module classifier_tb;
     counters_known = 1;
     corrected_count = 0;
     uncorrected_count = 0;
-    if (bist_phase != BIST_IDLE)
-      bist_phase = BIST_IDLE;
     previous_slot = -1000;
-    foreach (pending[i])
-      if (pending[i].kind == CHANGE_BIST)
-        fail("bench: core reset with a BIST start in flight");
+
+    // a BIST start that the core has not acknowledged runs again from its first element after the reset; one that
+    // it has, and a BIST still running after its command, stops where it is
+    if (busy && command_code == CMD_BIST_START && !command_refused_by_core) begin
+      if (placed_command != commands_issued)
+        fail("bench: core reset with a BIST start in flight that was not placed");
+      else if (core_reset_asserted + 3 <= request_sample_edge + BIST_ACKNOWLEDGE_EDGE) begin
+        bist_phase = BIST_RUNNING;
+        bist_started_cycle = core_reset_asserted + CORE_RESET_CYCLES + 3;
+      end else
+        bist_stop_at_completion = 1;
+    end else if (bist_phase == BIST_RUNNING || bist_phase == BIST_UNSURE) begin
+      if (busy && command_refused_by_core && command_code inside {CMD_WRITE, CMD_WRITE_DEFAULT, CMD_BIST_START,
+                                                                  CMD_CLEAR_INVALID})
+        fail("bench: core reset with a command in flight that the BIST refused");
+      bist_stopped();
+    end else
+      bist_phase = BIST_IDLE;
     if (busy) begin
       relax_slots = 1;
       if (command_code == CMD_CLEAR_INVALID && !command_refused_by_core && pending.size() == 0) begin
@@ -1151,6 +1256,19 @@ module classifier_tb;
       if (command_code == CMD_CLEAR_COUNTERS)
         counters_known = 0;
     end
+  endfunction
+
+  // a BIST stopped by a core reset leaves its macros part written, with words of all ones among the zeros
+  function automatic void bist_stopped();
+    for (int f = 0; f < 4; f++)
+      for (int level = 2; level < 4; level++)
+        for (int i = 0; i < 512; i++)
+          model.node_known[f][level][i] = 0;
+    foreach (model.bucket_known[b])
+      model.bucket_known[b] = 0;
+    bist_phase = BIST_IDLE;
+    bist_stop_at_completion = 0;
+    counters_known = 0;
   endfunction
 
   // ring tasks
@@ -1542,26 +1660,58 @@ module classifier_tb;
            ring_cycle > request_rise_edge;
   endfunction
 
+  // three writes among keys in every cycle leave the slip buffer full, so that the next write waits for a cycle
+  // with no key
+  task automatic fill_slip_buffer();
+    key_density = 100;
+    core_cycles(30);
+    for (int i = 0; i < 3; i++)
+      write_node(i, 1, 3, tree_boundaries[i][1][3]);
+  endtask
+
   // STATUS is read every ring cycle from the command until twelve cycles after it is seen done, so that a later
   // acknowledge shows as busy
   task automatic issue_swept(logic [3:0] code);
     int waited = 0;
     int idle = 0;
+    int completed_before = 0;
+    int followed_done = -1;
+    followed_up = 0;
+    followed_cut_off = 0;
+    if (write_waits)
+      fill_slip_buffer();
     placement_armed = 1;
     if (code == CMD_WRITE)
       issue_free_write(0);
     else
       command(code, 0);
     while (idle < 12 && waited < 100) begin
+      // keys go on through a ring reset that comes while the write waits, and once the reset is over the next
+      // command goes in behind the cut-off write, with keys for a while more so that the core sees its request
+      // before the old marker has its slot
+      if (write_waits && ring_reset_placed && core_cycle < key_stop_edge && !ring_rst_n)
+        key_stop_edge = core_cycle + 40;
+      if (write_waits && ring_reset_placed && !followed_up && core_cycle < key_stop_edge && ring_reset_edge < 0 &&
+          ring_taken_now() && !busy && !placement_armed) begin
+        followed_cut_off = optional_item >= 0;
+        completed_before = commands_completed;
+        key_stop_edge = core_cycle + 40;
+        ring_write(REG_COMMAND, 32'(CMD_SNAPSHOT));
+        followed_up = 1;
+      end
       if (ring_queue.size() == 0)
         ring_write_read_status();
       @(posedge ring_clk);
       waited++;
+      if (followed_up && followed_done < 0 && commands_completed > completed_before)
+        followed_done = core_cycle;
       if (placed_resets_over() && !busy)
         idle++;
     end
     if (idle < 12)
       fail($sformatf("command %0d not done 100 ring cycles after it was sent", code));
+    if (followed_cut_off && followed_done <= keys_paused_cycle + 3)
+      fail("the command after a ring reset completed before the cut-off write had its slot");
     wait_ring_drained();
   endtask
 
@@ -1569,8 +1719,8 @@ module classifier_tb;
   task automatic check_span(logic [3:0] code);
     int core_span;
     int ring_span;
-    int core_end = code == CMD_WRITE ? WRITE_CORE_SPAN : SNAPSHOT_CORE_SPAN;
-    int ring_end = code == CMD_WRITE ? WRITE_RING_SPAN : SNAPSHOT_RING_SPAN;
+    int core_end = core_span_of(code);
+    int ring_end = ring_span_of(code);
     key_density = 0;
     core_reset_placed = 0;
     ring_reset_placed = 0;
@@ -1589,6 +1739,18 @@ module classifier_tb;
       if (core_span > core_end || ring_span > ring_end)
         fail($sformatf("command %0d handshake ends %0d core and %0d ring edges in, past the sweeps (%0d and %0d)",
                        code, core_span, ring_span, core_end, ring_end));
+
+      // a write that keys hold back: its marker must take the slot at the end of the pause
+      if (write_waits) begin
+        $display("note: phase %0d: the waiting write's marker takes the slot of core edge %0d after the first sample of the request, %0d cycles later than with no keys",
+                 request_phase, skipped_slot - request_sample_edge,
+                 skipped_slot - request_sample_edge - (WRITE_ACKNOWLEDGE_EDGE - MARKER_TO_ACKNOWLEDGE));
+        if (skipped_slot - request_sample_edge != WAITING_MARKER_EDGE)
+          fail($sformatf("bench: the waiting write's marker took core edge %0d, not %0d",
+                         skipped_slot - request_sample_edge, WAITING_MARKER_EDGE));
+      end
+      if (code == CMD_BIST_START)
+        wait_bist_done();
     end
   endtask
 
@@ -1600,8 +1762,11 @@ module classifier_tb;
 
   // what a ring reset clears
   task automatic check_ring_cleared(string what);
-    read_check(REG_STATUS, 0, {"STATUS after ", what});
-    read_check(REG_CORE_FLAGS, 0, {"snapshot after ", what});
+    if (!followed_up) begin
+      read_check(REG_STATUS, 0, {"STATUS after ", what});
+      read_check(REG_CORE_FLAGS, 0, {"snapshot after ", what});
+    end else
+      read_check(REG_STATUS, {20'b0, CMD_SNAPSHOT, 8'b0}, {"STATUS of the next command after ", what});
     read_check(REG_REFUSED, 0, {"REFUSED after ", what});
     read_check(REG_TARGET, 0, {"TARGET after ", what});
     read_check(REG_DATA0, 0, {"DATA0 after ", what});
@@ -1609,9 +1774,9 @@ module classifier_tb;
 
   // rst_n from two core edges before the first sample of the request to one edge past the end, keys flowing
   task automatic sweep_core_reset(logic [3:0] code);
-    int last_offset = (code == CMD_WRITE ? WRITE_CORE_SPAN : SNAPSHOT_CORE_SPAN) + 1;
-    int acknowledge_edge = code == CMD_WRITE ? WRITE_ACKNOWLEDGE_EDGE : SNAPSHOT_ACKNOWLEDGE_EDGE;
-    int taken_edge = code == CMD_WRITE ? WRITE_TAKEN_EDGE : SNAPSHOT_TAKEN_EDGE;
+    int last_offset = core_span_of(code) + 1;
+    int acknowledge_edge = acknowledge_edge_of(code);
+    int taken_edge = taken_edge_of(code);
     logic [31:0] value;
     bit invalid_before;
     longint reset_ps;
@@ -1661,11 +1826,14 @@ module classifier_tb;
   endtask
 
   // ring_rst_n from two ring edges before the request's rise (a request that never rises) to five past the end
-  // of a write, no keys
+  // of a write, or of the handshake where that is longer, no keys but those that hold back a waiting write
   task automatic sweep_ring_reset(logic [3:0] code);
+    int last_offset = (ring_span_of(code) > WRITE_RING_SPAN ? ring_span_of(code) : WRITE_RING_SPAN) + 5;
+    int followed = 0;
     check_span(code);
+    cut_off_count = 0;
     ring_reset_placed = 1;
-    for (int step = 0; step < (WRITE_RING_SPAN + 8) * REQUEST_PHASES; step++) begin
+    for (int step = 0; step < (last_offset + 3) * REQUEST_PHASES; step++) begin
       ring_reset_offset = step / REQUEST_PHASES - 2;
       request_phase = step % REQUEST_PHASES;
       sweep_case = $sformatf("command %0d, ring_rst_n first sampled at ring edge %0d, phase %0d", code,
@@ -1674,12 +1842,95 @@ module classifier_tb;
       if (code == CMD_WRITE)
         prepare_free_write(1);
       issue_swept(code);
+      followed += followed_cut_off;
+      if (write_waits)
+        stop_keys();
       core_cycles(80);
       check_ring_cleared("a ring reset");
+      if (code == CMD_BIST_START) begin
+        resolve_bist_start();
+        wait_bist_done();
+      end
       resolve_with_probes();
       snapshot();
     end
+    $display("note: command %0d ring reset sweep: %0d cases, %0d cut off before the acknowledge was taken, %0d of them with the next command sent while keys held back the old write",
+             code, (last_offset + 3) * REQUEST_PHASES, cut_off_count, followed);
     ring_reset_placed = 0;
+    sweep_case = "";
+  endtask
+
+  // A ring reset can cut off a BIST start before or after the core copies it, and Interface does not say what
+  // becomes of one it copied. The bench takes it that the BIST runs to its end unacknowledged, as a copied write
+  // completes, and that the core has copied the command whenever its write response came back, since the request
+  // then stays high for a ring cycle. The running bit of a new snapshot tells which happened.
+  task automatic resolve_bist_start();
+    logic [31:0] value;
+    bit ran;
+    if (optional_item < 0 || pending[optional_item].kind != CHANGE_BIST)
+      return;
+    command(CMD_SNAPSHOT);
+    ring_read(REG_CORE_FLAGS, value);
+    ran = value[1];
+    if (!ran)
+      fail("a BIST start whose write response came back before a ring reset did not run");
+    for (int s = 0; s < 32; s++)
+      if (s % 2 == ran)
+        state_set[s] = 0;
+    commit_settled();
+    bist_phase = ran ? BIST_RUNNING : bist_phase_before;
+    read_check(REG_STATUS, {20'b0, CMD_SNAPSHOT, 8'b0}, "STATUS after a BIST start cut off by a ring reset");
+  endtask
+
+  // rst_n from two core edges before the first sample of a BIST start's request to one edge past the end of its
+  // handshake, keys flowing. A reset by the acknowledge's edge runs the BIST again from its start, and a later
+  // one stops it where it is. A stopped BIST leaves part of every macro written, which Interface does not describe,
+  // so the bench takes the macros as unknown until a whole BIST has run again.
+  task automatic sweep_core_reset_bist();
+    int last_offset = BIST_CORE_SPAN + 1;
+    int reruns = 0;
+    bit rerun;
+    check_span(CMD_BIST_START);
+    core_reset_placed = 1;
+    for (int step = 0; step < (last_offset + 3) * REQUEST_PHASES; step++) begin
+      core_reset_offset = step / REQUEST_PHASES - 2;
+      request_phase = step % REQUEST_PHASES;
+      sweep_case = $sformatf("BIST start, rst_n first sampled at core edge %0d, phase %0d", core_reset_offset,
+                             request_phase);
+      key_density = 80;
+      issue_swept(CMD_BIST_START);
+      rerun = core_reset_offset + 2 <= BIST_ACKNOWLEDGE_EDGE;
+      reruns += rerun;
+
+      // the snapshot of the acknowledge shows the BIST started, whichever run gave it
+      read_check(REG_STATUS, {20'b0, CMD_BIST_START, 8'b0}, "STATUS after a core reset");
+      read_check(REG_COMMAND, 32'(CMD_BIST_START), "COMMAND after a core reset");
+      read_check(REG_CORE_FLAGS, 32'h3, "flags of the BIST start after a core reset");
+      read_check(REG_BIST_DONE, 0, "done bits of the BIST start after a core reset");
+
+      // a rerun BIST runs to its end, a stopped one has cleared its done and fail bits
+      stop_keys();
+      snapshot();
+      if (rerun)
+        read_check(REG_CORE_FLAGS, 32'h3, "flags after a BIST start run again");
+      else begin
+        read_check(REG_CORE_FLAGS, 32'h1, "flags after a BIST stopped by a core reset");
+        read_check(REG_BIST_DONE, 0, "done bits after a BIST stopped by a core reset");
+        read_check(REG_BIST_FAIL, 0, "fail bits after a BIST stopped by a core reset");
+        command(CMD_BIST_START);
+      end
+      wait_bist_done();
+      read_check(REG_BIST_DONE, 32'hFF_FFFF, "done bits after the BIST");
+      read_check(REG_BIST_FAIL, 32'(bist_fail_expected), "fail bits after the BIST");
+
+      // lookups are right once the tables are valid again
+      command(CMD_CLEAR_INVALID);
+      relax_slots = 0;
+      run_keys(100, 100);
+    end
+    $display("note: BIST start core reset sweep: %0d cases, the BIST ran again in %0d and stopped in %0d",
+             (last_offset + 3) * REQUEST_PHASES, reruns, (last_offset + 3) * REQUEST_PHASES - reruns);
+    core_reset_placed = 0;
     sweep_case = "";
   endtask
 
@@ -2427,6 +2678,41 @@ module classifier_tb;
     check_counters("core reset sweep");
   endtask
 
+  task automatic test_core_reset_bist();
+    start_up();
+    sweep_core_reset_bist();
+    command(CMD_CLEAR_COUNTERS);
+    check_counters("BIST core reset sweep");
+  endtask
+
+  task automatic test_core_reset_waiting_write();
+    start_up();
+    load_tables(6, 3, 24);
+    write_waits = 1;
+    sweep_core_reset(CMD_WRITE);
+    write_waits = 0;
+    check_counters("waiting write core reset sweep");
+  endtask
+
+  task automatic test_ring_reset_bist();
+    start_up();
+    sweep_ring_reset(CMD_BIST_START);
+    command(CMD_CLEAR_INVALID);
+    run_keys(300, 100);
+    command(CMD_CLEAR_COUNTERS);
+    check_counters("BIST ring reset sweep");
+  endtask
+
+  task automatic test_ring_reset_waiting_write();
+    start_up();
+    load_tables(6, 3, 24);
+    background_percent = 30;
+    write_waits = 1;
+    sweep_ring_reset(CMD_WRITE);
+    write_waits = 0;
+    check_counters("waiting write ring reset sweep");
+  endtask
+
   task automatic test_ring_reset();
     logic [31:0] value;
     logic [31:0] default_before;
@@ -2690,6 +2976,10 @@ module classifier_tb;
       "edges": test_edges();
       "core_reset": test_core_reset();
       "core_reset_snapshot": test_core_reset_snapshot();
+      "core_reset_bist": test_core_reset_bist();
+      "core_reset_waiting_write": test_core_reset_waiting_write();
+      "ring_reset_bist": test_ring_reset_bist();
+      "ring_reset_waiting_write": test_ring_reset_waiting_write();
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
       "handshake": test_handshake();
