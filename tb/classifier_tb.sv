@@ -1854,8 +1854,10 @@ module classifier_tb;
       resolve_with_probes();
       snapshot();
     end
-    $display("note: command %0d ring reset sweep: %0d cases, %0d cut off before the acknowledge was taken, %0d of them with the next command sent while keys held back the old write",
-             code, (last_offset + 3) * REQUEST_PHASES, cut_off_count, followed);
+    $display("note: command %0d ring reset sweep: %0d cases, %0d cut off before the acknowledge was taken", code,
+             (last_offset + 3) * REQUEST_PHASES, cut_off_count);
+    if (write_waits)
+      $display("note: the next command went in while keys held back the cut-off write in %0d cases", followed);
     ring_reset_placed = 0;
     sweep_case = "";
   endtask
