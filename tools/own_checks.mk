@@ -29,6 +29,11 @@ reset_x_sim_selftest:
 	@$(call reset_x_expect_fail,classifier)
 	@$(call reset_x_expect_fail,field_tree)
 
+# one run of the testbench from a file list, from the project's root: $(1) file list, $(2) plusargs, $(3) log;
+# it passes when the simulator exits with 0 and the run's last line is BENCH PASS
+bench_run = FLOW_HOME=$(FLOW_HOME) $(POPPY) sim --threads $(OWN_THREADS) --seed 1 -f $(1) --top classifier_tb $(2) \
+	> $(3) 2>&1 && tail -1 $(3) | grep -qx "BENCH PASS"
+
 # scan shift simulation of a stitched netlist; SCAN_ODB= with SCAN_NETLISTS takes netlists as they are
 SCAN := $(OWN)/scan
 SCAN_TOP ?= field_tree
