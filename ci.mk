@@ -3,7 +3,9 @@ CI := $(BUILD)/ci
 FIELD_MACROS := fakeram7_64x256 fakeram_256x128
 CI_STEPS := ci_function_field_tree ci_function_classifier ci_place_gate ci_place_gate_selftest \
 	ci_equiv ci_equiv_selftest ci_early_field_tree ci_early_classifier ci_floorplan ci_floorplan_selftest \
-	reset_x_sim reset_x_sim_selftest ci_scan_shift scan_shift_sim_selftest ci_slvt_share slvt_share_selftest
+	reset_x_sim reset_x_sim_selftest ci_scan_shift scan_shift_sim_selftest ci_slvt_share slvt_share_selftest \
+	bench_core_reset_bist bench_core_reset_waiting_write bench_ring_reset_bist bench_ring_reset_waiting_write \
+	bench_sweeps_selftest
 
 .PHONY: ci ci_list $(CI_STEPS)
 ci_list:
@@ -62,3 +64,29 @@ field_tree_check_selftest: field_tree_place
 		openroad -exit -no_splash scripts/check_floorplan.tcl > $(FIELD)/check/selftest.log 2>&1; then \
 		echo "selftest failed: a turned memory passed"; exit 1; fi
 	@grep "FAIL.*level-3 pair" $(FIELD)/check/selftest.log && echo "selftest passed: the turned memory is reported"
+
+# reset sweeps that the design description's twelve runs have no room for, each a run of the bench in the simulator
+BENCH_RUNS := $(BUILD)/bench_runs
+BENCH_SWEEPS := core_reset_bist core_reset_waiting_write ring_reset_bist ring_reset_waiting_write
+
+.PHONY: $(addprefix bench_,$(BENCH_SWEEPS)) bench_sweeps_selftest
+$(addprefix bench_,$(BENCH_SWEEPS)): bench_%:
+	@mkdir -p $(BENCH_RUNS)
+	@$(call bench_run,tb/classifier_tb.f,+test=$* +period_ns=0.943,$(BENCH_RUNS)/$*.log) \
+		|| { grep -m 20 "ERROR\|BENCH" $(BENCH_RUNS)/$*.log; tail -5 $(BENCH_RUNS)/$*.log; exit 1; }
+	@grep "^note: .*sweep\|^note: the next command\|waiting write's marker" $(BENCH_RUNS)/$*.log | sort -u
+	@tail -2 $(BENCH_RUNS)/$*.log
+
+# the command core with its acknowledge cleared by a core reset, as it was before R16, which core_reset_bist must fail
+BENCH_SELFTEST := $(BENCH_RUNS)/selftest
+bench_sweeps_selftest:
+	@mkdir -p $(BENCH_SELFTEST)
+	@sed '0,/acknowledge <= acknowledge && request_sync;/s//acknowledge <= 1'"'"'b0;/' rtl/command_core.sv \
+		> $(BENCH_SELFTEST)/command_core.sv
+	@! cmp -s rtl/command_core.sv $(BENCH_SELFTEST)/command_core.sv || { echo "selftest: the command core was not changed"; exit 1; }
+	@sed 's#^rtl/command_core.sv$$#$(BENCH_SELFTEST)/command_core.sv#' tb/classifier_tb.f > $(BENCH_SELFTEST)/classifier_tb.f
+	@grep -q "^$(BENCH_SELFTEST)/command_core.sv$$" $(BENCH_SELFTEST)/classifier_tb.f || { echo "selftest: no changed file list"; exit 1; }
+	@if $(call bench_run,$(BENCH_SELFTEST)/classifier_tb.f,+test=core_reset_bist +period_ns=0.943,$(BENCH_SELFTEST)/core_reset_bist.log); then \
+		echo "selftest failed: core_reset_bist passed on the changed command core"; exit 1; fi
+	@grep -m 1 "ERROR" -A 1 $(BENCH_SELFTEST)/core_reset_bist.log
+	@grep -q "BENCH FAIL" $(BENCH_SELFTEST)/core_reset_bist.log && echo "selftest passed: the changed command core fails core_reset_bist"
