@@ -28,7 +28,7 @@ A run ends with ``BENCH PASS`` only when no check failed and every key has its r
 Runs
 ~~~~
 
-The design description lists eleven runs, and sign-off runs each of them. The review findings in the last column are those of Design review.
+The design description lists twelve runs, the most that sign-off takes, and sign-off runs each of them. Four more runs sweep resets across a ``BIST_START`` handshake and across a write that waits behind keys. CI runs each of them in the simulator as a step of its own (Project checks). The review findings in the last column are those of Design review.
 
 .. list-table::
    :header-rows: 1
@@ -59,15 +59,19 @@ The design description lists eleven runs, and sign-off runs each of them. The re
      - R8
    * - core_reset
      - ``+test=core_reset``
-     - core reset in mid-traffic with a key in the first cycle after it, and a core reset of 8 cycles at every core cycle of a write handshake (51 cases) and of a ``SNAPSHOT`` handshake (30 cases), from two cycles before the request reaches the core's synchronizer to the first core edge after the ring sees the acknowledge fall
+     - core reset in mid-traffic with a key in the first cycle after it, and the reset sweep over a write handshake (see Reset sweeps)
      - R14, R16
+   * - core_reset_snapshot
+     - ``+test=core_reset_snapshot``
+     - the core reset sweep over a ``SNAPSHOT`` handshake
+     - R16
    * - ring_reset
      - ``+test=ring_reset``
-     - ring reset in mid-traffic, a ring reset of 4 cycles at every ring cycle of a write handshake and of a ``SNAPSHOT`` handshake (17 cases each, from two cycles before the request rises to past the acknowledge's fall), and while a write waits behind keys in every cycle
+     - ring reset in mid-traffic, the ring reset sweeps over a write and a ``SNAPSHOT`` handshake, and a ring reset while a write waits behind keys in every cycle
      - R2, R3, R13
    * - both_resets
      - ``+test=both_resets``
-     - both resets in either order and overlapping, with and without a command in flight, and both at their minimum lengths together at every ring cycle of a write handshake (13 cases) and of a ``SNAPSHOT`` handshake (9 cases)
+     - both resets in either order and overlapping, with and without a command in flight, and both at their minimum lengths together, swept over a write and a ``SNAPSHOT`` handshake
      - R16
    * - handshake
      - ``+test=handshake``
@@ -84,7 +88,148 @@ The design description lists eleven runs, and sign-off runs each of them. The re
 
 The workload run fails below 0.999 results a cycle.
 
-The handshake spans that the reset sweeps cover were worked out from the RTL and measured with a monitor on the request and acknowledge, in a scratch build outside the bench. Counted from the first core edge after the request rises, a write is acknowledged at edge 23 and the ring sees the acknowledge fall 9 ring cycles after its request rose. A ``SNAPSHOT`` is acknowledged at edge 4 and seen to fall after 5 ring cycles. Each sweep starts two cycles before the request and ends past the acknowledge's fall. The spans hold for an empty slip buffer, which the sweeps ensure. A write that waits behind keys (44 ring cycles in one case) and a ``BIST_START`` handshake (7 ring cycles) are not swept, because the bench's model does not follow a core reset with a BIST start in flight.
+The four runs that CI adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - Covers
+     - Review findings
+   * - core_reset_bist
+     - ``+test=core_reset_bist``
+     - the core reset sweep over a ``BIST_START`` handshake, with keys in 80% of cycles
+     - R14, R16
+   * - core_reset_waiting_write
+     - ``+test=core_reset_waiting_write``
+     - the core reset sweep over a write that waits behind keys in the slip buffer
+     - R1, R16
+   * - ring_reset_bist
+     - ``+test=ring_reset_bist``
+     - the ring reset sweep over a ``BIST_START`` handshake
+     - R13
+   * - ring_reset_waiting_write
+     - ``+test=ring_reset_waiting_write``
+     - the ring reset sweep over a write that waits behind keys, with the next command sent while the cut-off write still waits
+     - R13
+
+Reset sweeps
+~~~~~~~~~~~~
+
+A reset sweep places a reset of its minimum length, 8 ``clk`` cycles of ``rst_n`` or 4 ``ring_clk`` cycles of ``ring_rst_n``, at every edge of one command's handshake. Core offsets are counted from the first core edge after the request rises, where the core's synchronizer first samples it, and ring offsets from the ring edge at which the request rises. Every offset is run with the request rising in each quarter of the ``clk`` period, because whether a short acknowledge or request is sampled depends on that phase. Before each sweep the bench measures the undisturbed handshake in all four phases and fails if it ends past the sweep. The end is the ring edge at which ``STATUS``, read every ring cycle, first shows busy low.
+
+.. list-table:: Handshakes, counted from the request
+   :header-rows: 1
+
+   * - Handshake
+     - Acknowledge raised (core edge)
+     - End (core edges)
+     - End (ring edges)
+   * - write, slip buffer empty
+     - 23
+     - 46 to 47
+     - 9
+   * - ``SNAPSHOT``
+     - 4
+     - 25 to 26
+     - 5
+   * - ``BIST_START``
+     - 11
+     - 36 to 37
+     - 7
+   * - write behind keys
+     - 62
+     - 84
+     - 16
+
+The write behind keys is issued after three writes among keys in every cycle have filled the slip buffer. Keys then come in every cycle until core edge 40 and pause for three cycles, which empties the buffer. The marker takes the slot of core edge 43, 39 cycles later than with an empty buffer, and the keys that follow the pause show that slot in the run's log. A ``BIST_START`` is acknowledged once its engines have run for seven cycles.
+
+.. list-table:: Sweeps
+   :header-rows: 1
+
+   * - Run
+     - Reset
+     - Handshake
+     - Offsets
+     - Cases
+   * - core_reset
+     - ``rst_n``
+     - write, slip buffer empty
+     - core edges -2 to 48
+     - 204
+   * - core_reset_snapshot
+     - ``rst_n``
+     - ``SNAPSHOT``
+     - core edges -2 to 27
+     - 120
+   * - core_reset_bist
+     - ``rst_n``
+     - ``BIST_START``
+     - core edges -2 to 38
+     - 164
+   * - core_reset_waiting_write
+     - ``rst_n``
+     - write behind keys
+     - core edges -2 to 85
+     - 352
+   * - ring_reset
+     - ``ring_rst_n``
+     - write, slip buffer empty
+     - ring edges -2 to 14
+     - 68
+   * - ring_reset
+     - ``ring_rst_n``
+     - ``SNAPSHOT``
+     - ring edges -2 to 14
+     - 68
+   * - ring_reset_bist
+     - ``ring_rst_n``
+     - ``BIST_START``
+     - ring edges -2 to 14
+     - 68
+   * - ring_reset_waiting_write
+     - ``ring_rst_n``
+     - write behind keys
+     - ring edges -2 to 21
+     - 96
+   * - both_resets
+     - both, falling in one core cycle
+     - write, slip buffer empty
+     - ring edges -2 to 10
+     - 52
+   * - both_resets
+     - both, falling in one core cycle
+     - ``SNAPSHOT``
+     - ring edges -2 to 6
+     - 36
+
+After every case the bench checks that ``STATUS`` shows no stray or second acknowledge, since it is read every ring cycle until twelve cycles after the command is seen done. It checks that the next command is given its own acknowledge and snapshot, and it reads back ``STATUS``, the staging registers, the tables-invalid flag and the BIST state as Interface, section Resets, gives them. Lookups are then checked against the model once the tables are valid again.
+
+A core reset that acts by the edge at which a ``BIST_START`` is acknowledged makes the core run the command again, and the BIST then runs to its end with every done bit set (48 of the 164 cases). A later reset stops the BIST. The snapshot that the ring side takes with the acknowledge still shows the BIST running with no done bit, and the next snapshot shows it stopped with its done and fail bits at 0 (116 cases). After a ring reset that cuts off a waiting write, the next command goes in while keys still hold the old write back, and it must not complete before the old marker has had its slot. That happens in 36 of the 96 cases of ring_reset_waiting_write.
+
+Interface does not cover two outcomes that these sweeps reach, and the bench takes them as follows:
+
+* A ``BIST_START`` that the core has copied runs to its end without an acknowledge when a ring reset drops its request, as a copied write completes. The core has copied it whenever the command's write response came back, because the request is then high for at least one ring cycle, which is four core cycles or more. A snapshot after the reset must show the BIST running in those cases, which are 34 to 36 of the 68, depending on the seed.
+* A BIST stopped by a core reset leaves each macro partly written, with words of all ones beside words of zeros. The bench takes every macro word as unknown until a whole BIST has run again. Lookups in between are still checked, because the reset also sets the tables-invalid flag and each gives the default action with ``act_out_error`` set.
+
+The four runs that CI adds took 24, 24, 9 and 10 s in the simulator, on four cores shared with a sign-off run (``bench_core_reset_bist`` to ``bench_ring_reset_waiting_write``). They also passed in Verilator, from sign-off's build of the bench, with seeds 1 to 8, in 2 to 8 s each. With the bench as it now stands, CI's function steps passed at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Partition (``ci_function_field_tree``)
+     - Top (``ci_function_classifier``)
+   * - bench
+     - 11 of 11 runs pass
+     - 12 of 12 runs pass
+   * - coverage
+     - 91.6% of lines, 93.9% of branches
+     - 99.6% of lines, 99.5% of branches
+   * - mutants
+     - 30 of 30 caught in all logic, 19 of 20 in control logic
+     - 30 of 30 caught in all logic, 20 of 20 in control logic
 
 .. list-table:: Bench figures
    :header-rows: 1
@@ -168,6 +313,10 @@ These checks run beside sign-off, from the Makefile. The last column gives the b
      - ``ci_place_gate``
      - every SDC name matches, every endpoint is timed, the placement is legal and every supply pin is on the grid
      - an SDC naming a port that does not exist
+   * - reset sweeps outside the design description
+     - ``bench_core_reset_bist``, ``bench_core_reset_waiting_write``, ``bench_ring_reset_bist``, ``bench_ring_reset_waiting_write``
+     - each run of the bench passes in the simulator and ends with ``BENCH PASS``
+     - the command core with its acknowledge cleared by a core reset, as before R16, which core_reset_bist must fail (``bench_sweeps_selftest``)
    * - equivalence of the placed partition
      - ``field_tree_equiv``
      - the placed netlist of the partition matches the RTL with ``scan_en`` at 0
@@ -179,6 +328,10 @@ Known weaknesses
 ----------------
 
 Survivor 90 of the top's mutants check makes a BIST engine write in every read cycle as well (``issue_write`` stuck at 1, ``rtl/mem_bist.sv:48``). It changes nothing at the ports. The macros read before they write in one cycle, so the read data is the same. In a read-and-write element the extra write stores the word that the next cycle stores, and in a read-only element it stores the zeros that the row already holds. With macros that behave as specified, no test at the ports can see this mutant.
+
+The four runs that CI adds to the bench are not in the design description, so sign-off's coverage, mutants and gate-level simulation checks do not run them. They run on the RTL alone.
+
+The write behind keys is swept for one wait of 39 cycles. Longer waits, such as the 44 ring cycles that a write has been seen to wait, are not swept. Neither it nor the ``BIST_START`` is swept with both resets together, and the BIST sweeps plant no memory fault, so their fail bits are only checked at 0.
 
 The fakeram timing views are typical only, so every path to or from a macro is an estimate, timed with a 10% derate at SS and FF. The macros' power and IR drop are the specification's per-instance figures.
 
