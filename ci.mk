@@ -4,7 +4,7 @@ FIELD_MACROS := fakeram7_64x256 fakeram_256x128
 CI_STEPS := ci_function_field_tree ci_function_classifier ci_place_gate ci_place_gate_selftest \
 	ci_equiv ci_equiv_selftest ci_early_field_tree ci_early_classifier ci_floorplan ci_floorplan_selftest \
 	reset_x_sim reset_x_sim_selftest ci_scan_shift scan_shift_sim_selftest ci_slvt_share slvt_share_selftest \
-	ci_picture_spares ci_metal_only_selftest \
+	ci_picture_spares ci_metal_only_selftest ci_spares ci_spares_selftest \
 	bench_core_reset_bist bench_core_reset_waiting_write bench_ring_reset_bist bench_ring_reset_waiting_write \
 	bench_sweeps_selftest
 
@@ -58,6 +58,14 @@ ci_slvt_share: field_tree_place
 # spare clusters in the partition's picture, drawn from the placed partition
 ci_picture_spares: field_tree_place
 	$(MAKE) --no-print-directory field_tree_picture_selftest PICTURE_TEST_DEF=$(FIELD)/place/field_tree.def
+
+# spare cells of the placed partition
+ci_spares: field_tree_place
+	python3 scripts/spare_cells.py check --def $(FIELD)/place/field_tree.def --placed-def $(FIELD)/place/field_tree.def \
+		--plan $(FIELD)/spares/plan.csv --lef $(SPARE_LEFS)
+
+ci_spares_selftest: field_tree_place
+	$(MAKE) --no-print-directory spare_check_selftest SPARE_SELFTEST_DEF=$(FIELD)/place/field_tree.def
 
 # metal-only check on layouts built from the kit's cells
 ci_metal_only_selftest:

@@ -1,7 +1,7 @@
 # every level from a clean checkout to GDS, sign-off at each level, the project's own checks, and the hand-off views
 SIGNOFF_OUT := $(BUILD)/signoff
 FIELD_FINAL_ODB := $(FIELD_RESULTS)/6_final.odb
-OWN_FINAL_CHECKS := own_scan_field own_scan_top reset_x_sim own_slvt own_clock own_flat own_floorplan own_ir
+OWN_FINAL_CHECKS := own_scan_field own_scan_top reset_x_sim own_slvt own_clock own_flat own_floorplan own_ir own_spares
 
 .PHONY: signoff signoff_field_tree signoff_classifier own_final_checks handoff handoff_selftest release_views \
 	$(OWN_FINAL_CHECKS)
@@ -83,7 +83,7 @@ HANDOFF_INPUTS := $(call handoff_views,field_tree) constraints/field_tree/field_
 	$(foreach level,field_tree classifier,$(SIGNOFF_OUT)/$(level)/report.json $(call handoff_timing,$(level))) \
 	$(SIGNOFF_OUT)/classifier/power/instances.tsv $(FIELD)/final/field_tree.def $(BUILD)/classifier/final/classifier.def \
 	$(BUILD)/classifier/outline/outline.mk $(BUILD)/classifier/bumps/bumps.csv $(BUILD)/classifier/ir/instances.rpt \
-	$(TOP_CONFIG) $(TECH_LEF) doc/power_grid.rst
+	$(TOP_CONFIG) $(TECH_LEF) doc/power_grid.rst $(FIELD)/spares/list.csv $(BUILD)/classifier/spares/list.csv
 
 # level $(1) into folder $(2)
 handoff_copy = mkdir -p $(2) && \
@@ -105,6 +105,8 @@ handoff:
 	cp constraints/field_tree/field_tree.sdc $(HANDOFF_STAGE)/field_tree/
 	$(call handoff_copy,classifier,$(HANDOFF_STAGE)/classifier)
 	cp $(BUILD)/classifier/ir/instances.rpt doc/power_grid.rst $(HANDOFF_STAGE)/classifier/
+	cp $(FIELD)/spares/list.csv $(HANDOFF_STAGE)/field_tree/spare_cells.csv
+	cp $(BUILD)/classifier/spares/list.csv $(HANDOFF_STAGE)/classifier/spare_cells.csv
 
 	python3 scripts/timing_summary.py --run $(SIGNOFF_OUT)/field_tree --out $(HANDOFF_STAGE)/field_tree/timing_summary.csv
 	python3 scripts/timing_summary.py --run $(SIGNOFF_OUT)/classifier --out $(HANDOFF_STAGE)/classifier/timing_summary.csv

@@ -203,8 +203,8 @@ def plan(args):
     if len(candidates) == 0:
         raise SystemExit("no place for a cluster")
 
-    # fewest clusters that reach every row area (lazy greedy cover), then more where the row area is farthest
-    # from one, up to the count asked for
+    # fewest clusters that reach every row area (lazy greedy cover), then more at the free places farthest from
+    # any cluster, up to the count asked for
     bucket = args.reach
     cells_of = {}
     for index, (x, y) in enumerate(samples):
@@ -234,11 +234,9 @@ def plan(args):
     if uncovered.any():
         far = samples[uncovered][0]
         print(f"row area at ({far[0]:.1f}, {far[1]:.1f}) um is beyond {args.reach} um of any free place")
+    covering = len(placed)
     while len(placed) < args.clusters:
-        reach = nearest_distance(samples, placed)
-        far = samples[int(reach.argmax())]
-        distance = np.hypot(candidates[:, 0] - far[0], candidates[:, 1] - far[1])
-        placed.append(candidates[int(distance.argmin())])
+        placed.append(candidates[int(nearest_distance(candidates, placed).argmax())])
 
     placed.sort(key=lambda p: (round(p[1] / 10.0), p[0]))
     site = layout.rows[0][4]
@@ -259,7 +257,8 @@ def plan(args):
                         out.write(f"{number},{name},{kind},{master},{x},{y},{orient}\n")
                         x += int(round(sizes[master][0] * units))
     reach = nearest_distance(samples, placed)
-    print(f"spare plan: {len(placed)} clusters of {len(cells)} cells ({args.clusters} asked), "
+    print(f"spare plan: {len(placed)} clusters of {len(cells)} cells ({args.clusters} asked, {covering} to reach "
+          f"every row area within {args.reach} um), "
           f"{len(placed) * len(cells)} cells, farthest row area {reach.max():.1f} um from a cluster")
 
 
@@ -374,6 +373,50 @@ def check(args):
     print("spare check passed")
 
 
+def selftest(args):
+    """The check on two spoilt copies of a layout: a spare moved by one site, and a spare input on a logic net."""
+    import os
+    import shutil
+    import tempfile
+    folder = tempfile.mkdtemp(prefix="spare_selftest_")
+    text = open(args.def_file).read()
+    spare = re.search(r"^\s*- (spare_c\d+_inv_0) (\S+)(?: \+ SOURCE \S+)? \+ (FIRM|FIXED|PLACED) \( (\d+) (\d+) \)", text, re.M)
+    if not spare:
+        raise SystemExit("selftest: no spare inverter in the layout")
+    name, x = spare.group(1), int(spare.group(4))
+    moved = text.replace(spare.group(0), spare.group(0).replace(f"( {x} ", f"( {x + 54} "), 1)
+    logic_net = re.search(r"^\s*- (\S+) \( (?!spare_c)(\S+) (\S+) \)", text.split("\nNETS", 1)[1], re.M)
+    foreign = re.sub(rf"\( {name} A \)", "", text, count=1)
+    foreign = foreign.replace(logic_net.group(0), logic_net.group(0) + f" ( {name} A )", 1)
+    cases = [("moved", moved, f"{name}: moved or changed after placement"),
+             ("tied to a logic net", foreign, f"{name}/A: on net")]
+    failed = False
+    for label, content, expected in cases:
+        path = os.path.join(folder, "bad.def")
+        with open(path, "w") as out:
+            out.write(content)
+        args.def_file = path
+        args.list = None
+        import contextlib
+        import io
+        captured = io.StringIO()
+        try:
+            with contextlib.redirect_stdout(captured):
+                check(args)
+            status = 0
+        except SystemExit as exit_code:
+            status = exit_code.code
+        report = captured.getvalue()
+        if status == 1 and expected in report:
+            print(f"selftest passed: {label} spare fails the check ({expected})")
+        else:
+            print(f"selftest failed: {label} spare, exit {status}, expected '{expected}' in:\n{report[-600:]}")
+            failed = True
+    shutil.rmtree(folder)
+    if failed:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -391,8 +434,11 @@ def main():
     check_parser.add_argument("--lef", nargs="+", required=True)
     check_parser.add_argument("--reach", type=float, default=20.0)
     check_parser.add_argument("--list")
+    selftest_parser = commands.add_parser("selftest")
+    for action in check_parser._actions[1:]:
+        selftest_parser._add_action(action)
     args = parser.parse_args()
-    {"plan": plan, "check": check}[args.command](args)
+    {"plan": plan, "check": check, "selftest": selftest}[args.command](args)
 
 
 if __name__ == "__main__":
