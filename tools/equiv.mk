@@ -1,4 +1,4 @@
-.PHONY: field_tree_equiv_inputs field_tree_equiv field_tree_equiv_selftest classifier_equiv
+.PHONY: field_tree_equiv_inputs field_tree_equiv field_tree_equiv_selftest classifier_equiv classifier_equiv_layout
 
 EQ = $(BUILD)/eq
 EQ_THREADS ?= $(TOOL_THREADS)
@@ -63,8 +63,19 @@ classifier_equiv:
 	rm -rf $(TOP_EQ)/in && mkdir -p $(TOP_EQ)/in
 	cp $(TOP_EQ_NETLIST) $(TOP_EQ)/in/classifier.v
 	cp -r $(TOP_EQ_STAGES) $(TOP_EQ)/in/stages
-	$(GATESYN) ref --top classifier --blackbox field_tree $(addprefix --lib ,$(TOP_EQ_LIBS)) \
+	$(GATESYN) ref --top classifier --blackbox field_tree $(addprefix --lib ,$(TOP_EQ_LIBS)) $(TOP_EQ_REF_ARGS) \
 		--threads $(EQ_THREADS) --findings $(TOP_EQ)/ref.findings -o $(TOP_EQ)/in/ref.v $(EQ_RTL_FILES) \
 		> $(TOP_EQ)/ref.log 2>&1 || (tail -20 $(TOP_EQ)/ref.log; exit 1)
-	$(EQ_RUN) $(TOP_EQ) classifier "clk ring_clk" "" in/stages in/ref.v in/classifier.v in/ref.v.boxes \
+	$(EQ_RUN) $(TOP_EQ) classifier "clk ring_clk" "$(TOP_EQ_CONSTANTS)" in/stages in/ref.v in/classifier.v in/ref.v.boxes \
 		$(TOP_EQ_LIBS)
+
+# top level from a routed or placed database, scan outputs off both sides as for the partition
+TOP_EQ_ODB ?= $(TOP_ECO)/6_final.odb
+classifier_equiv_layout:
+	@test -f $(TOP_EQ_ODB) || (echo "no top database $(TOP_EQ_ODB)"; exit 1)
+	mkdir -p $(TOP_EQ)/layout
+	STAGE_ODB=$(TOP_EQ_ODB) STAGE_NETLIST=$(TOP_EQ)/layout/full.v CHECK_NETLIST=$(TOP_EQ)/layout/classifier.v \
+		$(LAYPNR) -exit $(PROJECT_ROOT)/tools/equiv_netlist.tcl > $(TOP_EQ)/layout/netlist.log 2>&1 \
+		|| (tail -20 $(TOP_EQ)/layout/netlist.log; exit 1)
+	$(MAKE) --no-print-directory classifier_equiv TOP_EQ_NETLIST=$(TOP_EQ)/layout/classifier.v \
+		TOP_EQ_STAGES=$(TOP)/synth/stages TOP_EQ_REF_ARGS="--remove-port scan_out" TOP_EQ_CONSTANTS="scan_en: 0"
