@@ -94,6 +94,14 @@ $(addprefix bench_,$(BENCH_SWEEPS)): bench_%:
 	@grep "^note: .*sweep\|^note: the next command\|waiting write's marker" $(BENCH_RUNS)/$*.log | sort -u
 	@tail -2 $(BENCH_RUNS)/$*.log
 
+# one run of the bench with the plusargs given, as in make bench_one BENCH_ARGS="+test=lookup +seed=2"
+.PHONY: bench_one
+bench_one:
+	@mkdir -p $(BENCH_RUNS)
+	@$(call bench_run,tb/classifier_tb.f,$(BENCH_ARGS) +period_ns=0.943,$(BENCH_RUNS)/one.log) \
+		|| { grep -m 10 "ERROR" $(BENCH_RUNS)/one.log; tail -3 $(BENCH_RUNS)/one.log; exit 1; }
+	@tail -1 $(BENCH_RUNS)/one.log
+
 # the command core with its acknowledge cleared by a core reset, as it was before R16, which core_reset_bist must fail
 BENCH_SELFTEST := $(BENCH_RUNS)/selftest
 bench_sweeps_selftest:
