@@ -63,10 +63,10 @@ field_tree_floorplan: views field_tree_synth
 		$(FIELD_FLOW) do-1_synth do-floorplan)
 
 # spare-cell clusters: 2% of the placed logic in clusters of 11, and more where a row area would be over
-# 19 um from one (Plan, Spare cells)
+# 18.5 um from one (Plan, Spare cells)
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 SPARE_LEFS := $(foreach vt,L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SPARE_REACH := 19.0
+SPARE_REACH := 18.5
 spare_plan = python3 scripts/spare_cells.py plan --def $(1) --lef $(SPARE_LEFS) --clusters $(2) --reach $(SPARE_REACH) \
 	--edge 0.2 --out $(3)
 FIELD_SPARE_CLUSTERS := 36

@@ -203,8 +203,8 @@ def plan(args):
     if len(candidates) == 0:
         raise SystemExit("no place for a cluster")
 
-    # fewest clusters that reach every row area (lazy greedy cover), then more at the free places farthest from
-    # any cluster, up to the count asked for
+    # few clusters that reach every row area (lazy greedy cover), then more at the free places farthest from any
+    # cluster, up to the count asked for
     bucket = args.reach
     cells_of = {}
     for index, (x, y) in enumerate(samples):
@@ -234,6 +234,21 @@ def plan(args):
     if uncovered.any():
         far = samples[uncovered][0]
         print(f"row area at ({far[0]:.1f}, {far[1]:.1f}) um is beyond {args.reach} um of any free place")
+
+    # a greedy cover keeps sites that others made redundant, often side by side: drop those, first chosen first,
+    # with 0.5 um of slack so that a sliver at the edge of a reach does not keep a site
+    loose = args.reach + 0.5
+    reaches = [np.flatnonzero(np.hypot(samples[:, 0] - site[0], samples[:, 1] - site[1]) <= loose) for site in placed]
+    depth = np.zeros(len(samples), dtype=int)
+    for reached in reaches:
+        depth[reached] += 1
+    kept = []
+    for site, reached in zip(placed, reaches):
+        if np.all(depth[reached] >= 2):
+            depth[reached] -= 1
+        else:
+            kept.append(site)
+    placed = kept
     covering = len(placed)
     while len(placed) < args.clusters:
         placed.append(candidates[int(nearest_distance(candidates, placed).argmax())])
