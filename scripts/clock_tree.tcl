@@ -78,9 +78,15 @@ if {[info exists ::env(CLOCK_PARTITIONS)]} {
   set partitions $::env(CLOCK_PARTITIONS)
 }
 set sinks [dict create]
+# spare flops have their clock tied low until an ECO puts them to use (Plan, Spare cells)
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
   set inst [get_cells -of_objects $pin]
   set name [get_full_name $inst]
+  if {[string match spare_c* $name]} {
+    incr spare_flops
+    continue
+  }
   if {$name in $partitions} {
     dict set partition_pins $name [list [clock_of $pin] [insertion $pin]]
   } elseif {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
@@ -103,6 +109,7 @@ set figures [open $::env(CLOCK_FIGURES) w]
 set failed {}
 puts [format "clock tree of %s at %s, insertion delay in ps" $::env(CLOCK_LEVEL) $corner]
 puts [format "%-22s %-9s %6s %8s %8s %8s %8s  %s" sinks clock pins min max mean skew budget]
+puts "spare flops left out: $spare_flops"
 set flop_clocks {}
 dict for {key values} $sinks {
   lassign $key kind clock

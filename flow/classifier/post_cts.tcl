@@ -77,6 +77,99 @@ foreach entry $::rule_memory_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# partition clock pins against the top's flops
+# The tree builder takes a partition's latency from its Liberty clock-tree path, and its register tree can end
+# later than that by a level or more, which clocks the partitions' flops ahead of the top's and costs hold
+# buffers on every path into the top. Each partition clock pin is fed through delay buffers until its flops,
+# at the pin's late arrival plus the Liberty's late path at the pin's slew, lie within 5 ps of the top's flops'
+# mean late arrival.
+proc liberty_tree_path {liberty slew} {
+  set text [read [set file [open $liberty]]]
+  close $file
+  if {![regexp {lu_table_template\(template_3\)\s*\{[^\}]*index_1\("([^"]+)"\)} $text -> index]} {
+    error "no template_3 in $liberty"
+  }
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(template_3\) \{\s*values\("([^"]+)"\)} $text -> values]} {
+    error "no clock-tree path in $liberty"
+  }
+  set slews [split $index ,]
+  set values [split $values ,]
+  for {set i 1} {$i < [llength $slews]} {incr i} {
+    if {$slew <= [lindex $slews $i]} {
+      set x0 [lindex $slews [expr {$i - 1}]]
+      set y0 [lindex $values [expr {$i - 1}]]
+      return [expr {$y0 + ([lindex $values $i] - $y0) * ($slew - $x0) / ([lindex $slews $i] - $x0)}]
+    }
+  }
+  return [lindex $values end]
+}
+
+# late arrivals only: with both corners loaded, the early arrival is the fast corner's
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc partition_gap {partitions top_flops} {
+  estimate_parasitics -placement
+  set top [mean_arrival $top_flops]
+  set gaps {}
+  foreach name $partitions {
+    set pin [get_pins $name/clk]
+    set path [liberty_tree_path $::env(FIELD_TREE_SLOW_LIB) [get_property $pin slew_max_rise]]
+    lappend gaps [expr {$top - [mean_arrival $pin] - $path}]
+  }
+  return [list $top $gaps]
+}
+
+set_propagated_clock [all_clocks]
+set top_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_c* [$inst getName]]} {
+    set pin [get_pins [$inst getName]/CLK]
+    if {[get_full_name [get_property $pin clocks]] eq "clk"} {
+      lappend top_flops $pin
+    }
+  }
+}
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "field_tree"} {
+    lappend partitions [$inst getName]
+  }
+}
+# one delay buffer a pin, of the candidate drive and threshold that leaves the smallest gap
+set delay_cells {BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_R}
+foreach name $partitions {
+  lassign [partition_gap [list $name] $top_flops] top gaps
+  set gap [lindex $gaps 0]
+  puts [format "partition clock: %s flops %.1f ps ahead of the top's flops (mean %.1f ps)" $name $gap $top]
+  if {$gap < 5.0} {
+    continue
+  }
+  set buffer [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell [lindex $delay_cells 0] \
+    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+  set buffer_name [get_full_name $buffer]
+  set inst [$block findInst $buffer_name]
+  set best ""
+  foreach cell $delay_cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    lassign [partition_gap [list $name] $top_flops] top gaps
+    puts [format "partition clock: %s through %s, %.1f ps" $name $cell [lindex $gaps 0]]
+    if {$best eq "" || abs([lindex $gaps 0]) < abs($best_gap)} {
+      set best $cell
+      set best_gap [lindex $gaps 0]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  set_dont_touch [get_cells $buffer_name]
+  puts [format "partition clock: %s delayed through %s, flops %.1f ps ahead" $name $best $best_gap]
+}
+
 # input port buffers
 # Timing repair may remove the buffer of a reset port that drives its synchronizer alone (ring_rst_n), which
 # leaves the port on logic, so those buffers are kept and a missing one is put back.
