@@ -81,6 +81,57 @@ if {$swapped > 0} {
   set left [slew_violators]
 }
 
+# stronger drivers on the wires still over
+# A wire still over after the reroute and the swap runs where no row lies between its ends (under a partition's
+# edge), so no repeater can split it. Its driver becomes the strongest SLVT buffer, in room made by taking the
+# fill cells out. Every other cell is locked while it is legalized, its nets are routed again, and the fill goes
+# back.
+if {[llength $left] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set rerouted {}
+  set resized {}
+  foreach net [lsort -unique [lmap pin $left {get_full_name [get_nets -of_objects [get_pins $pin]]}]] {
+    set inst [[[$block findNet $net] getFirstOutput] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    puts "eco: [$inst getName] [[$inst getMaster] getName] to BUFx16f_ASAP7_75t_SL"
+    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    lappend resized [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend rerouted [[$iterm getNet] getName]
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $rerouted] {
+    set wire [[$block findNet $net] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_resized_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract_routed 5_4_eco_resized
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  set left [slew_violators]
+}
+
 foreach pin $pins {
   report_slews $pin
 }
