@@ -33,7 +33,9 @@ def main():
                              for kind in PHYSICAL):
             cells.append((match.group(1), match.group(2), int(match.group(3)), int(match.group(4))))
 
-    renames = {}
+    # the layout's own spares are renamed out of the way, so that only the made-up ones are drawn
+    renames = {cell[0]: "held_" + cell[0][len("spare_"):] for cell in cells if cell[0].startswith("spare_")}
+    cells = [cell for cell in cells if not cell[0].startswith("spare_")]
     for number, (x, y) in enumerate(CENTRES):
         centre_x = left + x * (right - left)
         centre_y = bottom + y * (top - bottom)
@@ -50,7 +52,8 @@ def main():
     with open(args.out, "w") as out:
         out.write(pattern.sub(lambda match: renames[match.group(1)], text))
     for old, new in sorted(renames.items(), key=lambda item: item[1]):
-        print(f"{old} -> {new}")
+        if not new.startswith("held_"):
+            print(f"{old} -> {new}")
 
 
 if __name__ == "__main__":
