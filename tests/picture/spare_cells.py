@@ -9,7 +9,7 @@ import re
 CENTRES = [(0.45, 0.9), (0.9, 0.1), (0.15, 0.15), (0.16, 0.15)]
 CLUSTER_SIZE = 4
 
-COMPONENT = re.compile(r"\s*- (\S+) (\S+) .*PLACED \( (-?\d+) (-?\d+) \)")
+COMPONENT = re.compile(r"\s*- (\S+) (\S+) .*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
 DIE = re.compile(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 PHYSICAL = ("FILLER", "TAP", "PHY_", "fakeram")
 
