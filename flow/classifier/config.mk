@@ -113,6 +113,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(CLASSIFIER_FLOW)/global_route.tcl
 # Sign-off's extraction read the two worst wires of top-12 at 329 and 320 ps where this flow's read 243 and
 # 249 ps, so the ECO reroutes every wire over 220 ps here, which is about 0.30 ns in sign-off's terms.
 export ECO_SLEW_LIMIT = 220
+# and takes a hold buffer off each endpoint within 20 ps of setup at SS whose hold at every corner is over 30 ps,
+# twice the hold it must keep
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_KEEP = 15
 
 # GDS: the partition's own layout is merged in; the fakeram macros have an abstract only
 export FIELD_TREE_GDS ?= $(PROJECT_ROOT)/build/field_tree/final/field_tree.gds

@@ -139,5 +139,69 @@ if {[llength $left] > 0} {
   error "eco: [llength $left] pins still over $::env(ECO_SLEW_LIMIT) ps"
 }
 
+# setup misses that hold buffers cause
+# The flow repairs input hold 20 ps ahead of the mean clock arrival for shift mode, and on a few key input paths
+# those buffers, with the references taken again from the routed tree, leave setup at SS a few ps short at
+# sign-off. For each endpoint within ECO_SETUP_MARGIN of setup, the hold buffer nearest the endpoint on its
+# worst path comes out if the endpoint keeps ECO_HOLD_KEEP of hold at every corner; the two nets become one and
+# are routed again, and fill takes the buffer's place.
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set removed {}
+set merged {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set hold [get_property [get_pins $endpoint] slack_min]
+  set setup [get_property $path slack]
+  if {$hold < 2 * $::env(ECO_HOLD_KEEP)} {
+    puts [format "eco: %s setup %.1f ps, hold %.1f ps, kept" $endpoint $setup $hold]
+    continue
+  }
+  foreach point [lreverse [get_property $path points]] {
+    set inst [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$inst eq ""} {
+      continue
+    }
+    set name [get_full_name $inst]
+    if {[string match hold* $name] && [string match BUF* [get_property $inst ref_name]] && $name ni $removed} {
+      lappend merged [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+      lappend removed $name
+      puts [format "eco: %s setup %.1f ps, hold %.1f ps: %s out" $endpoint $setup $hold $name]
+      break
+    }
+  }
+}
+if {[llength $removed] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  remove_buffers {*}$removed
+  foreach net [lsort -unique $merged] {
+    set wire [[$block findNet $net] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_setup_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract_routed 5_4_eco_setup
+  set ::clock_tree_built 1
+  source $::env(TOP_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  foreach name $removed {
+    puts "eco: hold buffer $name removed"
+  }
+  report_worst_slack -max
+  with_output_to_variable hold_report {report_worst_slack -min}
+  puts $hold_report
+  if {![regexp {worst slack min (\S+)} $hold_report -> worst_hold] || $worst_hold < 0} {
+    error "eco: hold missed after the buffers came out"
+  }
+}
+
 write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/../base/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
