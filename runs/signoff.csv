@@ -17,15 +17,15 @@ classifier,timed_endpoints,36152
 classifier,wire_length_um,776006
 field_tree,bench_latency_cycles,17
 field_tree,bench_lookups_per_cycle,1
-field_tree,cell_area_um2,3245.86
+field_tree,cell_area_um2,3279.13
 field_tree,core_area_um2,19864.1
 field_tree,die_area_um2,20169.7
 field_tree,excepted_endpoints,0
 field_tree,exceptions,5
-field_tree,hold_slack_ns,0.014519
+field_tree,hold_slack_ns,0.014727
 field_tree,period_ns,0.943
-field_tree,power_mw,17.3705
-field_tree,setup_slack_ns,0.041522
+field_tree,power_mw,17.414
+field_tree,setup_slack_ns,0.052628
 field_tree,synth_cells,14292
 field_tree,timed_endpoints,29302
-field_tree,wire_length_um,189775
+field_tree,wire_length_um,189847
