@@ -127,6 +127,47 @@ Memory BIST
 
 All 24 macros are tested by their own March C- engines on ``clk``, started over the register ring. Software writes ``BIST_START`` to ``COMMAND``, polls ``STATUS`` until busy falls, and reads the done and fail bits of each macro (Interface, sections Registers and Commands). Macro numbers 0 to 19 are the partitions' (five a partition), 20 to 23 the rule memories. A run takes under 3,000 ``clk`` cycles, lookups go on with the default action meanwhile, and every word is left at zero, so the tables must be reloaded and ``CLEAR_INVALID`` sent afterwards. ``scan_en`` must be 0 during a BIST.
 
+Spare cells and metal-only ECO
+------------------------------
+
+Each level carries clusters of spare cells for functional fixes in metal alone (Plan, section Spare cells). The hand-off package lists them in ``spare_cells.csv`` of each level: cell name, kind, master, location in um, orientation and cluster. A spare is free while every input is on its cluster's tie-low net (``spare_cNN_low``) and its output is open. The cluster's tie-high cell is free for a constant 1.
+
+A fix is carried into the routed layout of a release by the ECO stage of its level, from a build of the release (``make signoff``):
+
+.. code-block:: console
+
+   make field_tree_eco_metal ECO_CHANGE=fix.eco
+   make classifier_eco_metal ECO_CHANGE=fix.eco
+
+The change file is written against the released netlist, one change a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Effect
+   * - ``insert KIND INST PIN``
+     - a one-input spare (``inv`` or ``buf``) between ``INST/PIN`` and the net that drove it
+   * - ``add NAME KIND NEAR``
+     - a spare of ``KIND`` taken near instance ``NEAR``, called ``NAME`` in later lines, with its inputs freed
+   * - ``connect CELL PIN NET``
+     - ``CELL/PIN`` moved onto ``NET``, which is made if it does not exist; ``CELL`` is an instance or an added name
+   * - ``disconnect INST PIN``
+     - ``INST/PIN`` left open
+
+Kinds are ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2`` and ``flop``. The stage takes the free spare of the kind nearest to the instance that it serves, frees it from its tie, makes the connections, destroys the wires of every net whose pins changed (the tie nets included), and reroutes them with the incremental global router and the detailed router on the routed database (``scripts/eco_metal.tcl``). The result is saved as the ``metal_eco`` variant of the level's flow and taken through the flow's final steps, extraction, timing report and GDS, into ``eco/`` (``eco_metal/`` at the top) beside ``final/``. The project's metal-only check then compares it with the release: every instance keeps its master, location and orientation, none is added or removed, and every layer below M1 (wells, fins, active, select, poly, gate cut, local interconnect, V0 and the threshold layers) holds the same shapes.
+
+A change that needs a spare of a kind with none free within ``ECO_SPARE_REACH`` (30 um by default) of the instance it serves is refused. The stage stops before routing with ``eco refused: no free spare of kind ... within 30.0 um``, and nothing is written. Such a fix needs either a longer reach, with its wire timed again, or new base layers.
+
+No tool computes the patch from an RTL change. It is derived as follows:
+
+#. The RTL is changed in a copy, and the bench is run to show the new behaviour.
+#. The new RTL is synthesized, and the equivalence check of the released routed netlist against the new RTL is run. It fails and names the outputs or registers that differ.
+#. The changed registers' input cones are read in the released netlist and in the new synthesized netlist. Register names survive from synthesis to layout, and gate and net names do not, so the patch is written at the released netlist's registers and nets, with the fewest spares that give the new function.
+#. The ECO stage is run. The ECO database must be equivalent to the new RTL and must differ from the released RTL, the metal-only check must pass, and the level must pass sign-off's timing and layout checks.
+
+A partition fix changes the metal of all four instances, since they share one layout. The partition's views are then written again, and the top is timed and merged with the new partition GDS. A spare flop that a fix puts into use is not on a scan chain unless the fix also threads it in. The rehearsal at each level is recorded in ``runs/``.
+
 Known weaknesses
 ----------------
 

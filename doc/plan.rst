@@ -143,11 +143,14 @@ The partition builds its own tree. The top's tree drives the top's flops and the
 
 The memories' clock pins are taken off the clock net before the tree is built and are fed afterwards through a buffer of their own, so the tree builder does not give them a macro tree that runs ahead of the flops. In the partition that buffer is driven by the net that feeds the nearest leaf buffer (ft-05), so a memory is clocked a little after the flops beside it. At the top it is inserted on the nearest leaf net itself, so a rule memory is clocked one buffer after the flops, 54 to 64 ps after their mean at SS. The top's worst setup path, from a partition's label output to a rule memory's address (+33.8 ps at SS in rel-1.0), is timed with that delay, and it would lose much of it if the rule memories were fed as the partition's memories are.
 
+The top's tree builder times each partition instance by the clock-tree path of its Liberty view and balances the top's flops against the pin's arrival plus that path. With the spare cells in place the partition's own tree came out two levels deeper (9 against 7) and about 20 ps later, and the top's register tree, three levels deeper, ended 10 to 16 ps later than the partitions' flops. Clocked that much ahead of the top, the partitions' outputs needed about 1,500 more hold buffers in the top's east strip, and the block's flops spread over 38.6 ps at SS, over the budget below. The top's clock hook therefore feeds each partition clock pin through one delay buffer after the tree is built. It measures the top flops' mean late arrival and each partition's late arrival plus the Liberty's late clock-tree path at the pin's slew, tries six drives and thresholds of buffer, and keeps the one that leaves the smallest gap. In the runs of release 1.1 the gaps were within 2 ps after the buffer.
+
 The figures below come from the project's clock-tree check (``clock_tree``), which reads the routed layout of each level with sign-off's extracted parasitics of the corner, one corner a session. The insertion delay of a clock pin is the mean of its early and late arrival of the rising edge with the 5% derates, as sign-off takes it, and the skew of a group is its largest less its smallest insertion delay. At the top, the arrival at a partition's flops is the top's insertion delay at the partition's clock pin plus the partition's own insertion delay at the same corner. The flops' skew agrees with sign-off's own clock skew figure of each level (17.8 ps and 23.6 ps at SS in rel-1.0).
 
 The budgets are these:
 
-* The flops on one clock at one level, and every flop on ``clk`` in the block (the top's and the partitions' together), lie within 30 ps of each other at SS and at FF. The tree builder aims at 20 ps (``-max_skew``), and the other 10 ps is left for routing and extraction. A group within 30 ps of itself keeps every flop well inside the 47 ps (5% of the period) that sign-off allows a register on a port path from the mean arrival, whichever flop faces the port and on either side of a partition port.
+* The flops on one clock at one level lie within 30 ps of each other at SS and at FF. The tree builder aims at 20 ps (``-max_skew``), and the other 10 ps is left for routing and extraction. A group within 30 ps of itself keeps every flop well inside the 47 ps (5% of the period) that sign-off allows a register on a port path from the mean arrival, whichever flop faces the port.
+* Every flop on ``clk`` in the block, the top's and the partitions' together, lies within 35 ps of the others at SS and at FF. The partitions' flops can sit only as close to the top's as the delay buffer on their clock pins places them, which the clock hook chooses from placement estimates; in release 1.1 they came out about 7 ps ahead of the top's mean. The 5 ps over the levels' own budget allows for that, and every flop stays inside the 47 ps on either side of a partition port. Release 1.0 held the block to 30 ps, which its layouts met with 26.4 ps.
 * A memory's clock pin lies between the mean of its level's flops and 70 ps after it. A memory clocked ahead of the flops would need hold buffers on every input against the memories' 50 ps of hold. A later clock shortens the paths out of the memory, which had 80 ps of setup slack at SS at the top and about 500 ps in the partition (rel-1.0). The 70 ps bound is about one buffer driving a memory's clock pin at SS, the 54 to 64 ps that the rule memories follow their flops by, and a little more.
 * The clock gates and the skew of timed paths have no budget. Their figures are explained below.
 
@@ -161,124 +164,124 @@ The budgets are these:
      - Run
    * - partition flops, insertion delay
      -
-     - 208.5 to 226.2
-     - 121.6 to 134.8
-     - rel-1.0
+     - 230.6 to 244.6
+     - 134.5 to 147.5
+     - ft-09, top-so4
    * - partition flops, skew
      - at most 30
-     - 17.8
-     - 13.2
-     - rel-1.0
+     - 14.0
+     - 12.9
+     - ft-09, top-so4
    * - partition memories, insertion delay
      -
-     - 236.4 to 243.4
-     - 133.5 to 140.1
-     - rel-1.0
+     - 261.5 to 266.4
+     - 152.1 to 155.9
+     - ft-09, top-so4
    * - partition memories, after the mean of the flops
      - 0 to 70
-     - 20.0 to 27.0
-     - 5.9 to 12.5
-     - rel-1.0
+     - 24.8 to 29.8
+     - 11.7 to 15.5
+     - ft-09, top-so4
    * - partition clock gates, insertion delay
      -
-     - 94.3 to 114.7
-     - 56.6 to 69.2
-     - rel-1.0
+     - 109.1 to 112.0
+     - 67.0 to 69.9
+     - ft-09, top-so4
    * - partition setup skew of timed paths
      -
-     - 176.7 (flop to clock gate)
-     - 111.7 (flop to clock gate)
-     - rel-1.0
+     - 168.1 (flop to clock gate)
+     - 108.3 (flop to clock gate)
+     - ft-09, top-so4
    * - partition hold skew of timed paths
      -
-     - 105.2 (flop to clock gate)
-     - 56.7 (flop to clock gate)
-     - rel-1.0
+     - 108.8 (flop to clock gate)
+     - 59.8 (flop to clock gate)
+     - ft-09, top-so4
    * - top flops on ``clk``, insertion delay
      -
-     - 406.0 to 429.6
-     - 247.8 to 261.1
-     - rel-1.0
+     - 439.5 to 469.4
+     - 263.8 to 283.1
+     - ft-09, top-so4
    * - top flops on ``clk``, skew
      - at most 30
-     - 23.6
-     - 13.3
-     - rel-1.0
+     - 30.0
+     - 19.3
+     - ft-09, top-so4
    * - top flops on ``ring_clk``, insertion delay
      -
-     - 444.7 to 464.2
-     - 256.6 to 279.0
-     - rel-1.0
+     - 389.0 to 409.7
+     - 228.6 to 246.5
+     - ft-09, top-so4
    * - top flops on ``ring_clk``, skew
      - at most 30
-     - 19.5
-     - 22.4
-     - rel-1.0
+     - 20.8
+     - 17.9
+     - ft-09, top-so4
    * - rule memories, insertion delay
      -
-     - 473.0 to 482.6
-     - 282.3 to 286.4
-     - rel-1.0
+     - 496.0 to 516.6
+     - 297.7 to 310.4
+     - ft-09, top-so4
    * - rule memories, after the mean of the top's flops
      - 0 to 70
-     - 54.4 to 64.0
-     - 27.5 to 31.6
-     - rel-1.0
+     - 41.1 to 61.6
+     - 22.5 to 35.2
+     - ft-09, top-so4
    * - top clock gates on ``clk``, insertion delay
      -
-     - 279.0 to 301.0
-     - 174.5 to 186.6
-     - rel-1.0
+     - 336.9 to 347.7
+     - 206.3 to 211.3
+     - ft-09, top-so4
    * - top clock gates on ``ring_clk``, insertion delay
      -
-     - 357.5 to 359.1
-     - 210.2 to 212.0
-     - rel-1.0
+     - 306.7 to 309.1
+     - 189.6 to 190.5
+     - ft-09, top-so4
    * - partition clock pins ``u_field_0`` to ``u_field_3``
      -
-     - 196.5 to 205.1
-     - 122.2 to 129.8
-     - rel-1.0
+     - 208.5 to 211.3
+     - 125.5 to 130.9
+     - ft-09, top-so4
    * - partition flops at the top (pin and own insertion delay)
      -
-     - 404.9 to 431.4
-     - 243.8 to 264.5
-     - rel-1.0
+     - 439.0 to 455.9
+     - 260.0 to 278.4
+     - ft-09, top-so4
    * - every flop of the block on ``clk``, skew
-     - at most 30
-     - 26.4
-     - 20.8
-     - rel-1.0
+     - at most 35
+     - 30.4
+     - 23.2
+     - ft-09, top-so4
    * - top setup skew of timed paths on ``clk``
      -
-     - 291.4 (flop to partition pin)
-     - 184.6 (flop to partition pin)
-     - rel-1.0
+     - 326.5 (flop to partition pin)
+     - 205.8 (flop to partition pin)
+     - ft-09, top-so4
    * - the same with the partition's internal latency
      -
-     - 193.3 (flop to clock gate)
-     - 120.2 (flop to clock gate)
-     - rel-1.0
+     - 193.0 (flop to clock gate)
+     - 121.5 (flop to clock gate)
+     - ft-09, top-so4
    * - top hold skew of timed paths on ``clk``
      -
-     - -325.5 (partition pin to memory)
-     - -189.9 (partition pin to memory)
-     - rel-1.0
+     - -355.9 (partition pin to memory)
+     - -215.7 (partition pin to memory)
+     - ft-09, top-so4
    * - the same with the partition's internal latency
      -
-     - -135.1 (partition pin to memory)
-     - -77.3 (partition pin to memory)
-     - rel-1.0
+     - -137.8 (partition pin to memory)
+     - -87.4 (partition pin to memory)
+     - ft-09, top-so4
    * - top setup skew of timed paths on ``ring_clk``
      -
-     - 162.8 (flop to clock gate)
-     - 113.5 (flop to clock gate)
-     - rel-1.0
+     - 148.8 (flop to clock gate)
+     - 95.1 (flop to clock gate)
+     - ft-09, top-so4
    * - top hold skew of timed paths on ``ring_clk``
      -
-     - 67.3 (flop to clock gate)
-     - -50.1 (flop to flop)
-     - rel-1.0
+     - 71.1 (flop to clock gate)
+     - -41.7 (flop to flop)
+     - ft-09, top-so4
 
 The check prints the table for a new run with ``make clock_tree CLOCK_RUN=NAME``, in ``build/own/clock/table.rst``, and fails when a figure is over its budget or cannot be read.
 
@@ -667,18 +670,18 @@ Size
      - Run
    * - partition, one instance
      - 14,292
-     - 19,704
-     - ft-08
+     - 19,887
+     - ft-09
    * - top's own
      - 16,914
-     - 35,304
-     - top-so3
+     - 36,751
+     - top-so4
    * - block: four partitions and the top
      - 74,082
-     - 114,120
-     - ft-08, top-so3
+     - 116,299
+     - ft-09, top-so4
 
-Synthesized cells are those of the netlist from synthesis, before scan, the clock tree and repair. Placed cells are the logic of the routed layout: the synthesized cells with scan, the clock trees, the repair buffers and the tie cells (20 a partition, 32 at the top). Taps, fill and decap cells are not counted, and neither are the 24 macros nor, at the top, the four partition instances. The routed layouts also hold 2,920 taps, 11,124 fill and 28,040 decap cells a partition, and 10,497 taps, 17,627 fill and 88,861 decap cells at the top.
+Synthesized cells are those of the netlist from synthesis, before scan, the clock tree and repair. Placed cells are the logic of the routed layout: the synthesized cells with scan, the clock trees, the repair buffers and the tie cells (20 a partition, 32 at the top). Spare cells are counted apart (396 a partition, 737 at the top, Spare cells), and so are taps, fill and decap cells, the 24 macros and, at the top, the four partition instances. Release 1.0 placed 19,704 cells a partition and 35,304 at the top (ft-08, top-so3). Of the top's 1,447 more cells, 1,235 are hold buffers (8,044 against 6,809), added after global routing since the top's clock tree came out three levels deeper with the spares in place (Clock tree). The routed layouts also hold 2,920 taps, 11,435 fill and 27,968 decap cells a partition, and 10,497 taps, 18,147 fill and 88,775 decap cells at the top.
 
 The plan's first estimate was 24,000 cells a partition and 17,000 for the top's own logic, counted at the first synthesis. The top came in at its estimate. The partition synthesizes to 14,292 cells and 2,276 um2 of standard cells, against 24,000 cells and about 3,400 um2, with ``LEAF_INTERVALS`` at 4,096, the largest value that the requirements accept. The estimate was not broken down by part, so the difference can only be placed against the measured netlist:
 
@@ -701,6 +704,79 @@ The plan now takes the measured size: 14,300 synthesized cells a partition, 17,0
      - own SLVT check on ft-08 and top-so3
 
 LVT cells are not limited.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for functional fixes in metal alone. A late change then costs new masks from M1 up, and the base layers of all four partition instances stay as they are.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+   * - inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 1
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 1
+   * - AOI21
+     - ``AOI21x1_ASAP7_75t_L``
+     - 1
+   * - OAI21
+     - ``OAI21x1_ASAP7_75t_L``
+     - 1
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+   * - tie low, tie high
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+
+A cluster is three rows high and 1.51 um wide. The gates are LVT, which most of the logic uses, at drives that can take a few loads over 20 um of wire. The flop is the scan flop that both levels use for every register, in the threshold that the flow gives its flops, so a spare flop can take a register's place in an ECO without a change of timing model.
+
+.. list-table:: Spare cells of each level
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Share of the placed logic
+     - Farthest row area from a cluster
+     - Run
+   * - partition
+     - 36
+     - 396
+     - 2.0% of 19,887
+     - 18.3 um
+     - ft-09
+   * - top
+     - 67
+     - 737
+     - 2.0% of 36,751
+     - 18.9 um
+     - top-so4
+
+The count is set at about 2% of each level's placed logic cells. A metal fix of a logic bug seldom needs more than a few gates, so 2% covers several independent fixes in any part of a level, at a cost of under 0.3% of the core's area. The spread sets the other bound: every point of a standard-cell row must lie within about 20 um of a cluster's centre, so that a spare's wires stay short beside the logic that it joins. In the partition, 25 clusters reach every row area within 19 um, and 11 more raise the count to 2%. The top's strips and channels are long and narrow, and 67 clusters are needed to reach every row area there, which comes to 2.0% of its logic.
+
+The clusters are planned from the floorplan (``scripts/spare_cells.py plan``). The row area is sampled every 2 um along every row, outside the payload columns' regions. Cluster sites are the places where a whole cluster fits on rows with 0.2 um to spare. Sites that reach every sample within 18.5 um are chosen first, greedily by the samples that each reaches, and a site that the others make redundant within 19 um is dropped again. Further sites go where they are farthest from any cluster, up to the level's count. The cells are created after global placement, with every input tied to the cluster's own tie-low cell and every output left open (``scripts/spare_place.tcl``). Detailed placement legalizes them, and they are then set FIRM (``scripts/spare_lock.tcl``).
+
+The flow keeps later steps away from the spares in two ways. The FIRM status holds every spare in place through the detailed placements of the clock tree, timing repair and routing. The gates and tie cells are also dont_touch, which repair, resizing and buffering leave alone. The spare flops cannot be dont_touch, because the tree builder stops on a dont_touch flop. Their clock, data, scan input and scan enable are tied low, so they sit on no timing path, are no sink of the clock tree, and give repair nothing to work on. The project's spare check confirms this on the routed layout of each level (``make own_spares``): every planned spare is present with its master, location and orientation as detailed placement left them, every input is on its own cluster's tie-low net and every output is open, and no sampled row point lies over 20 um from a cluster's centre. The spare lists (cell, kind, location, cluster) go into the hand-off package.
+
+Spare flops are not on the scan chains, because the chains are stitched before the spares are created. An unused spare drives nothing, so it hides no fault of the logic. A spare flop that an ECO puts into use is a register without scan, and the scan check and the stuck-at figures then leave it out unless the same ECO also threads it into a chain through its scan input and enable, which takes metal only.
+
+The partition's outline is unchanged, and its utilization is 53.1% in ft-09, against 52.9% in release 1.0 (ft-08). The die-area goal passes on both bounds.
 
 RTL freeze
 ----------

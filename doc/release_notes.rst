@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells to both levels and a scripted metal-only ECO stage, so that a functional fix can be carried into the routed layouts without new base layers. The RTL and the constraints are those of release 1.0. The release commit is named in the README, and its figures come from the release run rel-1.1, which rebuilt that commit from a fresh clone with ``make signoff``, and from the sign-off runs ft-09 (partition) and top-so4 (top) on the same layouts.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+* Spare cells: 36 clusters of 11 cells in the partition (396 cells) and 67 at the top (737 cells), about 2% of each level's placed logic, within 19 um of every row area (Plan, section Spare cells). The spare lists go into the hand-off package (``spare_cells.csv`` of each level).
+* The metal-only ECO stage of each level, its change file, how a change is derived from an RTL change and how a change that needs spares from too far away is refused (Integration, section Spare cells and metal-only ECO). The project's metal-only check compares an ECO layout with its base, and its self-test runs in CI.
+* A rehearsal at each level on a copy, with one inverter taken from a spare: ft-eco1 (partition) and top-eco1 (top). Nothing of either ships.
+* The top's clock tree feeds each partition clock pin through a delay buffer, so that the partitions' flops meet the top's flops (Plan, section Clock tree), and the top's routed ECO gives a long wire under a partition's edge a stronger driver and takes a hold buffer off four key-input paths that sign-off found 7 ps short of setup.
+* Reset sweeps over a ``BIST_START`` handshake and over a write waiting behind keys (Verification, section Reset sweeps). They found no fault, and no RTL file changed.
+* Sign-off's DRC deck on four further draws of windows at each level, the clock-tree figures of both levels with their budgets, the compare points that the rtl check leaves to random cycles at both levels, and a picture of the partition with its macros and spare clusters.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+     - Run
+   * - sign-off verdict, ``--release``
+     - SIGNOFF PASS, REL_FT passed
+     - SIGNOFF PASS, REL_TOP passed
+     - rel-1.1
+   * - setup slack at SS
+     - +52.6 ps
+     - TOP_SETUP
+     - ft-09, top-so4
+   * - hold slack at FF
+     - +14.7 ps
+     - TOP_HOLD
+     - ft-09, top-so4
+   * - flat timing of the top with its partitions, setup at SS and hold at FF
+     -
+     - FLAT_SETUP, FLAT_HOLD
+     - own check in rel-1.1
+   * - lookup rate and latency
+     -
+     - 1.0604 G lookups/s, 17 cycles
+     - top-so4
+   * - power at the peak workload, TT
+     - 17.41 mW
+     - TOP_POWER with its partitions
+     - ft-09, top-so4
+   * - static IR drop at the workload's power
+     - 0.134%
+     - TOP_IR
+     - ft-09, top-so4
+   * - drop at each instance at 1.25 times the peak, worst sum
+     -
+     - IR_SUM, limit 21.0 mV
+     - own check in rel-1.1
+   * - spare cells
+     - 36 clusters, 396 cells
+     - 67 clusters, 737 cells
+     - ft-09, top-so4
+   * - utilization
+     - 53.1%
+     - TOP_UTIL
+     - ft-09, top-so4
+   * - cells, synthesized and placed (spares apart)
+     - 14,292 and 19,887
+     - 16,914 and 36,751 (block 116,299 placed)
+     - ft-09, top-so4
+
+Rebuilding 1.0
+~~~~~~~~~~~~~~
+
+Release 1.0 stays at commit e813560. A clean checkout of that commit rebuilds it with ``make signoff``, as its own section below describes.
+
 Release 1.0
 -----------
 

@@ -322,7 +322,16 @@ These checks run beside sign-off, from the Makefile. The last column gives the b
      - the placed netlist of the partition matches the RTL with ``scan_en`` at 0
      - one gate of the level-2 decoder changed
 
-The synthesized top is also checked for equivalence with its RTL, with the partitions as boxes (``classifier_equiv``).
+   * - spare cells
+     - ``own_spares``
+     - every planned spare of both levels is present, with the master, location and orientation that it had after detailed placement, every input on its own cluster's tie-low net, every output open, and every sampled row point within 20 um of a cluster
+     - a spare moved by one site, and a spare input moved onto a logic net (``spare_check_selftest``)
+   * - metal-only ECO
+     - ``metal_only``
+     - an ECO layout keeps every instance's master, location and orientation, adds and removes none, and holds the same shapes as its base on every GDS layer below M1
+     - a moved, resized, turned, added or removed cell, a changed gate or active shape, a missing select layer and an unlocked tap, each on a small layout built from the kit's cells (``metal_only_selftest``)
+
+The synthesized top is also checked for equivalence with its RTL, with the partitions as boxes (``classifier_equiv``), and a routed or placed top database against its RTL with ``scan_en`` at 0 (``classifier_equiv_layout``).
 
 Known weaknesses
 ----------------

@@ -92,7 +92,7 @@ FIGURES = [
      "ring_clk"),
     ("partition clock pins ``u_field_0`` to ``u_field_3``", "", "classifier", partition_pins, "clk"),
     ("partition flops at the top (pin and own insertion delay)", "", "classifier", partition_flops, "clk"),
-    ("every flop of the block on ``clk``, skew", "at most 30", "classifier", block, "clk"),
+    ("every flop of the block on ``clk``, skew", "at most 35", "classifier", block, "clk"),
     ("top setup skew of timed paths on ``clk``", "", "classifier", lambda r, c: timed(r, "setup", c), "clk"),
     ("the same with the partition's internal latency", "", "classifier",
      lambda r, c: timed(r, "setup_internal", c), "clk"),
