@@ -282,9 +282,16 @@ proc follow_scan {net port_name} {
   list $next $reaches_port
 }
 
+# spare flops are off the chains, with every input tied, until an ECO puts them to use (Plan, Spare cells)
 set scan_flops 0
+set spare_flops 0
 foreach cell $cells {
-  if {[string match SDFH* [[$cell getMaster] getName]]} {
+  if {![string match SDFH* [[$cell getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_c* [$cell getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -319,7 +326,7 @@ if {[tcl::mathop::+ {*}$lengths] == 0 && !$placed} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set stitched [tcl::mathop::+ {*}$lengths]
   result [expr {[llength $broken] == 0}] "scan chains: $chain_count from scan_in to scan_out, broken: $broken"
-  result [expr {$stitched == $scan_flops}] "scan chains hold $stitched of $scan_flops scan flops"
+  result [expr {$stitched == $scan_flops}] "scan chains hold $stitched of $scan_flops scan flops ($spare_flops spare flops apart)"
   result [expr {$longest <= $chain_limit}] "longest scan chain $longest (at most $chain_limit)"
   result [expr {$longest > 0 && ($longest - $shortest) <= $balance_limit * $longest}] \
     "scan chain balance $shortest to $longest (within [expr {round(100 * $balance_limit)}]%)"
