@@ -1,20 +1,20 @@
 name,figure,value
 classifier,bench_latency_cycles,17
 classifier,bench_lookups_per_cycle,1
-classifier,cell_area_um2,4655.23
+classifier,cell_area_um2,4793.71
 classifier,core_area_um2,126633
 classifier,die_area_um2,126633
 classifier,excepted_endpoints,4706
 classifier,exceptions,27
-classifier,hold_slack_ns,0.010018
+classifier,hold_slack_ns,0.011437
 classifier,lookup_rate_gps,1.06045
 classifier,max_delays_ns,0.943
 classifier,period_ns,0.943
-classifier,power_mw,108.071
-classifier,setup_slack_ns,0.033843
+classifier,power_mw,109.605
+classifier,setup_slack_ns,0.027223
 classifier,synth_cells,16914
 classifier,timed_endpoints,36152
-classifier,wire_length_um,776006
+classifier,wire_length_um,805278
 field_tree,bench_latency_cycles,17
 field_tree,bench_lookups_per_cycle,1
 field_tree,cell_area_um2,3279.13
