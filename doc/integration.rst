@@ -3,7 +3,7 @@ Integration
 
 The classifier is handed over as one hardened block, ``classifier``, which contains four placed instances of the hardened partition ``field_tree``. The chip sees only the top's ports, outline and bumps. Its ports, registers and reset behaviour are specified in Interface, and its structure and budgets in Plan.
 
-This is release 1.0 of the block, at commit e813560. Its views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.0, whose hand-off package's ``MANIFEST`` names the same commit. The release notes give its figures.
+This is release 1.1 of the block. Its views and figures come from the layouts that sign-off passed in runs ft-09 (partition) and top-so4 (top), with spare cells at both levels. Release 1.0 stays at commit e813560. The release notes give the figures.
 
 Views
 -----
@@ -166,7 +166,7 @@ No tool computes the patch from an RTL change. It is derived as follows:
 #. The changed registers' input cones are read in the released netlist and in the new synthesized netlist. Register names survive from synthesis to layout, and gate and net names do not, so the patch is written at the released netlist's registers and nets, with the fewest spares that give the new function.
 #. The ECO stage is run. The ECO database must be equivalent to the new RTL and must differ from the released RTL, the metal-only check must pass, and the level must pass sign-off's timing and layout checks.
 
-A partition fix changes the metal of all four instances, since they share one layout. The partition's views are then written again, and the top is timed and merged with the new partition GDS. A spare flop that a fix puts into use is not on a scan chain unless the fix also threads it in. The rehearsal at each level is recorded in ``runs/``.
+A partition fix changes the metal of all four instances, since they share one layout. The partition's views are then written again, and the top is timed and merged with the new partition GDS. A spare flop that a fix puts into use is not on a scan chain unless the fix also threads it in. One rehearsal at each level, on a copy, is recorded as runs ft-eco1 and top-eco1.
 
 Known weaknesses
 ----------------
@@ -174,7 +174,7 @@ Known weaknesses
 These limits of the sign-off bear on integration. Verification, section Known weaknesses, gives them in full.
 
 * The fakeram views are typical only. Every path to or from a macro is timed at SS and FF with a 10% derate, and the macros' power is the specification's per-instance figure, so macro timing and power are estimates until real views replace them.
-* The DRC deck ran on a sample of 10 um windows: 45 of the partition's 225 and 258 of the top's 1,290. The rest of the layout, and the pads whole, were not checked by the deck.
+* The DRC deck runs on a sample of 10 um windows: 45 of the partition's 225 and 258 of the top's 1,290 a run. Release 1.1 ran it with four further draws at each level. The rest of the layout, and the pads whole, were not checked by the deck.
 * LVS traces metal and vias to the pins of the cells, the macros and the partitions' LEF pins, and extracts no devices, because the kit has no device-level deck.
 * The Liberty views leave out exceptions given with ``-to``. The 943 ps bound and the hold exception on ``scan_out`` are not in the model, whose arcs to ``scan_out`` carry the plain path delay (about 0.60 ns from ``clk`` at SS). The chip must constrain ``scan_out`` itself. Exceptions given with ``-from`` on ``scan_in``, ``rst_n`` and ``ring_rst_n`` are in the model as setup arcs with no hold arc.
 * The partition's view reads hold on paths out of a partition 5 to 18 ps higher than flat timing. The worst such path has +43.6 ps flat.

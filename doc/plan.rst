@@ -141,11 +141,11 @@ Clock tree
 
 The partition builds its own tree. The top's tree drives the top's flops and the four partition clock pins, and it reads each partition's insertion delay from the partition's timing model. Registers on the two sides of a partition port must see the clock within the skew that sign-off checks at port registers.
 
-The memories' clock pins are taken off the clock net before the tree is built and are fed afterwards through a buffer of their own, so the tree builder does not give them a macro tree that runs ahead of the flops. In the partition that buffer is driven by the net that feeds the nearest leaf buffer (ft-05), so a memory is clocked a little after the flops beside it. At the top it is inserted on the nearest leaf net itself, so a rule memory is clocked one buffer after the flops, 54 to 64 ps after their mean at SS. The top's worst setup path, from a partition's label output to a rule memory's address (+33.8 ps at SS in rel-1.0), is timed with that delay, and it would lose much of it if the rule memories were fed as the partition's memories are.
+The memories' clock pins are taken off the clock net before the tree is built and are fed afterwards through a buffer of their own, so the tree builder does not give them a macro tree that runs ahead of the flops. In the partition that buffer is driven by the net that feeds the nearest leaf buffer (ft-05), so a memory is clocked a little after the flops beside it. At the top it is inserted on the nearest leaf net itself, so a rule memory is clocked one buffer after the flops, 41 to 62 ps after their mean at SS (top-so4). In rel-1.0 the top's worst setup path, from a partition's label output to a rule memory's address (+33.8 ps at SS), was timed with that delay, and it would lose much of it if the rule memories were fed as the partition's memories are.
 
 The top's tree builder times each partition instance by the clock-tree path of its Liberty view and balances the top's flops against the pin's arrival plus that path. With the spare cells in place the partition's own tree came out two levels deeper (9 against 7) and about 20 ps later, and the top's register tree, three levels deeper, ended 10 to 16 ps later than the partitions' flops. Clocked that much ahead of the top, the partitions' outputs needed about 1,500 more hold buffers in the top's east strip, and the block's flops spread over 38.6 ps at SS, over the budget below. The top's clock hook therefore feeds each partition clock pin through one delay buffer after the tree is built. It measures the top flops' mean late arrival and each partition's late arrival plus the Liberty's late clock-tree path at the pin's slew, tries six drives and thresholds of buffer, and keeps the one that leaves the smallest gap. In the runs of release 1.1 the gaps were within 2 ps after the buffer.
 
-The figures below come from the project's clock-tree check (``clock_tree``), which reads the routed layout of each level with sign-off's extracted parasitics of the corner, one corner a session. The insertion delay of a clock pin is the mean of its early and late arrival of the rising edge with the 5% derates, as sign-off takes it, and the skew of a group is its largest less its smallest insertion delay. At the top, the arrival at a partition's flops is the top's insertion delay at the partition's clock pin plus the partition's own insertion delay at the same corner. The flops' skew agrees with sign-off's own clock skew figure of each level (17.8 ps and 23.6 ps at SS in rel-1.0).
+The figures below come from the project's clock-tree check (``clock_tree``), which reads the routed layout of each level with sign-off's extracted parasitics of the corner, one corner a session. The insertion delay of a clock pin is the mean of its early and late arrival of the rising edge with the 5% derates, as sign-off takes it, and the skew of a group is its largest less its smallest insertion delay. At the top, the arrival at a partition's flops is the top's insertion delay at the partition's clock pin plus the partition's own insertion delay at the same corner. The flops' skew agrees with sign-off's own clock skew figure of each level (14.0 ps in ft-09 and 30.0 ps in top-so4, at SS).
 
 The budgets are these:
 
@@ -335,9 +335,9 @@ Partition outline
 
 .. image:: images/field_tree.png
    :width: 600
-   :alt: routed field partition of run rel-1.0, drawn up to M3
+   :alt: routed field partition of run ft-09, drawn up to M3
 
-The picture is the routed partition of run rel-1.0, drawn up to M3 by ``flow/field_tree/picture.py``. The five memories are outlined in orange and named by instance. The level-2 memory stands at the west, and the four level-3 memories form a row east of it with two channels of standard cells. The rows are the light area, where the wires are drawn in light tints of their layer colours, and the dark rims around the memories are their halos, which hold no rows. Power straps are drawn dim. Spare-cell clusters (instances named ``spare_cNN_*``) are outlined in magenta and numbered, and this layout has none.
+The picture is the routed partition of run ft-09, drawn up to M3 by ``flow/field_tree/picture.py``. The five memories are outlined in orange and named by instance. The level-2 memory stands at the west, and the four level-3 memories form a row east of it with two channels of standard cells. The rows are the light area, where the wires are drawn in light tints of their layer colours, and the dark rims around the memories are their halos, which hold no rows. Power straps are drawn dim. The 36 spare-cell clusters (instances named ``spare_cNN_*``) are outlined in magenta and numbered.
 
 The outline is sized from the routed area, not from synthesis area, because scan, the clock tree and repair add cells after synthesis. Utilization counts standard cells, taps and macros over the core area of the routed partition, with fill and decap left out. The target is 53%.
 
@@ -573,39 +573,39 @@ The specification limits static drop to 3% of 0.70 V (21.0 mV) per rail at every
    * - partition, own grid, at the workload's power
      - 0.4%
      - 2.8
-     - 0.173% (VSS), 0.127% (VDD)
-     - ft-08
+     - 0.134% (VSS), 0.132% (VDD)
+     - ft-09
    * - top, whole die, at the workload's power
      - 2.0%
      - 14.0
-     - 0.967%
-     - top-so3
+     - 0.975%
+     - top-so4
    * - sum at each instance, at 1.25 times the peak power
      - 3.0%
      - 21.0
-     - at most 8.70 mV (1.24%), table below
-     - top-ir-03
+     - at most 8.95 mV (1.28%), table below
+     - own IR check on top-so4
 
-The sum at each instance is the project's own IR check (``classifier_ir``). It solves the top's grid on the routed top, fed at the 48 bump pads, with every top cell at 1.25 times its power in the workload run of top-so3 (24.22 mW in all), each rule memory at 1.25 x 4.8 mW, and each partition at 1.25 times its own run's 17.37 mW (ft-08). It reads the top's worst drop on that instance's M5 pins, cut into segments of about 12 um, and adds the partition's own worst drop of ft-08 multiplied by 1.25. M8 and M9, which the platform leaves without resistance, take M7's resistance per length. The check fails where any sum is over 3%.
+The sum at each instance is the project's own IR check (``classifier_ir``). It solves the top's grid on the routed top, fed at the 48 bump pads, with every top cell at 1.25 times its power in the workload run of top-so4 (25.93 mW in all), each rule memory at 1.25 x 4.8 mW, and each partition at 1.25 times its own run's 17.41 mW (ft-09). It reads the top's worst drop on that instance's M5 pins, cut into segments of about 12 um, and adds the partition's own worst drop of ft-09 multiplied by 1.25. M8 and M9, which the platform leaves without resistance, take M7's resistance per length. The check fails where any sum is over 3%.
 
-.. list-table:: Drop at each instance at 1.25 times the peak power (top-ir-03)
+.. list-table:: Drop at each instance at 1.25 times the peak power (own IR check on top-so4)
    :header-rows: 1
 
    * - Instance
      - VDD top / own / sum (mV)
      - VSS top / own / sum (mV)
    * - ``u_field_0``
-     - 3.82 / 1.11 / 4.93
-     - 5.98 / 1.51 / 7.50
+     - 3.96 / 1.15 / 5.12
+     - 6.40 / 1.18 / 7.58
    * - ``u_field_1``
-     - 7.59 / 1.11 / 8.70
-     - 3.62 / 1.51 / 5.13
+     - 7.80 / 1.15 / 8.95
+     - 3.56 / 1.18 / 4.74
    * - ``u_field_2``
-     - 3.68 / 1.11 / 4.79
-     - 3.33 / 1.51 / 4.85
+     - 3.83 / 1.15 / 4.98
+     - 3.30 / 1.18 / 4.47
    * - ``u_field_3``
-     - 3.28 / 1.11 / 4.39
-     - 3.48 / 1.51 / 5.00
+     - 3.21 / 1.15 / 4.36
+     - 3.46 / 1.18 / 4.64
 
 The top takes most of the budget because it carries the whole block's current from 24 bumps of each net down through four layers. A cell in a partition is at most about 2.4 um along an M5 strap from the nearest M6 strap of the top, so the partition's own drop is small. The worst sum lies at the north-west corner of ``u_field_1``, where the nearest bump is a VSS one.
 
@@ -700,8 +700,8 @@ The plan now takes the measured size: 14,300 synthesized cells a partition, 17,0
      - Run
    * - SLVT share
      - at most 28% of cells at each level
-     - partition 5.4%, top 10.9%
-     - own SLVT check on ft-08 and top-so3
+     - partition 6.3%, top 10.6%
+     - own SLVT check on ft-09 and top-so4
 
 LVT cells are not limited.
 

@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 adds spare cells to both levels and a scripted metal-only ECO stage, so that a functional fix can be carried into the routed layouts without new base layers. The RTL and the constraints are those of release 1.0. The release commit is named in the README, and its figures come from the release run rel-1.1, which rebuilt that commit from a fresh clone with ``make signoff``, and from the sign-off runs ft-09 (partition) and top-so4 (top) on the same layouts.
+Release 1.1 adds spare cells to both levels and a scripted metal-only ECO stage, so that a functional fix can be carried into the routed layouts without new base layers. The RTL and the constraints are those of release 1.0. Its figures come from the sign-off runs ft-09 (partition) and top-so4 (top) and the project's own checks on those layouts.
 
 Changes from 1.0
 ~~~~~~~~~~~~~~~~
@@ -26,45 +26,45 @@ Figures
      - Partition
      - Top
      - Run
-   * - sign-off verdict, ``--release``
-     - SIGNOFF PASS, REL_FT passed
-     - SIGNOFF PASS, REL_TOP passed
-     - rel-1.1
+   * - sign-off verdict, whole run with ``--record``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - ft-09, top-so4
    * - setup slack at SS
      - +52.6 ps
-     - TOP_SETUP
+     - +27.2 ps
      - ft-09, top-so4
    * - hold slack at FF
      - +14.7 ps
-     - TOP_HOLD
+     - +11.4 ps
      - ft-09, top-so4
    * - flat timing of the top with its partitions, setup at SS and hold at FF
      -
-     - FLAT_SETUP, FLAT_HOLD
-     - own check in rel-1.1
+     - +32.5 ps, +11.4 ps
+     - own check on ft-09 and top-so4
    * - lookup rate and latency
      -
      - 1.0604 G lookups/s, 17 cycles
      - top-so4
    * - power at the peak workload, TT
      - 17.41 mW
-     - TOP_POWER with its partitions
+     - 109.6 mW with its partitions
      - ft-09, top-so4
    * - static IR drop at the workload's power
      - 0.134%
-     - TOP_IR
+     - 0.975%
      - ft-09, top-so4
    * - drop at each instance at 1.25 times the peak, worst sum
      -
-     - IR_SUM, limit 21.0 mV
-     - own check in rel-1.1
+     - 8.95 mV (1.28%), limit 21.0 mV
+     - own check on top-so4
    * - spare cells
      - 36 clusters, 396 cells
      - 67 clusters, 737 cells
      - ft-09, top-so4
    * - utilization
      - 53.1%
-     - TOP_UTIL
+     - 76.6%
      - ft-09, top-so4
    * - cells, synthesized and placed (spares apart)
      - 14,292 and 19,887

@@ -350,13 +350,13 @@ Survivor 100 of the partition's mutants check (the write step of a BIST engine t
 
 The syndrome range check of the decoders is seen at the ports only for words in macros. INJECT inverts at most two positions: one gives a syndrome from 1 to 232, or 0 for the parity bit, and two read as a double error whatever the syndrome. A word in flops (tree levels 0 and 1) can therefore never show an odd-weight error with a syndrome above 232. In macros the bist run adds a planted stuck bit to two injected errors, which reaches the check at levels 2 and 3. No rule macro carries a stuck bit, so the check of the rule entries' decoder is not reached.
 
-Sign-off's rtl check does not prove every compare point. The points that it leaves undecided rest on 64 random runs of 20,000 cycles, which found no difference from the RTL. In the release run rel-1.0 these were 931 of the partition's 14,229 points and 444 of the top's 16,558 (930 of 14,229 in ft-07). All of them lie in the SEC-DED decoders and encoders and in the tree's boundary compares. The table below is printed by ``scripts/rtl_points.py`` from each level's sign-off report and its list of undecided points:
+Sign-off's rtl check does not prove every compare point. The points that it leaves undecided rest on 64 random runs of 20,000 cycles, which found no difference from the RTL. In the sign-off runs of release 1.1 these were 904 of the partition's 14,229 points (ft-09) and 445 of the top's 16,558 (top-so4), against 931 and 444 in rel-1.0. All of them lie in the SEC-DED decoders and encoders. The table below is printed by ``scripts/rtl_points.py`` from each level's sign-off report and its list of undecided points:
 
 .. code-block:: sh
 
    python3 scripts/rtl_points.py --run RUN build/signoff/field_tree build/signoff/classifier
 
-.. list-table:: Compare points left to random cycles (rel-1.0)
+.. list-table:: Compare points left to random cycles (ft-09, top-so4)
    :header-rows: 1
 
    * - Level
@@ -380,16 +380,8 @@ Sign-off's rtl check does not prove every compare point. The points that it leav
      - 226
      - ``corrected_e10``, ``error_e10``, ``word3_e10``
    * - ``field_tree``
-     - ``field_child``, the count of the seven 32-bit boundary compares, into the child registers
-     - 12
-     - ``child0_e2``, ``child1_e5``, ``child2_e8``, ``label_out_label``
-   * - ``field_tree``
-     - ``field_child``, the count of the seven 32-bit boundary compares, straight into a memory address
-     - 15
-     - ``g_bank1.u_level3_bank1.u_sram_high.u_ram/addr_in``, ``g_bank1.u_level3_bank1.u_sram_low.u_ram/addr_in``, ``u_level2.u_ram/addr_in``, ``u_level3_bank0.u_sram_high.u_ram/addr_in``, ``u_level3_bank0.u_sram_low.u_ram/addr_in``
-   * - ``field_tree``
      - all
-     - 931 of 14,229
+     - 904 of 14,229
      -
    * - ``classifier``
      - ``rule_unit``, ``secded_decode`` of the four candidate entries (E13 to E14)
@@ -397,72 +389,46 @@ Sign-off's rtl check does not prove every compare point. The points that it leav
      - ``u_rule.corrected_e14``, ``u_rule.entry_e14``, ``u_rule.uncorrectable_e14``
    * - ``classifier``
      - ``command_core``, check bits of ``secded_encode`` for a node or two entries, with the ``INJECT`` mask
-     - 16
+     - 17
      - ``u_command.write_word``
    * - ``classifier``
      - all
-     - 444 of 16,558
+     - 445 of 16,558
      -
 
-The proof gives each SAT call a limit of 3,000 conflicts, as its command line in the check's folder shows, and it closes quickly only where it finds nodes of the netlist equal to nodes of the RTL. The decoders offer none. Each corrected data bit depends on the whole codeword through the overall parity and on the syndrome, whose bits are XOR trees over about half of the word each. Synthesis builds these trees from two-input XOR and XNOR cells, with terms shared among the syndrome bits and in an order different from the RTL's reductions. Wide XOR trees that match only at their outputs are the hard case for a SAT solver, so every corrected data bit and both flags of each decoder run out of conflicts: 224 data bits and two flags at each of the partition's four decoders, and 105 data bits and two flags for each of the top's four candidate entries. The write word of the command core is the same case. Its undecided bits are 16 of the 23 positions that carry check bits, XOR trees over the 224 bits of a node or the 105 bits of an entry, selected by the target table and XORed with the ``INJECT`` mask. The data bits of the write word pass through a mux only and are proved.
+The proof gives each SAT call a limit of 3,000 conflicts, as its command line in the check's folder shows, and it closes quickly only where it finds nodes of the netlist equal to nodes of the RTL. The decoders offer none. Each corrected data bit depends on the whole codeword through the overall parity and on the syndrome, whose bits are XOR trees over about half of the word each. Synthesis builds these trees from two-input XOR and XNOR cells, with terms shared among the syndrome bits and in an order different from the RTL's reductions. Wide XOR trees that match only at their outputs are the hard case for a SAT solver, so every corrected data bit and both flags of each decoder run out of conflicts: 224 data bits and two flags at each of the partition's four decoders, and 105 data bits and two flags for each of the top's four candidate entries. The write word of the command core is the same case. Its undecided bits are 17 (16 in rel-1.0) of the 23 positions that carry check bits, XOR trees over the 224 bits of a node or the 105 bits of an entry, selected by the target table and XORed with the ``INJECT`` mask. The data bits of the write word pass through a mux only and are proved.
 
-The child index of a level is the number of nonzero boundaries at or below the 32-bit field, a sum of seven 32-bit magnitude compares. Synthesis maps the compares into compound AND-OR cells and adds the seven results in another order than the RTL's chain, so here too no inner node matches, and the three bits of each count stay undecided. They are the child registers of levels 0 to 2, the three low label bits (level 3), and the three low address bits of the level-2 and level-3 memories, which take the level-1 and level-2 counts straight from the compare.
+The child index of a level is the number of nonzero boundaries at or below the 32-bit field, a sum of seven 32-bit magnitude compares. Synthesis maps the compares into compound AND-OR cells and adds the seven results in another order than the RTL's chain, so here too few inner nodes match. In rel-1.0 the three bits of each count stayed undecided, 27 points in the child registers of levels 0 to 2, the three low label bits and the low address bits of the level-2 and level-3 memories. In ft-09 the proof closed on all of them. The synthesized netlist is the same in both releases, and the final netlists differ only in repair buffers and spare cells, so these points lie near the proof's conflict limit and either outcome can recur.
 
 No undecided point lies in a retimed or merged register. Every register of the netlist has its clock and reset proved against a register of the RTL, and no ``[[retimed]]`` entry is listed. Sequential depth plays no part either, because each point is the next state of one register or the value at one memory pin, compared from matching states. The same logic is also exercised on the final netlist by the bench's ``ecc`` run, with single and double errors at every level and in every rule way, as part of sign-off's gatesim check.
 
-The DRC deck is run on a sample of the layout. The kit has no sign-off deck, so sign-off runs the flow's KLayout deck on 10 um windows: 45 of the partition's 225 (ft-08) and 258 of the top's 1,290 (top-so2). The top's windows, with the margin that each cut keeps, overlap 45 of the 48 bump pads, most of them in part, so no pad was checked whole. No marker fell in a rule that a stock block keeps clean. The markers of the rules that stock blocks also break are not judged. In the release run rel-1.0 the same window counts gave 19,143 such markers in the partition and 553,774 in the top, in the same rules as below; its record gives them by rule. The counts of the runs before:
+The DRC deck is run on a sample of the layout. The kit has no sign-off deck, so sign-off runs the flow's KLayout deck on 10 um windows drawn by a seed: 45 of the partition's 225 and 258 of the top's 1,290 in each run. The top's windows, with the margin that each cut keeps, overlap most of the 48 bump pads only in part, so no pad is checked whole. Release 1.1 runs the deck with four further seeds at each level on the release layouts (``--only drc --seed N``, each with its own output folder), beside the draw of the whole sign-off runs. The partition's four ran before the release commit; the top's four run beside the release run, and the DRC seed record of release 1.1 gives each run's markers by rule.
 
-.. list-table::
+.. list-table:: DRC runs of release 1.1
    :header-rows: 1
 
-   * - Rule
-     - Partition (ft-08)
-     - Top (top-so2)
-   * - ``V7.M8.AUX.2``
-     -
-     - 302,636
-   * - ``V6.M7.AUX.2``
-     -
-     - 107,685
-   * - ``V5.M6.AUX.2``
-     -
-     - 64,195
-   * - ``V4.M5.AUX.2``
-     - 8,474
-     - 47,396
-   * - ``V2.M3.AUX.2``
-     - 4,185
-     - 16,113
-   * - ``M1.S.2``
-     - 2,683
-     - 6,401
-   * - ``LIG.S.4-5``
-     - 2,680
-     - 6,386
-   * - ``M4.S.5``
-     - 1,079
-     - 2,927
-   * - ``M5.S.5``
-     -
-     - 760
-   * - ``GATE.S.1``
-     -
-     - 198
-   * - ``LIG.LISD.S.7``
-     -
-     - 132
-   * - ``M4.S.3``
-     - 30
-     - 71
-   * - ``V0.S.1``
-     -
-     - 44
-   * - ``M4.S.4``
-     - 12
-     - 25
-   * - total
-     - 19,143
-     - 554,969
+   * - Run
+     - Windows
+     - Verdict
+     - Markers in rules that stock blocks keep clean
+     - Markers in rules that stock blocks also break
+   * - ft-09, the whole run's draw
+     - 45 of 225
+     - pass
+     - 0
+     - 19,407 in 10 rules
+   * - partition, seeds 1 to 4
+     - 45 of 225 each
+     - pass, pass, pass, pass
+     - 0, 0, 0, 0
+     - 18,609, 17,942, 18,200 and 18,651, in 9 or 10 rules
+   * - top-so4, the whole run's draw
+     - 258 of 1,290
+     - pass
+     - 0
+     - 560,919 in 14 rules
+
+No marker fell in a rule that a stock block keeps clean, so nothing needed a fix. The markers of the rules that stock blocks also break are not judged. They lie in the via-to-metal auxiliary rules (``V2.M3.AUX.2`` to ``V7.M8.AUX.2``), in M1, M4 and M5 spacing, and in the cells' own local-interconnect, gate and contact rules (``LIG.S.4-5``, ``LIG.LISD.S.7``, ``GATE.S.1``, ``V0.S.1``), as in release 1.0. Each seed draws its windows on its own, so the five draws of a level may share windows, and how many windows they cover together was not counted.
 
 LVS traces the GDS's metal and vias to every pin of the cells, the macros and, at the top, the partitions' LEF pins, supplies included, and checks that every n-well reaches a tap. It extracts no devices, because the kit has no device-level deck, so a wrong transistor inside a cell's layout would not be found. Each cell's layout is held to the library's.
 

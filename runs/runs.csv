@@ -41,3 +41,6 @@ top-so3,classifier,2026-12-25,f27f281,signoff,33.8,0,10.0,,0,4655,76.4,"top rebu
 top-ir-03,classifier,2026-12-25,f27f281,ir,,,,,,,,"IR at each partition instance at 1.25 times the peak on top-so3: worst sum 8.70 mV (1.24%) on VDD at u_field_1"
 rel-1.0,field_tree,2026-12-25,e813560,release,41.5,0,14.5,,0,10505,52.9,"release 1.0 rebuilt by make signoff from a fresh clone: signoff --release SIGNOFF PASS (30 passed, rebuilt 4/4, goals 2/2, record 16/16); figures equal ft-08"
 rel-1.0,classifier,2026-12-25,e813560,release,33.8,0,10.0,,0,4655,76.4,"release 1.0 rebuilt by make signoff from a fresh clone: signoff --release SIGNOFF PASS (31 passed, levels, rebuilt, goals 3/3, record 18/18); own checks and hand-off pass; figures equal top-so3, 45 minutes"
+ft-09,field_tree,2026-12-25,d531d9a,signoff,52.6,0,14.7,,0,10538,53.1,"36 spare clusters (396 cells); signoff --record SIGNOFF PASS (29 passed); partition tree 9 levels against 7"
+ft-eco1,field_tree,2026-12-25,d531d9a,eco,52.6,0,14.7,,,,,"rehearsal on a copy: corrected_e3 inverted by spare_c20_inv_1, 3 nets rerouted; metal-only check pass; ECO netlist equals the changed RTL and differs from the released; signoff --only timing,layout pass"
+top-so4,classifier,2026-12-25,ddbee04,signoff,27.2,0,11.4,,0,4794,76.6,"67 spare clusters (737 cells), partition clock delay buffers, routed ECO takes 4 hold buffers off key-input paths; signoff --record SIGNOFF PASS (30 passed)"
