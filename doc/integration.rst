@@ -3,7 +3,7 @@ Integration
 
 The classifier is handed over as one hardened block, ``classifier``, which contains four placed instances of the hardened partition ``field_tree``. The chip sees only the top's ports, outline and bumps. Its ports, registers and reset behaviour are specified in Interface, and its structure and budgets in Plan.
 
-This is release 1.1 of the block. Its views and figures come from the layouts that sign-off passed in runs ft-09 (partition) and top-so4 (top), with spare cells at both levels. Release 1.0 stays at commit e813560. The release notes give the figures.
+This is release 1.1 of the block, at commit 8056632. Its views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.1, whose hand-off package's ``MANIFEST`` names the same commit; the layouts are those that sign-off passed in runs ft-09 (partition) and top-so4 (top), with spare cells at both levels. Release 1.0 stays at commit e813560. The release notes give the figures.
 
 Views
 -----

@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 adds spare cells to both levels and a scripted metal-only ECO stage, so that a functional fix can be carried into the routed layouts without new base layers. The RTL and the constraints are those of release 1.0. Its figures come from the sign-off runs ft-09 (partition) and top-so4 (top) and the project's own checks on those layouts.
+Release 1.1 adds spare cells to both levels and a scripted metal-only ECO stage, so that a functional fix can be carried into the routed layouts without new base layers. The RTL and the constraints are those of release 1.0. The release commit is 8056632. Its figures come from the sign-off runs ft-09 (partition) and top-so4 (top) and the project's own checks on those layouts, and the release run rel-1.1 rebuilt the commit from a fresh clone with ``make signoff`` in 54 minutes and equalled every figure.
 
 Changes from 1.0
 ~~~~~~~~~~~~~~~~
@@ -26,6 +26,10 @@ Figures
      - Partition
      - Top
      - Run
+   * - sign-off verdict, ``--release``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+     - rel-1.1
    * - sign-off verdict, whole run with ``--record``
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
@@ -71,10 +75,10 @@ Figures
      - 16,914 and 36,751 (block 116,299 placed)
      - ft-09, top-so4
 
-Rebuilding 1.0
-~~~~~~~~~~~~~~
+Rebuilding
+~~~~~~~~~~
 
-Release 1.0 stays at commit e813560. A clean checkout of that commit rebuilds it with ``make signoff``, as its own section below describes.
+A clean checkout of 8056632 rebuilds release 1.1 with ``make signoff``; the record of rel-1.1 in ``runs/`` gives its steps, excerpts of both sign-off reports, the hand-off ``MANIFEST`` and each README figure beside the rebuilt one. Release 1.0 stays at commit e813560, and a clean checkout of that commit rebuilds it the same way, as its own section below describes.
 
 Release 1.0
 -----------

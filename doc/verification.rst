@@ -350,13 +350,13 @@ Survivor 100 of the partition's mutants check (the write step of a BIST engine t
 
 The syndrome range check of the decoders is seen at the ports only for words in macros. INJECT inverts at most two positions: one gives a syndrome from 1 to 232, or 0 for the parity bit, and two read as a double error whatever the syndrome. A word in flops (tree levels 0 and 1) can therefore never show an odd-weight error with a syndrome above 232. In macros the bist run adds a planted stuck bit to two injected errors, which reaches the check at levels 2 and 3. No rule macro carries a stuck bit, so the check of the rule entries' decoder is not reached.
 
-Sign-off's rtl check does not prove every compare point. The points that it leaves undecided rest on 64 random runs of 20,000 cycles, which found no difference from the RTL. In the sign-off runs of release 1.1 these were 904 of the partition's 14,229 points (ft-09) and 445 of the top's 16,558 (top-so4), against 931 and 444 in rel-1.0. All of them lie in the SEC-DED decoders and encoders. The table below is printed by ``scripts/rtl_points.py`` from each level's sign-off report and its list of undecided points:
+Sign-off's rtl check does not prove every compare point. The points that it leaves undecided rest on 64 random runs of 20,000 cycles, which found no difference from the RTL. In the release run rel-1.1 these were 929 of the partition's 14,229 points and 451 of the top's 16,558. The sign-off runs ft-09 and top-so4, on the same layouts, left 904 and 445, and rel-1.0 left 931 and 444. All of them lie in the SEC-DED decoders and encoders and in the tree's boundary compares. The table below is printed by ``scripts/rtl_points.py`` from each level's sign-off report and its list of undecided points:
 
 .. code-block:: sh
 
    python3 scripts/rtl_points.py --run RUN build/signoff/field_tree build/signoff/classifier
 
-.. list-table:: Compare points left to random cycles (ft-09, top-so4)
+.. list-table:: Compare points left to random cycles (rel-1.1)
    :header-rows: 1
 
    * - Level
@@ -380,8 +380,16 @@ Sign-off's rtl check does not prove every compare point. The points that it leav
      - 226
      - ``corrected_e10``, ``error_e10``, ``word3_e10``
    * - ``field_tree``
+     - ``field_child``, the count of the seven 32-bit boundary compares, into the child registers
+     - 12
+     - ``child0_e2``, ``child1_e5``, ``child2_e8``, ``label_out_label``
+   * - ``field_tree``
+     - ``field_child``, the count of the seven 32-bit boundary compares, straight into a memory address
+     - 13
+     - ``g_bank1.u_level3_bank1.u_sram_high.u_ram/addr_in``, ``g_bank1.u_level3_bank1.u_sram_low.u_ram/addr_in``, ``u_level2.u_ram/addr_in``, ``u_level3_bank0.u_sram_high.u_ram/addr_in``, ``u_level3_bank0.u_sram_low.u_ram/addr_in``
+   * - ``field_tree``
      - all
-     - 904 of 14,229
+     - 929 of 14,229
      -
    * - ``classifier``
      - ``rule_unit``, ``secded_decode`` of the four candidate entries (E13 to E14)
@@ -389,16 +397,16 @@ Sign-off's rtl check does not prove every compare point. The points that it leav
      - ``u_rule.corrected_e14``, ``u_rule.entry_e14``, ``u_rule.uncorrectable_e14``
    * - ``classifier``
      - ``command_core``, check bits of ``secded_encode`` for a node or two entries, with the ``INJECT`` mask
-     - 17
+     - 23
      - ``u_command.write_word``
    * - ``classifier``
      - all
-     - 445 of 16,558
+     - 451 of 16,558
      -
 
-The proof gives each SAT call a limit of 3,000 conflicts, as its command line in the check's folder shows, and it closes quickly only where it finds nodes of the netlist equal to nodes of the RTL. The decoders offer none. Each corrected data bit depends on the whole codeword through the overall parity and on the syndrome, whose bits are XOR trees over about half of the word each. Synthesis builds these trees from two-input XOR and XNOR cells, with terms shared among the syndrome bits and in an order different from the RTL's reductions. Wide XOR trees that match only at their outputs are the hard case for a SAT solver, so every corrected data bit and both flags of each decoder run out of conflicts: 224 data bits and two flags at each of the partition's four decoders, and 105 data bits and two flags for each of the top's four candidate entries. The write word of the command core is the same case. Its undecided bits are 17 (16 in rel-1.0) of the 23 positions that carry check bits, XOR trees over the 224 bits of a node or the 105 bits of an entry, selected by the target table and XORed with the ``INJECT`` mask. The data bits of the write word pass through a mux only and are proved.
+The proof gives each SAT call a limit of 3,000 conflicts, as its command line in the check's folder shows, and it closes quickly only where it finds nodes of the netlist equal to nodes of the RTL. The decoders offer none. Each corrected data bit depends on the whole codeword through the overall parity and on the syndrome, whose bits are XOR trees over about half of the word each. Synthesis builds these trees from two-input XOR and XNOR cells, with terms shared among the syndrome bits and in an order different from the RTL's reductions. Wide XOR trees that match only at their outputs are the hard case for a SAT solver, so every corrected data bit and both flags of each decoder run out of conflicts: 224 data bits and two flags at each of the partition's four decoders, and 105 data bits and two flags for each of the top's four candidate entries. The write word of the command core is the same case. Its undecided bits are the positions that carry check bits, 23 of them in rel-1.1 (17 in top-so4, 16 in rel-1.0), XOR trees over the 224 bits of a node or the 105 bits of an entry, selected by the target table and XORed with the ``INJECT`` mask. The data bits of the write word pass through a mux only and are proved.
 
-The child index of a level is the number of nonzero boundaries at or below the 32-bit field, a sum of seven 32-bit magnitude compares. Synthesis maps the compares into compound AND-OR cells and adds the seven results in another order than the RTL's chain, so here too few inner nodes match. In rel-1.0 the three bits of each count stayed undecided, 27 points in the child registers of levels 0 to 2, the three low label bits and the low address bits of the level-2 and level-3 memories. In ft-09 the proof closed on all of them. The synthesized netlist is the same in both releases, and the final netlists differ only in repair buffers and spare cells, so these points lie near the proof's conflict limit and either outcome can recur.
+The child index of a level is the number of nonzero boundaries at or below the 32-bit field, a sum of seven 32-bit magnitude compares. Synthesis maps the compares into compound AND-OR cells and adds the seven results in another order than the RTL's chain, so here too few inner nodes match. The three bits of each count were left undecided in rel-1.0 (27 points) and in rel-1.1 (25), in the child registers of levels 0 to 2, the three low label bits and the low address bits of the level-2 and level-3 memories. In ft-09, on the same netlist as rel-1.1, the proof closed on all of them, so these points lie near the proof's conflict limit and either outcome can come up in a run.
 
 No undecided point lies in a retimed or merged register. Every register of the netlist has its clock and reset proved against a register of the RTL, and no ``[[retimed]]`` entry is listed. Sequential depth plays no part either, because each point is the next state of one register or the value at one memory pin, compared from matching states. The same logic is also exercised on the final netlist by the bench's ``ecc`` run, with single and double errors at every level and in every rule way, as part of sign-off's gatesim check.
 

@@ -45,3 +45,5 @@ ft-09,field_tree,2026-12-25,d531d9a,signoff,52.6,0,14.7,,0,10538,53.1,"36 spare 
 ft-eco1,field_tree,2026-12-25,d531d9a,eco,52.6,0,14.7,,,,,"rehearsal on a copy: corrected_e3 inverted by spare_c20_inv_1, 3 nets rerouted; metal-only check pass; ECO netlist equals the changed RTL and differs from the released; signoff --only timing,layout pass"
 top-so4,classifier,2026-12-25,ddbee04,signoff,27.2,0,11.4,,0,4794,76.6,"67 spare clusters (737 cells), partition clock delay buffers, routed ECO takes 4 hold buffers off key-input paths; signoff --record SIGNOFF PASS (30 passed)"
 top-eco1,classifier,2026-12-25,7df2a12,eco,27.2,0,11.4,,,,,"rehearsal on a copy: tables_invalid set term inverted by spare_c36_inv_1, 3 nets rerouted; metal-only check pass; ECO netlist equals the changed RTL and differs from the released; signoff --only timing,layout: timing and layout pass but power and ir, whose workload run the changed logic fails; with the copy's model changed to match, --only power,ir pass"
+rel-1.1,field_tree,2026-12-25,8056632,release,52.6,0,14.7,,0,10538,53.1,"release 1.1 rebuilt by make signoff from a fresh clone: signoff --release SIGNOFF PASS (30 passed, rebuilt 4/4, goals 2/2, record 16/16); figures and DEF equal ft-09"
+rel-1.1,classifier,2026-12-25,8056632,release,27.2,0,11.4,,0,4794,76.6,"release 1.1 rebuilt by make signoff from a fresh clone: signoff --release SIGNOFF PASS (31 passed, levels, rebuilt, goals 3/3, record 18/18); own checks and hand-off (44 files) pass; figures and DEF equal top-so4, 54 minutes"
