@@ -410,7 +410,7 @@ The child index of a level is the number of nonzero boundaries at or below the 3
 
 No undecided point lies in a retimed or merged register. Every register of the netlist has its clock and reset proved against a register of the RTL, and no ``[[retimed]]`` entry is listed. Sequential depth plays no part either, because each point is the next state of one register or the value at one memory pin, compared from matching states. The same logic is also exercised on the final netlist by the bench's ``ecc`` run, with single and double errors at every level and in every rule way, as part of sign-off's gatesim check.
 
-The DRC deck is run on a sample of the layout. The kit has no sign-off deck, so sign-off runs the flow's KLayout deck on 10 um windows drawn by a seed: 45 of the partition's 225 and 258 of the top's 1,290 in each run. The top's windows, with the margin that each cut keeps, overlap most of the 48 bump pads only in part, so no pad is checked whole. Release 1.1 runs the deck with four further seeds at each level on the release layouts (``--only drc --seed N``, each with its own output folder), beside the draw of the whole sign-off runs. The partition's four ran before the release commit; the top's four run beside the release run, and the DRC seed record of release 1.1 gives each run's markers by rule.
+The DRC deck is run on a sample of the layout. The kit has no sign-off deck, so sign-off runs the flow's KLayout deck on 10 um windows drawn by a seed: 45 of the partition's 225 and 258 of the top's 1,290 in each run. The top's windows, with the margin that each cut keeps, overlap most of the 48 bump pads only in part, so no pad is checked whole. Release 1.1 runs the deck with four further seeds at each level on the release layouts (``--only drc --seed N``, each with its own output folder), beside the draw of the whole sign-off runs. The partition's four ran before the release commit and the top's four beside the release run, and the DRC seed record of release 1.1 gives each run's markers by rule.
 
 .. list-table:: DRC runs of release 1.1
    :header-rows: 1
@@ -435,6 +435,11 @@ The DRC deck is run on a sample of the layout. The kit has no sign-off deck, so 
      - pass
      - 0
      - 560,919 in 14 rules
+   * - top, seeds 1 to 4
+     - 258 of 1,290 each
+     - pass, pass, pass, pass
+     - 0, 0, 0, 0
+     - 547,834, 558,710, 558,542 and 554,013, in the same 14 rules
 
 No marker fell in a rule that a stock block keeps clean, so nothing needed a fix. The markers of the rules that stock blocks also break are not judged. They lie in the via-to-metal auxiliary rules (``V2.M3.AUX.2`` to ``V7.M8.AUX.2``), in M1, M4 and M5 spacing, and in the cells' own local-interconnect, gate and contact rules (``LIG.S.4-5``, ``LIG.LISD.S.7``, ``GATE.S.1``, ``V0.S.1``), as in release 1.0. Each seed draws its windows on its own, so the five draws of a level may share windows, and how many windows they cover together was not counted.
 

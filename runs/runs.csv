@@ -47,3 +47,5 @@ top-so4,classifier,2026-12-25,ddbee04,signoff,27.2,0,11.4,,0,4794,76.6,"67 spare
 top-eco1,classifier,2026-12-25,7df2a12,eco,27.2,0,11.4,,,,,"rehearsal on a copy: tables_invalid set term inverted by spare_c36_inv_1, 3 nets rerouted; metal-only check pass; ECO netlist equals the changed RTL and differs from the released; signoff --only timing,layout: timing and layout pass but power and ir, whose workload run the changed logic fails; with the copy's model changed to match, --only power,ir pass"
 rel-1.1,field_tree,2026-12-25,8056632,release,52.6,0,14.7,,0,10538,53.1,"release 1.1 rebuilt by make signoff from a fresh clone: signoff --release SIGNOFF PASS (30 passed, rebuilt 4/4, goals 2/2, record 16/16); figures and DEF equal ft-09"
 rel-1.1,classifier,2026-12-25,8056632,release,27.2,0,11.4,,0,4794,76.6,"release 1.1 rebuilt by make signoff from a fresh clone: signoff --release SIGNOFF PASS (31 passed, levels, rebuilt, goals 3/3, record 18/18); own checks and hand-off (44 files) pass; figures and DEF equal top-so4, 54 minutes"
+drc-seeds-1.1,field_tree,2026-12-25,d531d9a,drc,,,,,0,,,"signoff --only drc with seeds 1-4 on the ft-09 layout: all pass, 45 of 225 windows each, 0 judged markers, 17,942 to 18,651 in stock-broken rules"
+drc-seeds-1.1,classifier,2026-12-25,ddbee04,drc,,,,,0,,,"signoff --only drc with seeds 1-4 on the top-so4 layout: all pass, 258 of 1,290 windows each, 0 judged markers, 547,834 to 558,710 in stock-broken rules"
