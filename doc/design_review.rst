@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. That review gave R1 to R12. The write and reset handling of the specification was reviewed again after it changed, which gave R13 to R15. The reset sweeps that followed RTL freeze gave R16. Each fix is now part of Plan or Interface.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. That review gave R1 to R12. The write and reset handling of the specification was reviewed again after it changed, which gave R13 to R15. The reset sweeps that followed RTL freeze gave R16. The plan of the 2,048-interval derivative was reviewed for all three kinds of fault together, which gave R17 to R19. Each fix is now part of Plan or Interface.
 
 .. list-table::
    :header-rows: 1
@@ -92,5 +92,21 @@ The plan was reviewed against the requirements before design work, by working co
      - high
      - A raised acknowledge now falls only with the synchronized request, through a core reset too, and the core starts a command only while its acknowledge is low. A reset before the acknowledge still reruns the command. Interface, section Resets, states both cases. This is the only RTL change after freeze, and it touches the top's command core alone.
      - core_reset, both_resets
+
+   * - R17
+     - In the derivative, a BIST ended only when all 24 done bits were 1. With the missing bank read as absent (done 0) the BIST never ended, every later write was refused and every lookup gave the default action with error set until a core reset. Read as done and failed, ``BIST_FAIL`` read 0x0C6318 and every part would be rejected. The released RTL read the missing bank as passed, which hid both.
+     - high
+     - A BIST starts only the built macros and ends when every built macro is done. A macro that is not built reads 0 in both ``BIST_DONE`` and ``BIST_FAIL``, and software masks both with the build register's mask.
+     - the derivative's BIST runs
+   * - R18
+     - The first plan of the derivative counted root boundaries *b1* to *b3* and refused *b4* to *b7*, while the specification names them *b0* to *b6*. A tree filled from 2,047 boundaries has *b0* = B[511], so every key of rank 512 to 1,023 got label 511, and so on up to rank 2,046, and three quarters of lookups missed their rules with no error.
+     - high
+     - The root counts *b0* to *b2*. A root word with a nonzero *b3* to *b6*, and a write to a level-3 node of bank 1, are refused and leave the tables unchanged.
+     - the derivative's lookup, refused-write and ECC runs, with the model
+   * - R19
+     - A build register in both builds would change the released 4,096 RTL, so its layouts would no longer match what was signed off. In the derivative alone, and with one ``ID`` for both, software that serves both builds would read "no macros present" (an unmapped 0) on a 4,096 part.
+     - medium
+     - Every derivative change stands behind the define. The derivative has its own ``ID``, and a read of 0 at the build register means the 4,096 build with all 24 macros. Equivalence shows that the 4,096 build of the new RTL equals the released routed netlist of each level.
+     - equivalence of the 4,096 build against the released routed netlists; reads of ``ID`` and the build register in both builds
 
 The first review also left four points to the specification, as open choices and not as faults: the ring packet format, the hash functions, the reset lengths and the order of BIST against writes. Interface now defines all four.

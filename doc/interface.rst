@@ -453,6 +453,34 @@ Outcomes where requests meet
    * - two writes to one word
      - carried out in command order, since the second command waits for the first acknowledge
 
+Derivative at 2,048 leaf intervals
+----------------------------------
+
+The derivative is a second product built from the same RTL with the define ``LEAF_INTERVALS_2048``. Its levels are ``classifier_2k`` and ``field_tree_2k``, with the same modules, ports, clocks, resets, pipeline and register map as the 4,096-interval build. Everything in this chapter holds for it, with the following differences.
+
+Each partition keeps the level-2 memory and level-3 bank 0. Bank 1 and its two macros are left out, so the block has 16 macros. The root (level 0) counts only *b0* to *b2*: *c0* is the number of those boundaries with *bj* != 0 and *bj* <= *key field*, and *b3* to *b6* never count, whatever the stored word holds. Level 3 holds nodes 0 to 255. The label keeps 12 bits, and bit 11 is always 0. Filled from a sorted list of up to 2,047 boundaries, the root holds the 512th, 1,024th and 1,536th (*b0* = B[511]), and the label equals the rank of the key's elementary interval.
+
+The core refuses two more writes, in the same way as any refused command (no effect, ``STATUS`` bit 1 set): a ``WRITE`` to a tree table at level 0 whose *b3* to *b6* (``DATA3`` to ``DATA6``) are not all zero, and a ``WRITE`` to a tree table at level 3 with node index bit 8 set. ``INJECT`` is applied to an accepted root word as to any other, so a double error planted in *b3* to *b6* makes every lookup report an uncorrectable error.
+
+``ID`` reads 0x41434C02. Address 0x018 is a read-only build register, which the 4,096 build leaves unmapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ``ID``
+     - Build register (0x018)
+   * - 4,096 leaf intervals
+     - 0x41434C01
+     - 0, which means 4,096 leaf intervals and all 24 macros
+   * - 2,048 leaf intervals
+     - 0x41434C02
+     - 0x0BF39CE7: bits 31:24 give the leaf-interval count as a power of two (11), bits 23:0 the mask of macros present (0xF39CE7)
+
+``BIST_START`` starts the engines of the built macros only, and the BIST ends when every built macro is done. A macro that is not built (5f+3 and 5f+4 of each field) reads 0 in both ``BIST_DONE`` and ``BIST_FAIL``, so software masks both registers with the build register's mask: the BIST has passed when ``BIST_DONE`` equals the mask and ``BIST_FAIL`` is 0.
+
+At the partition ports, ``bist_done[4:3]`` and ``bist_fail[4:3]`` are tied to 0.
+
 Partition ports
 ---------------
 

@@ -26,7 +26,7 @@ The block is built for ASAP7 as two hardened levels.
      - one
      - key input and slip buffer, rule table with its four macros and BIST engines, action output, register ring, command path, payload stages
 
-The partition is hardened once and placed four times, so it takes no parameter from the top. The number of leaf intervals is the package constant ``LEAF_INTERVALS``. This build sets it to 4,096, which gives level 3 two banks, five macros a partition and 24 macros in the block. The requirements also accept 2,048, where level 3 keeps one bank and each partition loses two ``fakeram_256x128`` at the same throughput. Only the 4,096 build is implemented.
+The partition is hardened once and placed four times, so it takes no parameter from the top. The number of leaf intervals is the package constant ``LEAF_INTERVALS``. This build sets it to 4,096, which gives level 3 two banks, five macros a partition and 24 macros in the block. The requirements also accept 2,048, where level 3 keeps one bank and each partition loses two ``fakeram_256x128`` at the same throughput. That build is a second product, described in Derivative at 2,048 leaf intervals.
 
 Tree
 ----
@@ -777,6 +777,38 @@ The flow keeps later steps away from the spares in two ways. The FIRM status hol
 Spare flops are not on the scan chains, because the chains are stitched before the spares are created. An unused spare drives nothing, so it hides no fault of the logic. A spare flop that an ECO puts into use is a register without scan, and the scan check and the stuck-at figures then leave it out unless the same ECO also threads it into a chain through its scan input and enable, which takes metal only.
 
 The partition's outline is unchanged, and its utilization is 53.1% in ft-09, against 52.9% in release 1.0 (ft-08). The die-area goal passes on both bounds.
+
+Derivative at 2,048 leaf intervals
+----------------------------------
+
+The same RTL is built a second time with ``LEAF_INTERVALS`` at 2,048, chosen by the define ``LEAF_INTERVALS_2048`` in each derivative level's design file, so that no instance takes a parameter override. Both builds are laid out, signed off and released from the same commit, and the 4,096 build stays as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Sign-off name
+     - Instances
+   * - top
+     - ``classifier``
+     - ``classifier_2k``
+     - one
+   * - partition
+     - ``field_tree``
+     - ``field_tree_2k``
+     - ``u_field_0`` to ``u_field_3``
+
+Clocks, modes, uncertainties, corners, port names, port budgets, latency, throughput, the IR split, layers, the bump plan and the SLVT and chain limits are those of the 4,096 build. The differences are these:
+
+* Memories. Each partition keeps the level-2 ``fakeram7_64x256`` and level-3 bank 0, so the block has 16 macros.
+* Tree. The root counts only *b0* to *b2*, so no word, written or corrupted, can send a key to the missing bank. The core refuses a root word with a nonzero *b3* to *b6* and a write to a level-3 node of bank 1. Labels stay 12 bits wide.
+* Pipeline. The stages are those of the 4,096 build, E9 included, so the latency stays 17 and at most 20 behind writes. The bank select is a plain register.
+* Ring. The derivative has its own ``ID`` and the build register, and its BIST runs and waits for the built macros only (Interface, section Derivative at 2,048 leaf intervals).
+* The 4,096 build. Every derivative change stands behind the define. Synthesis of the 4,096 build from the new RTL gives netlists that are byte for byte those of release 1.1 at both levels, and equivalence checks the new RTL against the released routed netlists.
+* Floorplan. The partition is drawn again for three macros with the same west-to-east flow, and sized for 53% utilization of the routed derivative partition. The four partitions stand in the same 2 x 2 grid, the top's strips keep their contents and the top's rectangle shrinks to fit. The bump array stays anchored at the top's lower-left corner, so each instance sits at a new offset to the bumps and the per-instance IR check is run again.
+
+Each derivative level has its own configuration and build folder (``make LEAF=2048``), and the top's configuration names the derivative partition's own sign-off report, views and GDS.
 
 RTL freeze
 ----------
