@@ -1,7 +1,11 @@
 package classifier_pkg;
 
-  // tree size
+  // tree size: 4,096 leaf intervals, or 2,048 in the derivative, which leaves out level-3 bank 1
+`ifdef LEAF_INTERVALS_2048
+  localparam int LEAF_INTERVALS = 2048;
+`else
   localparam int LEAF_INTERVALS = 4096;
+`endif
   localparam int L3_BANKS = (LEAF_INTERVALS > 2048) ? 2 : 1;
   localparam int FIELD_MACROS = 1 + 2 * L3_BANKS;
 
@@ -38,7 +42,17 @@ package classifier_pkg;
   localparam logic [11:0] REG_ECC_CORRECTED = 12'h012;
   localparam logic [11:0] REG_ECC_UNCORRECTED = 12'h013;
   localparam logic [11:0] REG_CORE_FLAGS = 12'h014;
+`ifdef LEAF_INTERVALS_2048
+  localparam logic [31:0] ID_VALUE = 32'h41434C02;
+
+  // build register, unmapped (read 0) in the 4,096 build: leaf intervals as a power of two in bits 31:24
+  // and the mask of macros present in bits 23:0; field f's bank-1 macros 5f+3 and 5f+4 are left out
+  localparam logic [11:0] REG_BUILD = 12'h018;
+  localparam logic [23:0] MACROS_PRESENT = 24'hF39CE7;
+  localparam logic [31:0] BUILD_VALUE = {8'd11, MACROS_PRESENT};
+`else
   localparam logic [31:0] ID_VALUE = 32'h41434C01;
+`endif
 
   // ring packet kinds
   localparam logic [1:0] KIND_READ = 2'd0;

@@ -181,7 +181,17 @@ module command_core
 
   assign known = (copy_command >= CMD_WRITE) && (copy_command <= CMD_CLEAR_COUNTERS);
   assign blocked = bist_running && (copy_command inside {CMD_WRITE, CMD_WRITE_DEFAULT, CMD_BIST_START, CMD_CLEAR_INVALID});
+`ifdef LEAF_INTERVALS_2048
+  // the derivative refuses a root word with a nonzero b3 to b6 and a write to a level-3 node of bank 1
+  logic outside_build;
+
+  assign outside_build = is_write && !copy_table[2] &&
+                         (((copy_level == 2'd0) && (|copy_data[NODE_DATA_BITS-1:96])) ||
+                          ((copy_level == 2'd3) && copy_index[8]));
+  assign refuse = !known || blocked || outside_build;
+`else
   assign refuse = !known || blocked;
+`endif
   assign execute = (state == DECODE) && !refuse;
 
   logic refused;
@@ -285,7 +295,11 @@ module command_core
       bist_running <= 1'b0;
     end else if (bist_start) begin
       bist_running <= 1'b1;
+`ifdef LEAF_INTERVALS_2048
+    end else if (bist_settle == 3'd0 && (&(bist_done | ~MACROS_PRESENT))) begin
+`else
     end else if (bist_settle == 3'd0 && (&bist_done)) begin
+`endif
       bist_running <= 1'b0;
     end
   end

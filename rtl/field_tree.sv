@@ -103,11 +103,24 @@ module field_tree
     level0_copy_uncorrectable <= level0_uncorrectable;
   end
 
+`ifdef LEAF_INTERVALS_2048
+  // the derivative's root counts only b0 to b2, so no word, written or corrupted, reaches the missing bank
+  logic [NODE_DATA_BITS-1:0] level0_counted;
+
+  assign level0_counted = {{(NODE_DATA_BITS - 96){1'b0}}, level0_copy[95:0]};
+
+  field_child u_level0_child (
+    .node(level0_counted),
+    .field(field_e1),
+    .child(level0_child)
+  );
+`else
   field_child u_level0_child (
     .node(level0_copy),
     .field(field_e1),
     .child(level0_child)
   );
+`endif
 
   // level 0 child (E2)
   logic        valid_e2;
@@ -567,9 +580,9 @@ module field_tree
     end
   end
 
-  // a missing bank reads as passed
+  // a macro that is not built reads 0 in both done and fail
   if (FIELD_MACROS < 5) begin : g_missing_bank
-    assign bist_done[4:FIELD_MACROS] = '1;
+    assign bist_done[4:FIELD_MACROS] = '0;
     assign bist_fail[4:FIELD_MACROS] = '0;
   end
 

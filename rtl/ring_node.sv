@@ -182,6 +182,9 @@ module ring_node
       REG_ECC_CORRECTED: read_value = {16'd0, core_state[63:48]};
       REG_ECC_UNCORRECTED: read_value = {16'd0, core_state[79:64]};
       REG_CORE_FLAGS: read_value = {30'd0, core_state[81:80]};
+`ifdef LEAF_INTERVALS_2048
+      REG_BUILD: read_value = BUILD_VALUE;
+`endif
       default: begin
         if (data_address) begin
           read_value = staged_data[32*address[2:0] +: 32];
