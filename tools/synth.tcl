@@ -43,7 +43,14 @@ set box_options {}
 foreach box $boxes {
   lappend box_options -blackbox $box
 }
-read_rtl -top $level {*}$box_options {*}$rtl_files
+# defines of the build, from SYNTH_DEFINES (empty for the 4,096 build)
+set define_options {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend define_options -define $name
+  }
+}
+read_rtl -top $level {*}$box_options {*}$define_options {*}$rtl_files
 
 # registers as written, true polarity, for the equivalence check and the reset check
 set_register_policy keep

@@ -7,7 +7,7 @@ EQCHECK ?= eqcheck
 TOOL_THREADS ?= 6
 
 # synthesis of one level: $(1) level, $(2) output folder, $(3) constraints, $(4) RTL files
-synthesize = $(GATESYN) --run-record $(2)/run_record.json $(PROJECT_ROOT)/tools/synth.tcl \
+synthesize = SYNTH_DEFINES="$(RTL_DEFINES)" $(GATESYN) --run-record $(2)/run_record.json $(PROJECT_ROOT)/tools/synth.tcl \
 	$(1) $(2) $(3) $(TOOL_THREADS) $(4)
 
 # place and route: the stock flow with the router in place of openroad
