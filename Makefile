@@ -2,6 +2,23 @@ PROJECT_ROOT := $(abspath .)
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(PROJECT_ROOT)/build
 
+# The build: LEAF=4096 is the released product, LEAF=2048 the derivative without level-3 bank 1. Each has its own
+# levels, configurations and build folders; the RTL is the same, with the derivative chosen by a define.
+LEAF ?= 4096
+ifeq ($(LEAF),4096)
+LEVEL_SUFFIX :=
+RTL_DEFINES :=
+else ifeq ($(LEAF),2048)
+LEVEL_SUFFIX := _2k
+RTL_DEFINES := LEAF_INTERVALS_2048
+else
+$(error LEAF is 4096 or 2048)
+endif
+FIELD_LEVEL := field_tree$(LEVEL_SUFFIX)
+TOP_LEVEL := classifier$(LEVEL_SUFFIX)
+# the derivative's make settings (spare clusters and the like); the 4,096 build's stand in this file and the top's
+-include flow/$(FIELD_LEVEL)/settings.mk flow/$(TOP_LEVEL)/settings.mk
+
 include tools/tools.mk
 -include flow/classifier/classifier.mk
 
@@ -33,16 +50,20 @@ views:
 		python3 scripts/zero_macro_power.py --out $(BUILD)/views)
 
 # field partition
-FIELD := $(BUILD)/field_tree
+FIELD := $(BUILD)/$(FIELD_LEVEL)
 FIELD_SDC := constraints/field_tree/field_tree.sdc
-FIELD_CONFIG := flow/field_tree/config.mk
+FIELD_CONFIG := flow/$(FIELD_LEVEL)/config.mk
+# the derivative's own hooks and settings, beside the shared ones of flow/field_tree
+FIELD_OWN_HOOKS := $(if $(LEVEL_SUFFIX),$(sort $(wildcard flow/$(FIELD_LEVEL)/*.tcl flow/$(FIELD_LEVEL)/*.py flow/$(FIELD_LEVEL)/*.mk)))
+FIELD_PICTURE := $(firstword $(wildcard flow/$(FIELD_LEVEL)/picture.py) flow/field_tree/picture.py)
 FIELD_NETLIST := $(FIELD)/synth/field_tree.v
 FIELD_RESULTS := $(FIELD)/orfs/results/asap7/field_tree/base
 FIELD_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/$(FIELD_CONFIG) WORK_HOME=$(FIELD)/orfs FLOW_HOME=$(FLOW_HOME) \
 	SYNTH_NETLIST_FILES=$(FIELD_NETLIST) $(PNR_TOOL_VARS) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*"
-FIELD_FLOW_INPUTS := $(FIELD_CONFIG) flow/field_tree/rc.tcl $(wildcard constraints/field_tree/*.sdc) $(MAKE_INPUTS)
+FIELD_FLOW_INPUTS := $(FIELD_CONFIG) flow/field_tree/rc.tcl $(wildcard constraints/field_tree/*.sdc) $(MAKE_INPUTS) \
+	$(FIELD_OWN_HOOKS)
 FIELD_FINAL := $(FIELD)/final
 FIELD_VIEWS := $(FIELD)/views
 
@@ -69,7 +90,7 @@ SPARE_LEFS := $(foreach vt,L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SPARE_REACH := 18.5
 spare_plan = python3 scripts/spare_cells.py plan --def $(1) --lef $(SPARE_LEFS) --clusters $(2) --reach $(SPARE_REACH) \
 	--edge 0.2 --out $(3)
-FIELD_SPARE_CLUSTERS := 36
+FIELD_SPARE_CLUSTERS ?= 36
 field_tree_spares: field_tree_floorplan
 	$(call staged,$(FIELD)/stamps/spares.sha256,$(FIELD_RESULTS)/2_floorplan.odb scripts/spare_cells.py $(MAKE_INPUTS), \
 		mkdir -p $(FIELD)/floorplan $(FIELD)/spares && \
@@ -113,10 +134,10 @@ field_tree_views: field_tree_final
 			> $(FIELD_VIEWS)/$(corner).log 2>&1 &&) true)
 
 field_tree_picture: field_tree_final
-	$(call staged,$(FIELD)/stamps/picture.sha256,$(FIELD_FINAL)/field_tree.def flow/field_tree/picture.py \
-		scripts/floorplan_picture.py, \
+	$(call staged,$(FIELD)/stamps/picture.sha256,$(FIELD_FINAL)/field_tree.def $(FIELD_PICTURE) \
+		scripts/floorplan_picture.py $(FIELD_OWN_HOOKS), \
 		LAYOUT_DEF=$(FIELD_FINAL)/field_tree.def LAYOUT_PNG=$(FIELD_FINAL)/field_tree.png FLOW_HOME=$(FLOW_HOME) \
-		python3 flow/field_tree/picture.py > $(FIELD_FINAL)/picture.log 2>&1)
+		python3 $(FIELD_PICTURE) > $(FIELD_FINAL)/picture.log 2>&1)
 
 # the picture of a copy of the partition with four made-up spare clusters and one spare cell outside them
 PICTURE_TEST := $(FIELD)/picture_test
@@ -125,7 +146,7 @@ field_tree_picture_selftest:
 	@rm -rf $(PICTURE_TEST) && mkdir -p $(PICTURE_TEST)
 	@python3 tests/picture/spare_cells.py $(PICTURE_TEST_DEF) $(PICTURE_TEST)/spares.def > $(PICTURE_TEST)/renamed.txt
 	@LAYOUT_DEF=$(PICTURE_TEST)/spares.def LAYOUT_PNG=$(PICTURE_TEST)/spares.png FLOW_HOME=$(FLOW_HOME) \
-		python3 flow/field_tree/picture.py > $(PICTURE_TEST)/picture.log 2>&1 || { cat $(PICTURE_TEST)/picture.log; exit 1; }
+		python3 $(FIELD_PICTURE) > $(PICTURE_TEST)/picture.log 2>&1 || { cat $(PICTURE_TEST)/picture.log; exit 1; }
 	@grep -qx "spare clusters: 4, 16 cells" $(PICTURE_TEST)/picture.log && \
 		grep -qx "spare cells outside a spare_cNN_ cluster, not drawn: 1" $(PICTURE_TEST)/picture.log && \
 		[ -s $(PICTURE_TEST)/spares.png ] || { echo "selftest failed: spare clusters not found as made"; \
