@@ -1,9 +1,10 @@
 .PHONY: field_tree_equiv_inputs field_tree_equiv field_tree_equiv_selftest classifier_equiv classifier_equiv_layout
 
-EQ = $(BUILD)/eq
+EQ = $(BUILD)/eq$(LEVEL_SUFFIX)
 EQ_THREADS ?= $(TOOL_THREADS)
 EQ_BUDGET_S ?= 1800
 EQ_RTL_FILES ?= $(RTL_FILES)
+EQ_DEFINES = $(addprefix -D ,$(RTL_DEFINES))
 EQ_RUN = EQCHECK=$(EQCHECK) EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) $(PROJECT_ROOT)/tools/equiv_run.sh
 
 # libraries as in synthesis
@@ -27,7 +28,7 @@ field_tree_equiv_inputs:
 		$(LAYPNR) -exit $(PROJECT_ROOT)/tools/equiv_netlist.tcl > $(FIELD_EQ)/netlist.log 2>&1 \
 		|| (tail -20 $(FIELD_EQ)/netlist.log; exit 1)
 	$(GATESYN) ref --top field_tree $(addprefix --lib ,$(FIELD_EQ_LIBS)) --remove-port scan_out \
-		--threads $(EQ_THREADS) --findings $(FIELD_EQ)/ref.findings -o $(FIELD_EQ)/in/ref.v $(EQ_RTL_FILES) \
+		--threads $(EQ_THREADS) --findings $(FIELD_EQ)/ref.findings -o $(FIELD_EQ)/in/ref.v $(EQ_DEFINES) $(EQ_RTL_FILES) \
 		> $(FIELD_EQ)/ref.log 2>&1 || (tail -20 $(FIELD_EQ)/ref.log; exit 1)
 	cp -r $(FIELD_EQ_STAGES) $(FIELD_EQ)/in/stages
 
@@ -53,7 +54,7 @@ field_tree_equiv_selftest: field_tree_equiv_inputs
 
 # top level, synthesized, with the four partitions as boxes
 TOP_EQ = $(EQ)/classifier
-TOP_EQ_NETLIST ?= $(BUILD)/classifier/synth/classifier.v
+TOP_EQ_NETLIST ?= $(TOP)/synth/classifier.v
 TOP_EQ_STAGES ?= $(dir $(TOP_EQ_NETLIST))stages
 TOP_EQ_LIBS = $(EQ_CELL_LIBS) $(EQ_LIB_DIR)/fakeram7_256x256.lib
 
@@ -64,7 +65,7 @@ classifier_equiv:
 	cp $(TOP_EQ_NETLIST) $(TOP_EQ)/in/classifier.v
 	cp -r $(TOP_EQ_STAGES) $(TOP_EQ)/in/stages
 	$(GATESYN) ref --top classifier --blackbox field_tree $(addprefix --lib ,$(TOP_EQ_LIBS)) $(TOP_EQ_REF_ARGS) \
-		--threads $(EQ_THREADS) --findings $(TOP_EQ)/ref.findings -o $(TOP_EQ)/in/ref.v $(EQ_RTL_FILES) \
+		--threads $(EQ_THREADS) --findings $(TOP_EQ)/ref.findings -o $(TOP_EQ)/in/ref.v $(EQ_DEFINES) $(EQ_RTL_FILES) \
 		> $(TOP_EQ)/ref.log 2>&1 || (tail -20 $(TOP_EQ)/ref.log; exit 1)
 	$(EQ_RUN) $(TOP_EQ) classifier "clk ring_clk" "$(TOP_EQ_CONSTANTS)" in/stages in/ref.v in/classifier.v in/ref.v.boxes \
 		$(TOP_EQ_LIBS)
