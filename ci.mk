@@ -6,7 +6,7 @@ CI_STEPS := ci_function_field_tree ci_function_classifier ci_place_gate ci_place
 	reset_x_sim reset_x_sim_selftest ci_scan_shift scan_shift_sim_selftest ci_slvt_share slvt_share_selftest \
 	ci_picture_spares ci_metal_only_selftest ci_spares ci_spares_selftest \
 	bench_core_reset_bist bench_core_reset_waiting_write bench_ring_reset_bist bench_ring_reset_waiting_write \
-	bench_sweeps_selftest
+	bench_sweeps_selftest ci_early_field_tree_2k ci_equiv_field_tree_2k
 
 .PHONY: ci ci_list $(CI_STEPS)
 ci_list:
@@ -39,7 +39,16 @@ ci_early_field_tree: field_tree_place
 	signoff run signoff/field_tree.toml --early $(FIELD)/place/field_tree.def --out $(CI)/field_early
 
 ci_early_classifier: classifier_synth
-	signoff run signoff/classifier.toml --early $(BUILD)/classifier/synth/classifier.v --out $(CI)/top_early
+	signoff run signoff/classifier.toml --early $(TOP)/synth/classifier.v --out $(CI)/top_early
+
+# the derivative partition through placement: constraints and taps, and the placed netlist against its RTL
+ci_early_field_tree_2k:
+	$(MAKE) --no-print-directory field_tree_place LEAF=2048
+	signoff run signoff/field_tree_2k.toml --early $(BUILD)/field_tree_2k/place/field_tree.def --out $(CI)/field_2k_early
+
+ci_equiv_field_tree_2k:
+	$(MAKE) --no-print-directory field_tree_place LEAF=2048
+	$(MAKE) --no-print-directory field_tree_equiv LEAF=2048
 
 # floorplan and scan targets
 ci_floorplan: field_tree_check

@@ -1,7 +1,7 @@
 # metal-only check of an ECO layout against its base
 .PHONY: metal_only metal_only_selftest
 
-ECO := $(BUILD)/eco
+ECO := $(BUILD)/eco$(LEVEL_SUFFIX)
 METAL_ONLY_PYTHON ?= $(or $(PYTHON_EXE),python3)
 METAL_ONLY_THREADS ?= 4
 METAL_ONLY_OUT ?= $(ECO)/metal_only.txt
@@ -58,16 +58,16 @@ classifier_eco_metal: eco_change_file
 		METAL_ONLY_ECO_GDS=$(TOP)/eco_metal/classifier.gds METAL_ONLY_OUT=$(TOP)/eco_metal/metal_only.txt
 
 # spare cells of a level: as planned, unmoved since placement, tied by their own cluster, in reach of every row
-# $(1) level, $(2) layout
+# $(1) level's build folder, $(2) layout
 .PHONY: own_spares spare_check_selftest
-spare_check = python3 scripts/spare_cells.py $(3) --def $(2) --placed-def $(BUILD)/$(1)/place/$(1).def \
-	--plan $(BUILD)/$(1)/spares/plan.csv --lef $(SPARE_LEFS)
+spare_check = python3 scripts/spare_cells.py $(3) --def $(2) --placed-def $(1)/place/$(notdir $(2)) \
+	--plan $(1)/spares/plan.csv --lef $(SPARE_LEFS)
 
 own_spares:
-	$(call spare_check,field_tree,$(FIELD_FINAL)/field_tree.def,check) --list $(FIELD)/spares/list.csv
-	$(call spare_check,classifier,$(TOP_FINAL)/classifier.def,check) --list $(TOP)/spares/list.csv
+	$(call spare_check,$(FIELD),$(FIELD_FINAL)/field_tree.def,check) --list $(FIELD)/spares/list.csv
+	$(call spare_check,$(TOP),$(TOP_FINAL)/classifier.def,check) --list $(TOP)/spares/list.csv
 
 # a spare moved by one site, and a spare input on a logic net, which the check has to fail
 SPARE_SELFTEST_DEF ?= $(FIELD_FINAL)/field_tree.def
 spare_check_selftest:
-	$(call spare_check,field_tree,$(SPARE_SELFTEST_DEF),selftest)
+	$(call spare_check,$(FIELD),$(SPARE_SELFTEST_DEF),selftest)
