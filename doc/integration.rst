@@ -166,7 +166,15 @@ No tool computes the patch from an RTL change. It is derived as follows:
 #. The changed registers' input cones are read in the released netlist and in the new synthesized netlist. Register names survive from synthesis to layout, and gate and net names do not, so the patch is written at the released netlist's registers and nets, with the fewest spares that give the new function.
 #. The ECO stage is run. The ECO database must be equivalent to the new RTL and must differ from the released RTL, the metal-only check must pass, and the level must pass sign-off's timing and layout checks.
 
-A partition fix changes the metal of all four instances, since they share one layout. The partition's views are then written again, and the top is timed and merged with the new partition GDS. A spare flop that a fix puts into use is not on a scan chain unless the fix also threads it in. One rehearsal at each level, on a copy, is recorded as runs ft-eco1 and top-eco1.
+A partition fix changes the metal of all four instances, since they share one layout. The partition's views are then written again, and the top is timed and merged with the new partition GDS. One rehearsal at each level, on a copy, is recorded as runs ft-eco1 and top-eco1. Both used one spare inverter.
+
+A spare flop (``SDFHx1``, output ``QN`` only) has its clock, data, scan input and scan enable on the cluster's tie-low net. A fix that puts one into use writes these lines:
+
+* ``CLK`` is connected to a leaf net of the clock that the new register belongs to (``clk`` for every partition register and for the top's core logic, ``ring_clk`` for the ring node). The leaf net is the output net of the clock buffer nearest to the flop that already drives flops of that clock, found in the released netlist. A trunk or root net is never taken, because an extra load there shifts the arrival of every sink below it. A leaf buffer drives a cluster of at most 24 sinks in the partition and 16 at the top, so one more pin and a wire of at most 30 um add a few femtofarads to a single leaf.
+* ``D`` is connected to the fix's data net. ``SE`` and ``SI`` stay on the tie net, so the flop always takes ``D``.
+* The inversion of ``QN`` is taken into the fix's logic, or a spare inverter follows the flop.
+
+The ECO stage reroutes the leaf net whole, because its pins changed, with the non-default rule of the tree. The tree itself is not rebuilt. After the stage, the level's sign-off timing is run again at every corner and mode, which times the new register's setup, hold and clock slew and the changed leaf's other sinks. The project's clock check (``make own_clock``) leaves out a spare flop only while its clock is on a tie net, so it counts the new register among the flops of its clock and holds it to the skew budget of Plan, section Clock tree. A hold miss at the new register is mended with a spare buffer on its data input (``insert buf``), since a metal-only change can add no delay cell. The metal-only check sees no change in the instances or in any layer below M1, because the flop keeps its place, master and orientation, and the change lies in the wires of the touched nets alone. The flop stays off the scan chains, so scan can neither load nor observe it, and the floorplan check still counts it among the spare flops apart from the chains. No rehearsal with a spare flop has been run.
 
 Known weaknesses
 ----------------

@@ -78,12 +78,14 @@ if {[info exists ::env(CLOCK_PARTITIONS)]} {
   set partitions $::env(CLOCK_PARTITIONS)
 }
 set sinks [dict create]
-# spare flops have their clock tied low until an ECO puts them to use (Plan, Spare cells)
+# spare flops are left out while their clock is on the cluster's tie-low net; one that an ECO has put on a clock
+# net is a sink like any other (Plan, Spare cells)
 set spare_flops 0
 foreach pin [all_registers -clock_pins] {
   set inst [get_cells -of_objects $pin]
   set name [get_full_name $inst]
-  if {[string match spare_c* $name]} {
+  set clock_net [get_nets -of_objects $pin]
+  if {[string match spare_c* $name] && $clock_net ne "" && [regexp {^spare_c\d+_low$} [get_full_name $clock_net]]} {
     incr spare_flops
     continue
   }
