@@ -19,7 +19,7 @@ SPEF     top, partition   SS, TT, FF         extracted parasitics (one file a co
 SDC      top, partition   func, shift, bist  constraints by mode
 =======  ===============  =================  ===================================================
 
-``make signoff`` writes the package to ``build/handoff``, one folder a level, with a ``MANIFEST`` that lists each file with its size and sha256, the commit and the run. Beside the views, the top's folder holds the bump plan (``bump_plan.txt``, ``bump_plan.csv``, ``bump_pads.csv``), the grid plan (``power_grid.rst`` and the strap and via tables), the IR report at 1.25 times the peak (``instances.rpt``), the power report at the peak workload (``power.rpt``), the scan chain list (``scan_chains.csv``) and a summary of the sign-off timing reports for each mode and corner (``timing_summary.csv``). The partition's LEF and Liberty and the top's LEF are also committed in ``views/``, and sign-off holds them equal to a rebuild. The top's Liberty (4.2 MB a corner) is built only.
+``make signoff`` writes one package for each build, ``build/handoff/leaf_4096`` and ``build/handoff/leaf_2048``, each with one folder a level (``field_tree`` and ``classifier``, or ``field_tree_2k`` and ``classifier_2k``) and a ``MANIFEST`` that lists each file with its size and sha256, the commit, the run and that build's sign-off verdicts. Beside the views, the top's folder holds the bump plan (``bump_plan.txt``, ``bump_plan.csv``, ``bump_pads.csv``), the grid plan (``power_grid.rst`` and the strap and via tables), the IR report at 1.25 times the peak (``instances.rpt``), the power report at the peak workload (``power.rpt``), the scan chain list (``scan_chains.csv``) and a summary of the sign-off timing reports for each mode and corner (``timing_summary.csv``). The partition's LEF and Liberty and the top's LEF are also committed in ``views/`` (the derivative's in ``views/field_tree_2k`` and ``views/classifier_2k``), and sign-off holds them equal to a rebuild. The top's Liberty (4.2 MB a corner) is built only.
 
 Timing views by use:
 
