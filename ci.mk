@@ -6,7 +6,8 @@ CI_STEPS := ci_function_field_tree ci_function_classifier ci_place_gate ci_place
 	reset_x_sim reset_x_sim_selftest ci_scan_shift scan_shift_sim_selftest ci_slvt_share slvt_share_selftest \
 	ci_picture_spares ci_metal_only_selftest ci_spares ci_spares_selftest \
 	bench_core_reset_bist bench_core_reset_waiting_write bench_ring_reset_bist bench_ring_reset_waiting_write \
-	bench_sweeps_selftest ci_early_field_tree_2k ci_equiv_field_tree_2k
+	bench_sweeps_selftest ci_early_field_tree_2k ci_equiv_field_tree_2k ci_floorplan_field_tree_2k \
+	ci_early_classifier_2k
 
 .PHONY: ci ci_list $(CI_STEPS)
 ci_list:
@@ -49,6 +50,13 @@ ci_early_field_tree_2k:
 ci_equiv_field_tree_2k:
 	$(MAKE) --no-print-directory field_tree_place LEAF=2048
 	$(MAKE) --no-print-directory field_tree_equiv LEAF=2048
+
+ci_floorplan_field_tree_2k:
+	$(MAKE) --no-print-directory field_tree_check LEAF=2048
+
+ci_early_classifier_2k:
+	$(MAKE) --no-print-directory classifier_synth LEAF=2048
+	signoff run signoff/classifier_2k.toml --early $(BUILD)/classifier_2k/synth/classifier.v --out $(CI)/top_2k_early
 
 # floorplan and scan targets
 ci_floorplan: field_tree_check
