@@ -89,17 +89,33 @@ foreach inst $macros {
     result 0 "unexpected macro [$inst getName] ($master)"
   }
 }
-result [expr {[llength $level3] in {2 4}}] "[llength $level3] level-3 macros"
+# a configuration that gives FIELD_LEVEL3_PAIRS is held to that many pairs; without it, two or four macros pass
+set level3_pairs ""
+if {[regexp -line {^export FIELD_LEVEL3_PAIRS\s*\??=\s*(\S+)} $config -> level3_pairs]} {
+  result [expr {[llength $level3] == 2 * $level3_pairs}] "[llength $level3] level-3 macros ([expr {2 * $level3_pairs}])"
+} else {
+  result [expr {[llength $level3] in {2 4}}] "[llength $level3] level-3 macros"
+}
 
 # level-3 pairs: west to east each pair is a macro mirrored in y whose pins face the other across a channel;
 # both may also be flipped in x (R180 and MX)
+# two pairs each hold one slice of both banks, and a single pair holds both slices of bank 0
 set level3 [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $level3]
 foreach {west east} $level3 {
   set pair_ok [expr {([$west getOrient] eq "MY" && [$east getOrient] eq "R0")
                      || ([$west getOrient] eq "R180" && [$east getOrient] eq "MX")}]
-  set same_slice [expr {[string match *_low.* [$west getName]] == [string match *_low.* [$east getName]]}]
-  result [expr {$pair_ok && $same_slice}] \
-    "level-3 pair [$west getName] ([$west getOrient]) and [$east getName] ([$east getOrient]) face each other, same slice"
+  set west_low [string match *_low.* [$west getName]]
+  set east_low [string match *_low.* [$east getName]]
+  if {$level3_pairs eq "1"} {
+    set content_ok [expr {$west_low != $east_low && [string match *bank0.* [$west getName]]
+                          && [string match *bank0.* [$east getName]]}]
+    set content "low and high slice of bank 0"
+  } else {
+    set content_ok [expr {$west_low == $east_low}]
+    set content "same slice"
+  }
+  result [expr {$pair_ok && $content_ok}] \
+    "level-3 pair [$west getName] ([$west getOrient]) and [$east getName] ([$east getOrient]) face each other, $content"
 }
 
 set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]

@@ -56,6 +56,17 @@ reason = "scan chains are stitched after placement"
 [power]
 mode = "func"
 
+# ports of level-3 bank 1, which the derivative does not build (Interface, section Derivative at 2,048 leaf intervals)
+[[allow]]
+what = "constant_output"
+names = ["bist_done[3]", "bist_done[4]", "bist_fail[3]", "bist_fail[4]"]
+reason = "the BIST done and fail bits of the two bank-1 macros, which are not built, are tied to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_node[8]"]
+reason = "node index bit 8 selects level-3 bank 1, which is not built; the core refuses a write to a level-3 node with the bit set"
+
 # the top's rule memory, for the bench that tests the partition where it stands
 [[macro]]
 name = "fakeram7_256x256"
