@@ -56,7 +56,8 @@
       "+test=both_resets",
       "+test=handshake",
       "+test=workload",
-      "+test=lookup +seed=2"
+      "+test=full_tree",
+      "+test=build +bist_fault=u_field_0.u_level2,u_field_2.u_level2,u_field_3.u_level2,u_level3_bank0.u_sram_low,u_level3_bank0.u_sram_high,u_rule_ram0,u_rule_ram1,u_rule_ram2,u_rule_ram3 +bist_coupling=u_field_1.u_level2"
     ],
     "defines": [
       "LEAF_INTERVALS_2048"

@@ -1,5 +1,17 @@
 package classifier_model_pkg;
 
+  // leaf intervals of the build, 2,048 in the derivative
+`ifdef LEAF_INTERVALS_2048
+  localparam int BUILD_INTERVALS = 2048;
+`else
+  localparam int BUILD_INTERVALS = 4096;
+`endif
+  localparam int LEVEL3_BANKS = BUILD_INTERVALS / 2048;
+  localparam int LEVEL3_NODES = BUILD_INTERVALS / 8;
+
+  // the derivative's root counts only b0 to b2
+  localparam int ROOT_BOUNDARIES = BUILD_INTERVALS / 512 - 1;
+
   // decode outcomes
   localparam int ECC_CLEAN = 0;
   localparam int ECC_CORRECTED = 1;
@@ -169,9 +181,13 @@ package classifier_model_pkg;
     return data;
   endfunction
 
-  function automatic int child_index(logic [223:0] data, logic [31:0] field);
+  function automatic int node_boundaries(int level);
+    return level == 0 ? ROOT_BOUNDARIES : 7;
+  endfunction
+
+  function automatic int child_index(logic [223:0] data, logic [31:0] field, int used = 7);
     int count = 0;
-    for (int j = 0; j < 7; j++)
+    for (int j = 0; j < used; j++)
       if (data[32 * j +: 32] != 0 && data[32 * j +: 32] <= field)
         count++;
     return count;
@@ -289,7 +305,32 @@ package classifier_model_pkg;
   endfunction
 
   function automatic int level_nodes(int level);
-    return 1 << (3 * level);
+    return level == 3 ? LEVEL3_NODES : 1 << (3 * level);
+  endfunction
+
+  // field macros 5f+3 and 5f+4 belong to level-3 bank 1
+  function automatic bit macro_built(int macro);
+    return macro >= 20 || macro % 5 < 1 + 2 * LEVEL3_BANKS;
+  endfunction
+
+  function automatic logic [23:0] built_macros();
+    logic [23:0] mask = '0;
+    for (int m = 0; m < 24; m++)
+      mask[m] = macro_built(m);
+    return mask;
+  endfunction
+
+  // tree writes that the derivative refuses: a root word with a nonzero b3 to b6, and a level-3 node of bank 1
+  function automatic bit outside_build(int table_number, int level, int index, logic [31:0] staging [8]);
+    if (LEVEL3_BANKS > 1 || table_number > 3)
+      return 0;
+    if (level == 3)
+      return index[8];
+    if (level == 0)
+      for (int j = ROOT_BOUNDARIES; j < 7; j++)
+        if (staging[j] != 0)
+          return 1;
+    return 0;
   endfunction
 
   class classifier_model;
@@ -492,7 +533,7 @@ package classifier_model_pkg;
         end
         if (node_read[field][level][node].status == ECC_CORRECTED)
           corrected = 1;
-        child = child_index(node_read[field][level][node].data[223:0], value);
+        child = child_index(node_read[field][level][node].data[223:0], value, node_boundaries(level));
         label[11 - 3 * level -: 3] = child[2:0];
         node = node * 8 + child;
       end
@@ -585,7 +626,8 @@ package classifier_model_pkg;
       change.kind = CHANGE_NODE;
       change.field = field;
       change.level = level;
-      change.index = index;
+      // the partition takes only the node bits of the level, so a root write ignores the index
+      change.index = index % (1 << (3 * level));
       change.node_word = node_encode(node_data(boundaries)) ^ inject_mask(inject, 233);
       change.slot = 1;
       change.optional = 0;

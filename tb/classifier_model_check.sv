@@ -134,8 +134,8 @@ module classifier_model_check;
     check_codes();
     check_overflow_syndrome();
     check_hashes();
-    check_tree(4095);
-    check_tree(3000);
+    check_tree(BUILD_INTERVALS - 1);
+    check_tree(BUILD_INTERVALS * 3 / 4);
     check_tree(37);
     if (errors == 0)
       $display("MODEL PASS");

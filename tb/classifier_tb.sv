@@ -64,6 +64,12 @@ module classifier_tb;
   bit finished = 0;
   string sweep_case = "";
 
+  // what each build reads back, with 0x018 unmapped in the 4,096 build
+  localparam logic [11:0] REG_BUILD_ADDRESS = 12'h018;
+  localparam logic [31:0] ID_EXPECTED = BUILD_INTERVALS == 2048 ? 32'h41434C02 : 32'h41434C01;
+  localparam logic [31:0] BUILD_EXPECTED = BUILD_INTERVALS == 2048 ? 32'h0BF39CE7 : 32'h0;
+  logic [23:0] macros_built = built_macros();
+
   function automatic void fail(string message);
     if (sweep_case != "")
       message = {message, " (", sweep_case, ")"};
@@ -357,6 +363,17 @@ module classifier_tb;
   logic [127:0] rule_keys [$];
   logic [127:0] miss_keys [$];
 
+  // results as seen at the ports, for tests that compare two passes of the same keys
+  typedef struct {
+    logic [127:0] key;
+    logic [31:0] action;
+    logic hit;
+    logic error;
+  } seen_result_t;
+
+  bit capturing = 0;
+  seen_result_t captured [$];
+
   // field values biased towards the written parts of each tree
   typedef struct {
     logic [31:0] low;
@@ -467,6 +484,8 @@ module classifier_tb;
     end
     record = expected.pop_front();
     results_seen++;
+    if (capturing)
+      captured.push_back('{key: record.key, action: act_out_action, hit: act_out_hit, error: act_out_error});
     latency = core_cycle - record.presented;
     if (latency > max_latency)
       max_latency = latency;
@@ -867,7 +886,8 @@ module classifier_tb;
   function automatic logic [31:0] register_value(logic [11:0] address, output logic [31:0] mask);
     mask = 32'hFFFF_FFFF;
     case (address)
-      REG_ID: return ID_VALUE;
+      REG_ID: return ID_EXPECTED;
+      REG_BUILD_ADDRESS: return BUILD_EXPECTED;
       REG_STATUS: begin
         mask = snap_status.mask | 32'h1;
         return snap_status.value | 32'(busy);
@@ -932,7 +952,7 @@ module classifier_tb;
       snap_done = known(0);
       snap_fail = known(0);
     end else if (bist_phase == BIST_FINISHED) begin
-      snap_done = known(32'hFF_FFFF);
+      snap_done = known(32'(macros_built));
       snap_fail = known(32'(bist_fail_expected));
     end else begin
       snap_done = unknown();
@@ -960,7 +980,7 @@ module classifier_tb;
   function automatic void learn_bist(logic [11:0] address, logic [31:0] value);
     if (address == REG_CORE_FLAGS && bist_phase == BIST_UNSURE && !value[1] && !busy) begin
       bist_phase = BIST_FINISHED;
-      snap_done = known(32'hFF_FFFF);
+      snap_done = known(32'(macros_built));
       snap_fail = known(32'(bist_fail_expected));
       snap_flags.mask = 32'hFFFF_FFFF;
     end
@@ -1037,6 +1057,8 @@ module classifier_tb;
     keys_since_command = 0;
     command_sent_cycle = core_cycle;
     command_refused_by_core = !(code >= CMD_WRITE && code <= CMD_CLEAR_COUNTERS);
+    if (code == CMD_WRITE && outside_build(int'(reg_target[2:0]), int'(reg_target[5:4]), int'(reg_target[25:16]), reg_data))
+      command_refused_by_core = 1;
     if (code >= CMD_WRITE && code <= CMD_CLEAR_INVALID) begin
       if (bist_phase == BIST_UNSURE)
         fail("bench: a command that BIST refuses was sent while the BIST state is unknown");
@@ -1375,11 +1397,11 @@ module classifier_tb;
   entry_t bucket_entries [1024][2];
   bit bucket_dirty [1024];
 
-  task automatic write_bucket(int address, logic [31:0] inject = 0, bit wait_done = 1);
+  task automatic write_bucket(int address, logic [31:0] inject = 0, bit wait_done = 1, int level = 0);
     logic [31:0] staging [8];
     wait_ring_drained();
     bucket_staging(bucket_entries[address][0], bucket_entries[address][1], staging);
-    set_target(TABLE_RULE, 0, address);
+    set_target(TABLE_RULE, level, address);
     set_inject(inject);
     for (int j = 0; j < 8; j++)
       stage(j, staging[j]);
@@ -1616,18 +1638,21 @@ module classifier_tb;
     ring_cycles(4);
     core_reset_effects();
     relax_slots = 0;
-    read_check(REG_ID, ID_VALUE, "ID after reset");
+    read_check(REG_ID, ID_EXPECTED, "ID after reset");
+    read_check(REG_BUILD_ADDRESS, BUILD_EXPECTED, "build register after reset");
     snapshot();
     if (snap_flags.value[0] !== 1'b1)
       fail("tables-invalid is not set after reset");
     write_default($urandom);
     command(CMD_BIST_START);
     wait_bist_done();
+    read_check(REG_BIST_DONE, 32'(macros_built), "BIST_DONE after the first BIST");
+    read_check(REG_BIST_FAIL, 32'(bist_fail_expected), "BIST_FAIL after the first BIST");
   endtask
 
   task automatic load_tables(int level2_count, int level3_per_node, int rule_count, bit full = 0);
     for (int f = 0; f < 4; f++) begin
-      make_sorted(f, 4095);
+      make_sorted(f, BUILD_INTERVALS - 1);
       select_nodes(f, level2_count, level3_per_node, full);
       load_tree(f);
     end
@@ -1922,7 +1947,7 @@ module classifier_tb;
         command(CMD_BIST_START);
       end
       wait_bist_done();
-      read_check(REG_BIST_DONE, 32'hFF_FFFF, "done bits after the BIST");
+      read_check(REG_BIST_DONE, 32'(macros_built), "done bits after the BIST");
       read_check(REG_BIST_FAIL, 32'(bist_fail_expected), "fail bits after the BIST");
 
       // lookups are right once the tables are valid again
@@ -1996,7 +2021,7 @@ module classifier_tb;
     for (int l = 0; l < level; l++)
       node = node * 8 + int'(current.labels[field][11 - 3 * l -: 3]);
     for (int j = 0; j < 7; j++)
-      boundaries[j] = child == 1 ? value - 1 + j : value + j;
+      boundaries[j] = j >= node_boundaries(level) ? 0 : child == 1 ? value - 1 + j : value + j;
     if (with_rules) begin
       victim = model.save_victim();
       saved = model.node_word[field][level][node];
@@ -2196,7 +2221,7 @@ module classifier_tb;
     for (int field = 0; field < 4; field++)
       for (int level = 0; level < 4; level++)
         for (int double_error = 0; double_error < 2; double_error++)
-          for (int bank = 0; bank < (level == 3 ? 2 : 1); bank++)
+          for (int bank = 0; bank < (level == 3 ? LEVEL3_BANKS : 1); bank++)
             for (int half = 0; half < (level == 3 ? 2 : 1); half++)
               inject_case(field, level, double_error, half, bank);
     for (int way = 0; way < 2; way++)
@@ -2254,6 +2279,7 @@ module classifier_tb;
     logic [31:0] step;
     boundary_list_t boundaries;
     result_t start = model.lookup(base);
+    int used = node_boundaries(level);
     int node = 0;
     int j;
     for (int l = 0; l < level; l++)
@@ -2264,15 +2290,15 @@ module classifier_tb;
     end
 
     // boundaries spread over the node's range, none a power of two, with rules on both sides of each
-    step = (high - low) / 8;
+    step = (high - low) / (used + 1);
     for (j = 0; j < 7; j++) begin
-      boundaries[j] = low + step * (j + 1);
-      if ((boundaries[j] & (boundaries[j] - 1)) == 0)
+      boundaries[j] = j < used ? low + step * (j + 1) : 0;
+      if (j < used && (boundaries[j] & (boundaries[j] - 1)) == 0)
         boundaries[j]++;
     end
     tree_boundaries[0][level][node] = boundaries;
     write_node(0, level, node, boundaries);
-    for (j = 0; j < 7; j++)
+    for (j = 0; j < used; j++)
       for (int side = 0; side < 2; side++) begin
         keys[j][side] = cover_key(with_field0(base, boundaries[j] - side));
       end
@@ -2282,7 +2308,7 @@ module classifier_tb;
     for (int position = 0; position < 233; position++) begin
       write_node(0, level, node, boundaries, {23'b0, 1'b1, 8'(position)});
       key = keys[0][0];
-      if (position < 224)
+      if (position < 32 * used)
         key = keys[position / 32][boundaries[position / 32][position % 32]];
       forced_keys.push_back(retag(key));
       wait_keys_drained();
@@ -2362,7 +2388,7 @@ module classifier_tb;
     int found;
     for (int f = 0; f < 4; f++)
       for (int m = 0; m < 5; m++)
-        paths[5 * f + m] = $sformatf("dut.u_field_%0d.%s", f, banks[m]);
+        paths[5 * f + m] = macro_built(5 * f + m) ? $sformatf("dut.u_field_%0d.%s", f, banks[m]) : "";
     for (int r = 0; r < 4; r++)
       paths[20 + r] = $sformatf("dut.u_rule.u_rule_ram%0d", r);
     for (int i = 0; i <= list.len(); i++) begin
@@ -2464,6 +2490,10 @@ module classifier_tb;
     key_density = 0;
     wait_keys_drained();
     wait_bist_done();
+    $display("note: macros built %h, stuck %h, coupled %h, disturbed %h", macros_built, model.stuck_macros,
+             model.coupled_macros, model.disturbed_macros);
+    read_check(REG_BIST_DONE, 32'(macros_built), "BIST_DONE after the BIST");
+    read_check(REG_BIST_FAIL, 32'(bist_fail_expected), "BIST_FAIL after the BIST");
     run_keys(300, 100);
 
     // errors stay until the tables are reloaded and cleared
@@ -2785,7 +2815,7 @@ module classifier_tb;
     for (int l = 0; l < level; l++) begin
       child = (index >> (3 * (level - 1 - l))) & 7;
       used.delete();
-      for (int j = 0; j < 7; j++) begin
+      for (int j = 0; j < node_boundaries(l); j++) begin
         boundary = model.node_read[field][l][node].data[32 * j +: 32];
         if (boundary != 0)
           used.push_back(boundary);
@@ -2924,17 +2954,267 @@ module classifier_tb;
       read_check(REG_COMMAND, code, "command readback");
     end
 
-    // every register, unlisted addresses read 0 and ignore writes
+    // every register, unlisted addresses read 0 and ignore writes, with staging words that are not 0
+    for (int j = 0; j < 8; j++)
+      stage(j, 32'hDA7A_0000 + j);
     for (int address = 0; address < 32; address++) begin
       ring_write(12'(address) | 12'h040, 32'hFFFF_FFFF);
       ring_read(12'(address), value);
     end
     ring_write(REG_ID, 32'h0);
-    read_check(REG_ID, ID_VALUE, "ID after a write");
+    read_check(REG_ID, ID_EXPECTED, "ID after a write");
+    ring_write(REG_BUILD_ADDRESS, ~BUILD_EXPECTED);
+    read_check(REG_BUILD_ADDRESS, BUILD_EXPECTED, "build register after a write");
     read_check(12'hFFF, 0, "unlisted address");
 
     // pass-through packets on a busy ring
     background_percent = 90;
+    run_keys(300, 100);
+  endtask
+
+  // exactly `count` distinct boundaries, which fill every node of the tree
+  function automatic void make_full_sorted(int field, int count);
+    logic [31:0] span = field >= 2 ? 32'hFFFF : 32'hFFFF_FFFF;
+    bit taken [logic [31:0]];
+    logic [31:0] values [$];
+    logic [31:0] value;
+    while (values.size() < count) begin
+      value = 1 + ($urandom % span);
+      if (!taken.exists(value)) begin
+        taken[value] = 1;
+        values.push_back(value);
+      end
+    end
+    values.sort();
+    sorted_values[field] = '{32'h0};
+    foreach (values[i])
+      sorted_values[field].push_back(values[i]);
+  endfunction
+
+  task automatic test_full_tree();
+    logic [31:0] fields [4];
+    logic [127:0] keys [$];
+    logic [127:0] key;
+    logic [11:0] label;
+    bit uncorrectable;
+    bit corrected;
+    bit known;
+    int count = BUILD_INTERVALS - 1;
+    start_up();
+
+    // every node written, the last leaf's b6 the last boundary
+    for (int f = 0; f < 4; f++) begin
+      make_full_sorted(f, count);
+      select_nodes(f, 0, 0, 1);
+      load_tree(f);
+      if (tree_boundaries[f][3][LEVEL3_NODES - 1][6] != sorted_values[f][count])
+        fail($sformatf("bench: the tree of field %0d is not full", f));
+    end
+
+    // the fill gives every boundary's rank as its label, and label bit 11 is 0 in the derivative
+    for (int f = 0; f < 4; f++)
+      for (int i = 1; i <= count; i++)
+        for (int below = 0; below < 2; below++) begin
+          model.search(f, sorted_values[f][i] - below, label, uncorrectable, corrected, known);
+          if (!known || uncorrectable || int'(label) != i - below)
+            fail($sformatf("bench: field %0d value %h has label %0d, not its rank %0d", f, sorted_values[f][i] - below,
+                           label, i - below));
+        end
+
+    // rules for keys at and beside each root boundary, and for all zeros and all ones
+    clear_rules();
+    for (int f = 0; f < 4; f++)
+      for (int j = 0; j < ROOT_BOUNDARIES; j++)
+        for (int delta = -1; delta <= 1; delta++) begin
+          for (int g = 0; g < 4; g++)
+            fields[g] = edge_value(g);
+          fields[f] = tree_boundaries[f][0][0][j] + delta;
+          key = make_key(fields, protocols[(j + delta + 1) % 4]);
+          void'(add_rules(key, (j + delta + 1) % 4));
+          keys.push_back(key);
+        end
+    for (int i = 0; i < 2; i++) begin
+      for (int f = 0; f < 4; f++)
+        fields[f] = i ? 32'hFFFF_FFFF : 32'h0;
+      key = make_key(fields, protocols[i]);
+      void'(add_rules(key, 0));
+      keys.push_back(key);
+    end
+    for (int f = 0; f < 4; f++) begin
+      model.search(f, f < 2 ? 32'hFFFF_FFFF : 32'hFFFF, label, uncorrectable, corrected, known);
+      if (int'(label) != count)
+        fail($sformatf("bench: the all-ones key has label %0d in field %0d", label, f));
+    end
+    make_rules(24);
+    write_dirty_buckets();
+    command(CMD_CLEAR_INVALID);
+    command(CMD_CLEAR_COUNTERS);
+
+    foreach (keys[i])
+      for (int k = 0; k < 2; k++)
+        forced_keys.push_back(retag(keys[i]));
+    forced_keys.push_back({8'hFF, 16'hFFFF, 8'hFF, 96'hFFFF_FFFF_FFFF_FFFF_FFFF_FFFF});
+    forced_keys.push_back('0);
+    wait_keys_drained();
+    run_keys(600, 100);
+    check_counters("full trees");
+  endtask
+
+  // the same keys before and after a command, with the results seen at the ports
+  task automatic probe_results(logic [127:0] keys [$], output seen_result_t results [$]);
+    wait_keys_drained();
+    captured.delete();
+    capturing = 1;
+    foreach (keys[i])
+      forced_keys.push_back(keys[i]);
+    wait_keys_drained();
+    capturing = 0;
+    results = captured;
+  endtask
+
+  function automatic logic [127:0] probe_keys(logic [127:0] first, int count, ref logic [127:0] keys [$]);
+    keys.delete();
+    keys.push_back(first);
+    for (int i = 1; i < count; i++)
+      keys.push_back(hitting_key());
+    return first;
+  endfunction
+
+  // a tree write that the derivative refuses, with STATUS bit 1 and the same results before and after it;
+  // the 4,096 build takes it
+  task automatic outside_write(int field, int level, int index, boundary_list_t boundaries, logic [127:0] keys [$],
+                               string what);
+    seen_result_t earlier [$];
+    seen_result_t later [$];
+    bit refused = LEVEL3_BANKS == 1;
+    probe_results(keys, earlier);
+    write_node(field, level, index, boundaries);
+    read_check(REG_STATUS, {20'b0, CMD_WRITE, 6'b0, refused, 1'b0}, {"STATUS after ", what});
+    probe_results(keys, later);
+    if (!refused)
+      return;
+    if (later.size() != earlier.size() || later.size() != keys.size())
+      fail($sformatf("%s: %0d results before, %0d after, for %0d keys", what, earlier.size(), later.size(), keys.size()));
+    else
+      foreach (earlier[i])
+        if (later[i].key !== earlier[i].key || later[i].action !== earlier[i].action || later[i].hit !== earlier[i].hit ||
+            later[i].error !== earlier[i].error)
+          fail($sformatf("%s: key %h gave action %h hit %b error %b before, action %h hit %b error %b after", what,
+                         keys[i], earlier[i].action, earlier[i].hit, earlier[i].error, later[i].action, later[i].hit,
+                         later[i].error));
+  endtask
+
+  task automatic test_build();
+    logic [127:0] keys [$];
+    logic [127:0] probe;
+    seen_result_t results [$];
+    result_t result;
+    boundary_list_t root;
+    boundary_list_t boundaries;
+    boundary_list_t saved_path;
+    boundary_list_t saved_high;
+    logic [31:0] high_words [4] = '{32'h0000_0001, 32'h0001_0000, 32'h0000_8000, 32'h8000_0000};
+    int node;
+    int address;
+    int first;
+    int second;
+    start_up();
+    load_tables(6, 3, 24);
+
+    // ID and the build register ignore writes
+    ring_write(REG_ID, 32'h0);
+    ring_write(REG_BUILD_ADDRESS, ~BUILD_EXPECTED);
+    read_check(REG_ID, ID_EXPECTED, "ID after a write");
+    read_check(REG_BUILD_ADDRESS, BUILD_EXPECTED, "build register after a write");
+
+    // root words with one of b3 to b6 nonzero (bit 96, 144, 175 or 223), each with b0 to b2 that move a probe
+    for (int f = 0; f < 4; f++) begin
+      probe = probe_keys(hitting_key(), 8, keys);
+      root = tree_boundaries[f][0][0];
+      prepare_tree_write(probe, f, 0, node, boundaries);
+      boundaries[3 + f] = high_words[f];
+      outside_write(f, 0, 0, boundaries, keys, $sformatf("a root write of field %0d with b%0d nonzero", f, 3 + f));
+      tree_boundaries[f][0][0] = root;
+      if (LEVEL3_BANKS > 1)
+        write_node(f, 0, 0, root);
+    end
+
+    // a level-3 node of bank 1 whose row in bank 0 is on the probe's path
+    for (int f = 0; f < 4; f++) begin
+      probe = probe_keys(hitting_key(), 8, keys);
+      node = int'(model.lookup(probe).labels[f][11:3]);
+      saved_path = tree_boundaries[f][3][node];
+      saved_high = tree_boundaries[f][3][node | 256];
+      prepare_tree_write(probe, f, 3, node, boundaries);
+      outside_write(f, 3, node | 256, boundaries, keys, $sformatf("a bank-1 write of field %0d, node %0d", f, node | 256));
+      tree_boundaries[f][3][node] = saved_path;
+      tree_boundaries[f][3][node | 256] = saved_high;
+      if (LEVEL3_BANKS > 1)
+        write_node(f, 3, node | 256, saved_high);
+    end
+
+    // writes beside those are taken in both builds: the root with index bit 8 set, a bucket with a level-3 target
+    // and index bit 8 set, and the default action with tree targets and staging words 3 to 6 nonzero
+    probe = probe_keys(hitting_key(), 4, keys);
+    root = tree_boundaries[1][0][0];
+    prepare_tree_write(probe, 1, 0, node, boundaries);
+    write_node(1, 0, 256, boundaries);
+    read_check(REG_STATUS, {20'b0, CMD_WRITE, 8'b0}, "STATUS after a root write with index bit 8 set");
+    probe_results(keys, results);
+    tree_boundaries[1][0][0] = root;
+    write_node(1, 0, 0, root);
+
+    address = -1;
+    for (int tries = 0; tries < 200 && address < 0; tries++) begin
+      probe = hitting_key();
+      result = model.lookup(probe);
+      for (int way = 0; way < 2; way++)
+        if (bucket_address(way, hash_tuple(result.labels, probe[103:96])) & 256)
+          address = bucket_address(way, hash_tuple(result.labels, probe[103:96]));
+    end
+    if (address < 0)
+      fail("bench: no rule key has a bucket with address bit 8 set");
+    else begin
+      for (int e = 0; e < 2; e++)
+        if (bucket_entries[address][e].valid)
+          bucket_entries[address][e].action ^= 32'h00A5_0100;
+      write_bucket(address, 0, 1, 3);
+      read_check(REG_STATUS, {20'b0, CMD_WRITE, 8'b0}, "STATUS after a bucket write with a level-3 target");
+      void'(probe_keys(probe, 4, keys));
+      probe_results(keys, results);
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      set_target(i, 3 * i, 256 * i);
+      for (int j = 3; j < 7; j++)
+        stage(j, 32'hF00D_0000 + j);
+      write_default(model.default_action ^ 32'h0300_0030);
+      read_check(REG_STATUS, {20'b0, CMD_WRITE_DEFAULT, 8'b0}, "STATUS after a default write with a tree target");
+      for (int k = 0; k < 8; k++)
+        forced_keys.push_back(miss_keys.size() ? retag(miss_keys[k % miss_keys.size()]) : random_key());
+      wait_keys_drained();
+    end
+
+    // two errors planted in b3 to b6 of a root word make every lookup an error, and one is corrected
+    for (int f = 0; f < 4; f += 3) begin
+      root = tree_boundaries[f][0][0];
+      first = $urandom_range(223, 96);
+      do second = $urandom_range(223, 96); while (second == first);
+      command(CMD_CLEAR_COUNTERS);
+      write_node(f, 0, 0, root, {7'b0, 1'b1, 8'(second), 7'b0, 1'b1, 8'(first)});
+      void'(probe_keys(hitting_key(), 12, keys));
+      probe_results(keys, results);
+      foreach (results[i])
+        if (results[i].error !== 1'b1 || results[i].hit !== 1'b0)
+          fail($sformatf("key %h after two errors at root bits %0d and %0d of field %0d: hit %b error %b", results[i].key,
+                         first, second, f, results[i].hit, results[i].error));
+      run_keys(60, 100);
+      check_counters($sformatf("two errors in the root of field %0d", f));
+      write_node(f, 0, 0, root, {23'b0, 1'b1, 8'(first)});
+      run_keys(100, 100);
+      check_counters($sformatf("one error in the root of field %0d", f));
+      write_node(f, 0, 0, root);
+    end
     run_keys(300, 100);
   endtask
 
@@ -2970,6 +3250,9 @@ module classifier_tb;
     reset_state_set();
     ring_registers_reset();
     set_faults();
+    if (LEAF_INTERVALS != BUILD_INTERVALS || (BUILD_EXPECTED != 0 && BUILD_EXPECTED[23:0] != macros_built))
+      fail($sformatf("bench: built for %0d leaf intervals and macros %h, the RTL for %0d", BUILD_INTERVALS, macros_built,
+                     LEAF_INTERVALS));
     case (test_name)
       "lookup": test_lookup();
       "writes": test_writes();
@@ -2986,6 +3269,8 @@ module classifier_tb;
       "both_resets": test_both_resets();
       "handshake": test_handshake();
       "workload": test_workload();
+      "full_tree": test_full_tree();
+      "build": test_build();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     key_density = 0;
