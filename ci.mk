@@ -1,7 +1,8 @@
 # continuous integration steps; .ci/run runs each and counts them
 CI := $(BUILD)/ci
 FIELD_MACROS := fakeram7_64x256 fakeram_256x128
-CI_STEPS := ci_function_field_tree ci_function_classifier ci_place_gate ci_place_gate_selftest \
+CI_STEPS := ci_function_field_tree ci_function_classifier ci_function_field_tree_2k ci_function_classifier_2k \
+	ci_place_gate ci_place_gate_selftest \
 	ci_equiv ci_equiv_selftest ci_early_field_tree ci_early_classifier ci_floorplan ci_floorplan_selftest \
 	reset_x_sim reset_x_sim_selftest ci_scan_shift scan_shift_sim_selftest ci_slvt_share slvt_share_selftest \
 	ci_picture_spares ci_metal_only_selftest ci_spares ci_spares_selftest \
@@ -19,6 +20,12 @@ ci_function_field_tree:
 
 ci_function_classifier:
 	signoff run signoff/classifier.toml --only lock,design,bench,coverage,mutants --out $(CI)/top_function
+
+ci_function_field_tree_2k:
+	signoff run signoff/field_tree_2k.toml --only lock,design,bench,coverage,mutants --out $(CI)/field_2k_function
+
+ci_function_classifier_2k:
+	signoff run signoff/classifier_2k.toml --only lock,design,bench,coverage,mutants --out $(CI)/top_2k_function
 
 # partition flow through global placement
 ci_place_gate: field_tree_place

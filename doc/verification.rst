@@ -477,3 +477,115 @@ The other survivors of the partition's first mutants checks got better tests, ea
    * - 106
      - level-3 decoder, syndrome in range stuck at 1 (``rtl/secded_decode.sv:52``)
      - bist, two injected errors beside a stuck bit
+
+Derivative at 2,048 leaf intervals
+----------------------------------
+
+The derivative (``classifier_2k`` and ``field_tree_2k``) is verified by the same testbench and reference model, compiled with the define ``LEAF_INTERVALS_2048`` as its RTL is. The model takes the build from the define, and every run first checks that the RTL package gives the same number of leaf intervals. In the derivative the model counts only *b0* to *b2* at the root and holds level-3 nodes 0 to 255. It expects the core to refuse the two writes that Interface, section Derivative at 2,048 leaf intervals, adds, and it expects ``BIST_DONE`` to equal the mask of built macros after a BIST. A ``+bist_fault``, ``+bist_coupling`` or ``+bist_disturb`` list with a name that matches only macros the build does not have fails the run. Every run of either build reads ``ID`` and the build register (0x018) after reset.
+
+.. list-table:: Registers read in every run
+   :header-rows: 1
+
+   * - Build
+     - ``ID``
+     - Build register
+   * - 4,096 leaf intervals
+     - 0x41434C01
+     - 0
+   * - 2,048 leaf intervals
+     - 0x41434C02
+     - 0x0BF39CE7
+
+Both design descriptions of the derivative list the same twelve runs. Ten of them are runs of the 4,096 build, and full_tree and build take the places of core_reset_snapshot and the second lookup seed.
+
+.. list-table:: Runs of the derivative
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - Covers
+   * - lookup, writes, ecc, edges, core_reset, ring_reset, both_resets, handshake, workload
+     - as in the 4,096 build
+     - what these runs cover in the 4,096 build, with trees of up to 2,047 boundaries, root words that use *b0* to *b2* alone, and errors injected into level-3 bank 0 only. The handshake run also checks that unlisted addresses read 0 while every staging word is nonzero.
+   * - bist
+     - as in the 4,096 build
+     - the bist run of the 4,096 build. The disturb faults fall on the 16 built macros.
+   * - full_tree
+     - ``+test=full_tree``
+     - trees of exactly 2,047 distinct boundaries in all four fields with every node written, keys at, one below and one above each root boundary with rules for each, keys of all zeros and all ones, then random keys
+   * - build
+     - ``+test=build``, with ``+bist_fault`` on every built macro but field 1's level 2, which gets ``+bist_coupling``
+     - the first BIST with a fault in each built macro, the refused writes, the writes beside them, and errors planted in *b3* to *b6* of the root
+
+The build run starts like every run, with a BIST, but with a fault in each of the 16 built macros, so ``BIST_DONE`` and ``BIST_FAIL`` must both read 0xF39CE7 before the tables are loaded and lookups begin. It then writes ``ID`` and the build register and reads both back unchanged. Four root writes follow, one per field, each with one of *b3* to *b6* nonzero (data bit 96, 144, 175 or 223) and with *b0* to *b2* chosen so that the first of eight probe keys would change its label. Four level-3 writes go to node index bit 8 set, at the row of bank 0 that a probe key passes through. After each of these eight writes ``STATUS`` must show bit 1, and the eight keys must give the same action, hit and error as before the write. The 4,096 build takes the same writes, and the model then follows them.
+
+The writes beside these must be taken in both builds: a root write with node index bit 8 set, a bucket write whose ``TARGET`` gives level 3 and index bit 8, and default action writes whose ``TARGET`` names a tree at level 0 and at level 3 in bank 1, with ``DATA3`` to ``DATA6`` nonzero. Last, ``INJECT`` plants two errors in *b3* to *b6* of the root of fields 0 and 3. Every key must then give the default action with ``act_out_error`` set, and ``ECC_UNCORRECTED`` must count them. One error at the same place is corrected and counted in ``ECC_CORRECTED``.
+
+Each of the changes below, made to a copy of the RTL, was seen to fail the run that the last column gives, in the simulator. The checks that fail at the read after reset or at the first BIST are part of every run.
+
+.. list-table:: Changed RTL that the derivative's runs fail on
+   :header-rows: 1
+
+   * - Change
+     - File
+     - Failing run
+   * - the core refuses neither of the two writes
+     - ``command_core.sv``
+     - build, ``STATUS`` bit 1 clear after the first root write
+   * - the core takes a write to bank 1
+     - ``command_core.sv``
+     - build, ``STATUS`` after the first bank-1 write
+   * - the core takes a root word with *b3* to *b6* nonzero
+     - ``command_core.sv``
+     - build
+   * - the BIST ends only when all 24 done bits are set, as in the 4,096 build
+     - ``command_core.sv``
+     - lookup, the first BIST does not end
+   * - the done bits of bank 1 tied to 1
+     - ``field_tree.sv``
+     - lookup, ``BIST_DONE`` shows the bank-1 bits
+   * - the build register reads 0x0BF39CE6
+     - ``ring_node.sv``
+     - lookup, at the read after reset
+   * - ``ID`` reads 0x41434C01
+     - ``classifier_pkg.sv``
+     - handshake, at the read after reset
+   * - an unlisted address reads a staging word
+     - ``ring_node.sv``
+     - handshake
+   * - bit 2 of the descending row count of every BIST engine inverted
+     - ``mem_bist.sv``
+     - bist and build, the coupling fault in field 1's level 2
+
+A bench whose ``+bist_fault`` names ``u_field_0.g_bank1.u_level3_bank1.u_sram_low`` fails in the derivative, because that macro is not built.
+
+The function checks of sign-off passed at both levels of the derivative, each run on two cores beside other sign-off runs. The same checks of the 4,096 build, run with the changed bench, gave the figures that Testbench, section Runs, gives for them.
+
+.. list-table:: Function checks of the derivative
+   :header-rows: 1
+
+   * - Check
+     - Partition (``ci_function_field_tree_2k``)
+     - Top (``ci_function_classifier_2k``)
+   * - bench
+     - 12 of 12 runs pass, 10.7 s of simulation
+     - 12 of 12 runs pass, 12.5 s of simulation
+   * - coverage
+     - 91.6% of lines, 93.9% of branches
+     - 99.6% of lines, 99.6% of branches
+   * - mutants
+     - 30 of 30 caught in all logic, 19 of 20 in control logic
+     - 30 of 30 caught in all logic, 20 of 20 in control logic
+   * - time
+     - 603 s
+     - 723 s
+
+Derivative gaps
+~~~~~~~~~~~~~~~
+
+* The root's compare ignores *b3* to *b6*, but no run can show it. The core refuses every root word with *b3* to *b6* nonzero, and ``INJECT`` inverts at most two positions, which are either corrected or read as uncorrectable. A copy of the RTL that compares all seven root boundaries passes the build run.
+* The end of a BIST leaves out the done bits of the macros that are not built. Every engine of 256 rows ends in the same cycle, so leaving out one more built macro's done bit would not change the cycle in which the BIST ends, and no run can show it.
+* Survivor 106 of the partition's mutants check holds the level-3 decoder's range check at 1 in its corrected flag only. The flag then differs only in lookups that are uncorrectable as well, and the top counts no correction in those, so the change cannot be seen at the top's ports.
+* core_reset_snapshot, the second lookup seed and the four reset sweeps that CI adds (Project checks) run on the 4,096 build only. The derivative's gate-level simulation was not part of these checks.
+* A tree write whose node index lies beyond its level is tested only at the root, with index bit 8 set. The bench takes the index within the level's size, as the partition does, which Interface does not state.
+* The full_tree and build runs also pass on the 4,096 build in the simulator, but neither is in that build's design descriptions.
