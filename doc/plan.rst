@@ -289,6 +289,159 @@ The skew of timed paths is what the timer reports for the pair of clock pins, jo
 
 An earlier version of the check read 205 to 280 ps at SS in the partition (a spread of 74 ps) and a setup skew of 180 ps. It estimated placement parasitics on the routed layout, which put the late end 13 to 20 ps later than the extracted parasitics do. It took its spread over every clock pin, from the early arrival at a flop of a level-1 word to the late arrival of the falling edge at a level-3 memory, so the spread held the derates and the memories' later clock besides the flops' skew. Its setup skew was the flop and clock gate pair above. The tree was not at fault.
 
+The derivative partition is checked in the same way. On the smaller die its tree has 256 cells against 378, and its flops are clocked about 38 ps earlier at SS than the 4,096 partition's. The derivative block's flops on ``clk`` are held to 30 ps, the budget that release 1.0 met. The clock check takes that bound from ``CLOCK_BLOCK_SKEW_BUDGET``, which defaults to the 4,096 block's 35 ps, and with it at 30 the routed top of release 1.1 fails at 30.4 ps.
+
+.. list-table:: Clock arrival of the derivative partition (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - SS
+     - FF
+     - Run
+   * - flops, insertion delay
+     -
+     - 189.2 to 207.6
+     - 111.1 to 126.6
+     - ft2k-01
+   * - flops, skew
+     - at most 30
+     - 18.4
+     - 15.5
+     - ft2k-01
+   * - memories, insertion delay
+     -
+     - 214.5 to 222.6
+     - 126.7 to 130.6
+     - ft2k-01
+   * - memories, after the mean of the flops
+     - 0 to 70
+     - 15.9 to 23.9
+     - 8.3 to 12.1
+     - ft2k-01
+   * - clock gates, insertion delay
+     -
+     - 81.1 to 84.5
+     - 49.6 to 52.7
+     - ft2k-01
+   * - setup skew of timed paths
+     -
+     - 155.6 (flop to clock gate)
+     - 103.8 (flop to clock gate)
+     - ft2k-01
+   * - hold skew of timed paths
+     -
+     - 94.8 (flop to clock gate)
+     - 54.2 (flop to clock gate)
+     - ft2k-01
+
+The derivative top is checked with the derivative partition's own figures at its pins. Its block of flops on ``clk`` lies within 30 ps at both corners.
+
+.. list-table:: Clock arrival of the derivative top (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - SS
+     - FF
+     - Run
+   * - top flops on ``clk``, insertion delay
+     -
+     - 391.1 to 410.4
+     - 233.7 to 247.2
+     - ft2k-01, top2k-02
+   * - top flops on ``clk``, skew
+     - at most 30
+     - 19.3
+     - 13.5
+     - ft2k-01, top2k-02
+   * - top flops on ``ring_clk``, insertion delay
+     -
+     - 396.8 to 410.5
+     - 239.6 to 251.7
+     - ft2k-01, top2k-02
+   * - top flops on ``ring_clk``, skew
+     - at most 30
+     - 13.6
+     - 12.1
+     - ft2k-01, top2k-02
+   * - rule memories, after the mean of the top's flops
+     - 0 to 70
+     - 58.5 to 63.7
+     - 30.8 to 36.1
+     - ft2k-01, top2k-02
+   * - top clock gates on ``clk``, insertion delay
+     -
+     - 260.3 to 288.3
+     - 161.6 to 174.2
+     - ft2k-01, top2k-02
+   * - partition clock pins ``u_field_0`` to ``u_field_3``
+     -
+     - 205.7 to 211.0
+     - 122.8 to 129.2
+     - ft2k-01, top2k-02
+   * - partition flops at the top (pin and own insertion delay)
+     -
+     - 394.9 to 418.6
+     - 233.9 to 255.8
+     - ft2k-01, top2k-02
+   * - every flop of the block on ``clk``, skew
+     - at most 30
+     - 27.5
+     - 22.1
+     - ft2k-01, top2k-02
+
+With spare cells in place the 4,096 top's tree came out three levels deeper than in release 1.0 (17 against 14 in the tree builder's report), with 1,235 more hold buffers and setup at SS down from +33.8 to +27.2 ps (top-so4). The cause is the partition's timing view, through the way the tree builder balances the partitions. The trials below build the 4,096 top's tree again on saved placements and change one input at a time (top2k-01). The latencies are the builder's own estimates at SS, and the lower figure of each is a partition clock pin.
+
+.. list-table:: The 4,096 top's tree on saved placements (top2k-01)
+   :header-rows: 1
+
+   * - Placement
+     - Partition view
+     - Partition clock pins
+     - Levels
+     - Latency (ps)
+   * - release 1.0 flow, rebuilt
+     - release 1.0
+     - on the tree
+     - 14
+     - 203 to 435
+   * - release 1.0 flow, rebuilt
+     - none
+     - off the tree
+     - 12
+     - 415 to 422
+   * - release 1.0 flow on the newer view, no spare cells
+     - release 1.1
+     - on the tree
+     - 18
+     - 263 to 537
+   * - release 1.0 flow on the newer view, no spare cells
+     - none
+     - off the tree
+     - 12
+     - 411 to 422
+   * - top-so4
+     - release 1.1
+     - on the tree
+     - 17
+     - 207 to 481
+   * - top-so4, the top's spare cells removed
+     - release 1.1
+     - on the tree
+     - 18
+     - 254 to 532
+
+The builder hangs the partition clock pins on its macro tree and balances each one by the clock-tree path of the partition's Liberty view, which is the path to the partition's latest flop with the late derate. Every register branch is then padded with delay buffers until it ends no earlier than a partition pin's arrival plus that path. On either placement of the release 1.0 flow the top's registers alone need 12 levels. The release 1.0 view, with a path of 228 to 264 ps, adds two levels and 13 ps to them. The view of the partition with spare cells, whose own tree is two levels deeper, has a path of 261 to 298 ps and adds six levels and 115 ps. With the release 1.0 flow, that view alone raised the hold buffers of the tree's repair from 5,475 to 6,735. The top's own spare cells are not the cause. A top without them comes out 18 levels deep on the newer view, and removing them from top-so4's placement before the tree leaves it as deep.
+
+Balancing on the latest flop also leaves the partition's flops as a whole 15 to 27 ps ahead of the top's by their mean. Release 1.1's delay buffers measure the gap by the same latest-flop path, so they closed only part of it and left the partitions about 7 ps ahead, which took the block's skew to 30.4 ps.
+
+The derivative's partition view has a path of 219 to 257 ps, below release 1.0's, and the builder adds one level to the derivative top's own 12 (13 levels, top2k-02). The derivative's clock hook keeps the partitions on the builder's tree and sets each delay buffer by the mean of the partition's flops, which it takes midway between the latest flop and the earliest one brought to the late derate, about 11 ps short of the latest-flop path at SS. The gaps after the tree, 15.5 to 21.6 ps by the mean, came to within 1.5 ps by the hook's estimate, and sign-off's parasitics put the partitions' flops 2 to 8 ps after the top's. On the flow's own parasitics the block's skew fell from 28.6 ps with release 1.1's hook (top2k-01) to 26.0 ps, and sign-off's parasitics give the 27.5 ps above, for 206 more hold buffers (6,362 against 6,156).
+
+Two other ways were tried and not taken. Hanging the partitions on the finished register tree, off the builder's macro tree, removes the padding (12 levels on the derivative), but the nets that arrive early enough lie at the tree's third level, 117 to 207 um from the partition pins. The partitions then share little of the tree with the top's flops beside their pins, and the tree's hold repair on the derivative grew from 4,352 to 6,411 buffers. A run-time copy of the partition's view with the flops' mean as its clock-tree path took the rebuilt top of the newer view from 18 to 16 levels, but top-so4's placement from 17 to 19, so the builder's response to it cannot be relied on.
+
+The same cause lies in the 4,096 top. Its delay buffers set by the mean (a trial on top-so4's placement, top2k-01) bring the partitions within 3.4 ps of the top's flops, which can take the block's skew down to the top's own 30.0 ps at best. Global routing's hold repair then adds 3,152 buffers against 2,637, so the 1,235 hold buffers and the deeper tree would stay.
+
 Resets
 ------
 
@@ -316,6 +469,12 @@ Every flop is on a scan chain, the payload stages included. A chain holds at mos
      - 6,000 flops
      - 20 chains of 223 and 224 flops, 4,461 in all
      - ft-06
+   * - each derivative partition
+     - 20, all on ``clk``
+     - ``scan_in[20i+19:20i]`` for ``u_field_i``
+     - 6,000 flops
+     - 20 chains of 214 and 215 flops, 4,293 in all
+     - ft2k-01
    * - top, own flops
      - 20, split between ``clk`` and ``ring_clk`` in proportion to their flops
      - ``scan_in[99:80]``
@@ -324,6 +483,8 @@ Every flop is on a scan chain, the payload stages included. A chain holds at mos
      - top-12
 
 The top therefore has 100 chains, each with its own ``scan_in`` and ``scan_out`` bit. ``scan_en`` is a single port.
+
+The derivative partition keeps 20 chains. Its 4,293 flops would fit in 15 chains of at most 300, but its ports are those of the 4,096 partition, and each unused chain would leave a ``scan_in`` bit unread and a ``scan_out`` bit constant at both levels. Twenty chains use every port and shift in 215 cycles instead of 287.
 
 Floorplan
 ---------
@@ -376,6 +537,33 @@ The first estimate took 3,400 um\ :sup:`2` of standard cells at synthesis, 1,200
 
 A core two rows smaller (140.40 um) overflowed at global route in the strip at the level-2 read pins and in the band south of the level-3 row, and its hold repair needed 2,419 buffers against 1,566 (ft-03).
 
+The derivative partition was sized from the routed 4,096 partition, whose standard cells grew 1.44 times from synthesis. Its 2,150 um\ :sup:`2` of cells at synthesis and 4,365 um\ :sup:`2` of macros gave 7,460 um\ :sup:`2` and a core of 118.6 um at 53%, taken on the grid as 118.80 um. The first routed run held 53.0%, so the outline was kept.
+
+.. list-table:: Derivative partition outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - cells at synthesis
+     - 12,664
+     - ft2k-01
+   * - standard cells in the routed partition
+     - 3,053.2 um\ :sup:`2`
+     - ft2k-01
+   * - one ``fakeram7_64x256`` and two ``fakeram_256x128``
+     - 4,365 um\ :sup:`2`
+     - ft2k-01
+   * - core on the row and site grid
+     - 118.80 um square, 440 rows
+     - ft2k-01
+   * - die, with a 0.54 um margin on each side
+     - 119.88 um square
+     - ft2k-01
+   * - routed utilization
+     - 53.0% (7,476.7 um\ :sup:`2`)
+     - ft2k-01
+
 Die
 ~~~
 
@@ -417,6 +605,42 @@ The figures are those of top-12. The margins are set to at least 2.16 um on both
 
 ``u_field_0`` and ``u_field_1`` form the west column at x = 30 um, lower and upper, and ``u_field_2`` and ``u_field_3`` the east column at x = 182.064 um. The lower row starts at y = 2.256 um and the upper row at y = 154.320 um. The four instances therefore sit at different offsets to the 100 um period of the bump pattern, so the power grid below is built to serve any offset.
 
+The derivative top is derived in the same way from the derivative partition's abstract, with the same strip widths, channel setting and margins.
+
+.. list-table:: Derivative die, west to east and south to north (top2k-02)
+   :header-rows: 1
+
+   * - West to east
+     - Width (um)
+     - South to north
+     - Height (um)
+   * - west strip
+     - 30.000
+     - margin
+     - 2.256
+   * - ``u_field_0``, ``u_field_1``
+     - 119.880
+     - ``u_field_0``, ``u_field_2``
+     - 119.880
+   * - vertical channel
+     - 10.008
+     - horizontal channel
+     - 10.008
+   * - ``u_field_2``, ``u_field_3``
+     - 119.880
+     - ``u_field_1``, ``u_field_3``
+     - 119.880
+   * - east strip
+     - 100.014
+     - margin
+     - 2.316
+   * - die width
+     - 379.782
+     - die height
+     - 254.340
+
+The west column stands at x = 30 um and the east column at x = 159.888 um, the lower row at y = 2.256 um and the upper row at y = 132.144 um. The strips keep their contents, and the rule logic has 23.514 um between the two pairs of rule macros.
+
 The west strip holds the key input and slip buffer, the ring node and registers, the command path, the reset synchronizers and payload stage 1. The east strip holds the hash registers, the rule macros and logic, the default action, the action output and payload stage 2. Each payload stage is held to a 4 um column on the die edge of its ports (top-03). Key fields reach the east column over the west column, and labels of the west column reach the east strip over the east column, on M6 and M7. The payload bus runs west to east on M6 over the partitions, with its repeaters in the vertical channel.
 
 Macros
@@ -443,6 +667,14 @@ Each macro has its pins on its west edge in R0 and blocks M1 to M4.
      - a second pair facing its own 10 um channel, 2 um from the core's east edge
      - bank 0 in R180, bank 1 in MX
      - ft-03, ft-05
+   * - derivative level 2
+     - as above, 4 um west of the level-3 pair
+     - R0
+     - ft2k-01
+   * - derivative level 3, bank 0
+     - one pair facing a 10 um channel, 2 um from the core's east edge
+     - low half in R180, high half in MX
+     - ft2k-01
    * - rule macros 0 and 1 (way 0)
      - east strip, 5 um from its west edge, stacked about the die's middle with 2 um between them
      - MY
@@ -526,6 +758,8 @@ Power grid and bumps
 --------------------
 
 Bumps are on a 50 um pitch with centres at (25 + 50i, 25 + 50j) um from the die's lower-left corner, as the package fixes them. VDD is at even i + j and VSS at odd i + j, so each bump row and column alternates nets. The die holds 8 columns and 6 rows, 48 bumps, 24 of each net (top-04). A ninth column, at x = 425 um, no longer fits the 424.062 um die, so the first estimate's 54 bumps dropped to 48.
+
+The derivative die holds 7 columns and 5 rows, 35 bumps, 18 of VDD and 17 of VSS (top2k-02). An eighth column, at x = 375 um, would put its pad past the 379.782 um die. The grid is built to the same settings, and the partitions stand at new offsets to the bumps, so the drop at each instance is checked again (IR budget).
 
 .. list-table:: Top grid as built (top-10 to top-12)
    :header-rows: 1
@@ -680,6 +914,18 @@ Size
      - 74,082
      - 116,299
      - ft-09, top-so4
+   * - derivative partition, one instance
+     - 12,664
+     - 17,786
+     - ft2k-01
+   * - derivative top's own
+     - 16,324
+     - 35,582
+     - top2k-02
+   * - derivative block: four partitions and the top
+     - 66,980
+     - 106,726
+     - ft2k-01, top2k-02
 
 Synthesized cells are those of the netlist from synthesis, before scan, the clock tree and repair. Placed cells are the logic of the routed layout: the synthesized cells with scan, the clock trees, the repair buffers and the tie cells (20 a partition, 32 at the top). Spare cells are counted apart (396 a partition, 737 at the top, Spare cells), and so are taps, fill and decap cells, the 24 macros and, at the top, the four partition instances. Release 1.0 placed 19,704 cells a partition and 35,304 at the top (ft-08, top-so3). Of the top's 1,447 more cells, 1,235 are hold buffers (8,044 against 6,809), added after global routing since the top's clock tree came out three levels deeper with the spares in place (Clock tree). The routed layouts also hold 2,920 taps, 11,435 fill and 27,968 decap cells a partition, and 10,497 taps, 18,147 fill and 88,775 decap cells at the top.
 
@@ -702,6 +948,14 @@ The plan now takes the measured size: 14,300 synthesized cells a partition, 17,0
      - at most 28% of cells at each level
      - partition 6.3%, top 10.6%
      - own SLVT check on ft-09 and top-so4
+   * - SLVT share, derivative partition
+     - at most 28% of cells
+     - 4.3%
+     - own SLVT check on ft2k-01
+   * - SLVT share, derivative top
+     - at most 28% of cells
+     - 8.9%
+     - own SLVT check on top2k-02
 
 LVT cells are not limited.
 
@@ -767,8 +1021,20 @@ A cluster is three rows high and 1.51 um wide. The gates are LVT, which most of 
      - 2.0% of 36,751
      - 18.9 um
      - top-so4
+   * - derivative partition
+     - 32
+     - 352
+     - 2.0% of 17,786
+     - 18.8 um
+     - ft2k-01
+   * - derivative top
+     - 64
+     - 704
+     - 2.0% of 35,582
+     - 18.9 um
+     - top2k-02
 
-The count is set at about 2% of each level's placed logic cells. A metal fix of a logic bug seldom needs more than a few gates, so 2% covers several independent fixes in any part of a level, at a cost of under 0.3% of the core's area. The spread sets the other bound: every point of a standard-cell row must lie within about 20 um of a cluster's centre, so that a spare's wires stay short beside the logic that it joins. In the partition, 25 clusters reach every row area within 19 um, and 11 more raise the count to 2%. The top's strips and channels are long and narrow, and 67 clusters are needed to reach every row area there, which comes to 2.0% of its logic.
+The count is set at about 2% of each level's placed logic cells. A metal fix of a logic bug seldom needs more than a few gates, so 2% covers several independent fixes in any part of a level, at a cost of under 0.3% of the core's area. The spread sets the other bound: every point of a standard-cell row must lie within about 20 um of a cluster's centre, so that a spare's wires stay short beside the logic that it joins. In the partition, 25 clusters reach every row area within 19 um, and 11 more raise the count to 2%. The derivative partition needs 23 for its reach and takes 9 more. The top's strips and channels are long and narrow, and 67 clusters are needed to reach every row area there, which comes to 2.0% of its logic. The derivative top's shorter strips are reached by 58, and it takes 64.
 
 The clusters are planned from the floorplan (``scripts/spare_cells.py plan``). The row area is sampled every 2 um along every row, outside the payload columns' regions. Cluster sites are the places where a whole cluster fits on rows with 0.2 um to spare. Sites that reach every sample within 18.5 um are chosen first, greedily by the samples that each reaches, and a site that the others make redundant within 19 um is dropped again. Further sites go where they are farthest from any cluster, up to the level's count. The cells are created after global placement, with every input tied to the cluster's own tie-low cell and every output left open (``scripts/spare_place.tcl``). Detailed placement legalizes them, and they are then set FIRM (``scripts/spare_lock.tcl``).
 
@@ -835,3 +1101,27 @@ The RTL is frozen with the outlines below, which rest on the routed partition an
      - top-12
 
 A later change to the RTL needs a reason from a report, a review or a failing test.
+
+Derivative partition
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative partition's outline is frozen on its first routed run, which held 53.0% utilization (Partition outline). The derivative top's floorplan rests on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+     - Run
+   * - derivative partition die
+     - 119.88 um square, 14,371.2 um\ :sup:`2`
+     - ft2k-01
+   * - derivative partition core
+     - 118.80 um square, 440 rows
+     - ft2k-01
+   * - derivative channels between partitions
+     - 10.008 um both ways, at most 12 um
+     - top2k-02
+   * - derivative top die
+     - 379.782 x 254.340 um
+     - top2k-02

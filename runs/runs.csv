@@ -49,3 +49,4 @@ rel-1.1,field_tree,2026-12-25,8056632,release,52.6,0,14.7,,0,10538,53.1,"release
 rel-1.1,classifier,2026-12-25,8056632,release,27.2,0,11.4,,0,4794,76.6,"release 1.1 rebuilt by make signoff from a fresh clone: signoff --release SIGNOFF PASS (31 passed, levels, rebuilt, goals 3/3, record 18/18); own checks and hand-off (44 files) pass; figures and DEF equal top-so4, 54 minutes"
 drc-seeds-1.1,field_tree,2026-12-25,d531d9a,drc,,,,,0,,,"signoff --only drc with seeds 1-4 on the ft-09 layout: all pass, 45 of 225 windows each, 0 judged markers, 17,942 to 18,651 in stock-broken rules"
 drc-seeds-1.1,classifier,2026-12-25,ddbee04,drc,,,,,0,,,"signoff --only drc with seeds 1-4 on the top-so4 layout: all pass, 258 of 1,290 windows each, 0 judged markers, 547,834 to 558,710 in stock-broken rules"
+ft2k-01,field_tree_2k,2026-12-25,7450772,signoff,50.4,0,13.3,0,0,7477,53.0,"derivative partition on its first outline (119.88 um square die, 14,371.2 um2), kept and frozen; signoff whole SIGNOFF PASS, then --record, then 29 passed with record 16/16; 892 gcell edges over adjusted capacity at the level-3 channel, routed clean"

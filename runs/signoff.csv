@@ -29,3 +29,17 @@ field_tree,setup_slack_ns,0.052628
 field_tree,synth_cells,14292
 field_tree,timed_endpoints,29302
 field_tree,wire_length_um,189847
+field_tree_2k,bench_latency_cycles,17
+field_tree_2k,bench_lookups_per_cycle,1
+field_tree_2k,cell_area_um2,3053.23
+field_tree_2k,core_area_um2,14113.4
+field_tree_2k,die_area_um2,14371.2
+field_tree_2k,excepted_endpoints,0
+field_tree_2k,exceptions,5
+field_tree_2k,hold_slack_ns,0.013271
+field_tree_2k,period_ns,0.943
+field_tree_2k,power_mw,11.6801
+field_tree_2k,setup_slack_ns,0.05044
+field_tree_2k,synth_cells,12664
+field_tree_2k,timed_endpoints,27475
+field_tree_2k,wire_length_um,158953
