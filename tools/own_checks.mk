@@ -1,17 +1,20 @@
 # project checks beside sign-off: reset X, scan shift, SLVT share and clock tree, flat timing
 .PHONY: reset_x_sim reset_x_sim_selftest scan_cells scan_netlist scan_shift_sim scan_shift_sim_selftest slvt_share slvt_share_selftest \
-	clock_tree clock_tree_selftest flat_inputs flat_timing flat_timing_selftest flat_timing_trial
+	clock_tree clock_tree_selftest clock_spare_selftest flat_inputs flat_timing flat_timing_selftest flat_timing_trial
 
-OWN := $(BUILD)/own
+OWN := $(BUILD)/own$(LEVEL_SUFFIX)
 OWN_THREADS ?= 2
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(wildcard $(PROJECT_ROOT)/model/macros/*.v)
-design_files = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; \
-	print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/$(1).json))
+# the files of a design file, and its defines as the simulator's options
+design_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	print(" ".join([sys.argv[2] + "/" + name for name in design["files"]] + \
+	["+define+" + name for name in design.get("defines", [])]))' $(PROJECT_ROOT)/designs/$(1).json $(PROJECT_ROOT))
 
-# four-state reset simulation of the RTL: $(1) level, $(2) extra arguments
+# four-state reset simulation of the RTL: $(1) level, $(2) extra arguments, $(3) log suffix; the design file and
+# the defines are the build's
 RESET_X := $(OWN)/reset_x
-reset_x_run = mkdir -p $(RESET_X) && $(POPPY) sim --threads $(OWN_THREADS) --seed 1 $(call design_files,$(1)) \
+reset_x_run = mkdir -p $(RESET_X) && $(POPPY) sim --threads $(OWN_THREADS) --seed 1 $(call design_files,$(1)$(LEVEL_SUFFIX)) \
 	$(MACRO_MODELS) $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(PROJECT_ROOT)/tests/reset_x/$(1)_reset_tb.sv \
 	--top $(1)_reset_tb $(2) > $(RESET_X)/$(1)$(3).log 2>&1
 
@@ -74,7 +77,7 @@ scan_shift_sim_selftest: scan_cells scan_netlist
 
 # SLVT share of the standard cells at each level, from the routed layout where it exists
 SLVT_LAYOUTS ?= $(firstword $(wildcard $(FIELD)/final/field_tree.def) $(FIELD)/place/field_tree.def) \
-	$(firstword $(wildcard $(BUILD)/classifier/final/classifier.def) $(BUILD)/classifier/place/classifier.def)
+	$(firstword $(wildcard $(TOP)/final/classifier.def) $(TOP)/place/classifier.def)
 
 slvt_share:
 	@python3 scripts/slvt_share.py $(SLVT_LAYOUTS)
@@ -96,23 +99,26 @@ CLOCK_FIELD_LIBS := $(BUILD)/views/fakeram7_64x256.lib $(BUILD)/views/fakeram_25
 clock_role = $(if $(filter FF,$(1)),fast,slow)
 clock_top_libs = $(BUILD)/views/fakeram7_256x256.lib $(FIELD_VIEWS)/field_tree_$(call clock_role,$(1)).lib
 
+# The derivative holds every flop of the block to 30 ps, the levels' own budget; the 4,096 build keeps 35 ps.
+CLOCK_BUDGET_SETTING := $(if $(LEVEL_SUFFIX),CLOCK_BLOCK_SKEW_BUDGET=30 )
+
 # $(1) level, $(2) corner, $(3) database, $(4) parasitics, $(5) views, $(6) figures, $(7) partition figures, $(8) log
-clock_tree_run = READ_CORNERS=$(call clock_role,$(2)) CLOCK_CORNER=$(2) CLOCK_LEVEL=$(1) CLOCK_ODB=$(3) \
+clock_tree_run = $(CLOCK_BUDGET_SETTING)READ_CORNERS=$(call clock_role,$(2)) CLOCK_CORNER=$(2) CLOCK_LEVEL=$(1) CLOCK_ODB=$(3) \
 	CLOCK_SPEF=$(4) CLOCK_SDC=constraints/$(1)/func.sdc CLOCK_FIGURES=$(strip $(6)) CLOCK_PARTITION_FIGURES=$(7) \
 	CLOCK_PARTITIONS="$(if $(filter classifier,$(1)),u_field_0 u_field_1 u_field_2 u_field_3)" \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MACRO_LIBS="$(5)" \
 	$(LAYPNR) -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/clock_tree.tcl > $(8) 2>&1
 
-# $(1) level, $(2) corner, $(3) database, $(4) views
+# $(1) level, $(2) corner, $(3) database, $(4) views; sign-off's folder of a level carries the build's suffix
 clock_out = $(CLOCK)/$(1)_$(2)
-clock_tree_level = $(call clock_tree_run,$(1),$(2),$(3),$(CLOCK_PARASITICS)/$(1)/parasitics/$(2).spef,$(4),\
+clock_tree_level = $(call clock_tree_run,$(1),$(2),$(3),$(CLOCK_PARASITICS)/$(1)$(LEVEL_SUFFIX)/parasitics/$(2).spef,$(4),\
 	$(call clock_out,$(1),$(2)).tsv,$(call clock_out,field_tree,$(2)).tsv,$(call clock_out,$(1),$(2)).log) && \
 	sed -n '/^clock tree of/,$$p' $(call clock_out,$(1),$(2)).log || { tail -8 $(call clock_out,$(1),$(2)).log; failed=1; }
 
 clock_tree:
 	@for input in $(CLOCK_FIELD_ODB) $(CLOCK_TOP_ODB) $(CLOCK_FIELD_LIBS) $(call clock_top_libs,SS) \
 		$(call clock_top_libs,FF) $(foreach level,field_tree classifier,$(foreach corner,$(CLOCK_CORNERS),\
-		$(CLOCK_PARASITICS)/$(level)/parasitics/$(corner).spef)); do \
+		$(CLOCK_PARASITICS)/$(level)$(LEVEL_SUFFIX)/parasitics/$(corner).spef)); do \
 		test -f $$input || { echo "clock_tree: missing input $$input"; exit 1; }; done
 	@mkdir -p $(CLOCK) && rm -f $(CLOCK)/*.tsv
 	@failed=0; $(foreach corner,$(CLOCK_CORNERS), \
@@ -128,22 +134,22 @@ CLOCK_RUN ?= manual
 SLOW_LEAF = $(CLOCK)/selftest/slow_leaf
 clock_tree_selftest:
 	@mkdir -p $(CLOCK)/selftest
-	@python3 tests/clock/slow_leaf.py $(CLOCK_PARASITICS)/field_tree/parasitics/SS.spef $(SLOW_LEAF).spef
+	@python3 tests/clock/slow_leaf.py $(CLOCK_PARASITICS)/$(FIELD_LEVEL)/parasitics/SS.spef $(SLOW_LEAF).spef
 	@if $(call clock_tree_run,field_tree,SS,$(CLOCK_FIELD_ODB),$(SLOW_LEAF).spef,$(CLOCK_FIELD_LIBS),$(SLOW_LEAF).tsv,,$(SLOW_LEAF).log); then \
 		echo "selftest failed: the slow leaf passed"; exit 1; fi
 	@grep "^over budget: flops" $(SLOW_LEAF).log && echo "selftest passed: the slow leaf is reported"
 	@rm -f $(SLOW_LEAF).spef
-	@if $(call clock_tree_run,classifier,SS,$(CLOCK_TOP_ODB),$(CLOCK_PARASITICS)/classifier/parasitics/SS.spef,$(call clock_top_libs,SS),$(CLOCK)/selftest/top.tsv,$(CLOCK)/selftest/absent.tsv,$(CLOCK)/selftest/top.log); then \
+	@if $(call clock_tree_run,classifier,SS,$(CLOCK_TOP_ODB),$(CLOCK_PARASITICS)/$(TOP_LEVEL)/parasitics/SS.spef,$(call clock_top_libs,SS),$(CLOCK)/selftest/top.tsv,$(CLOCK)/selftest/absent.tsv,$(CLOCK)/selftest/top.log); then \
 		echo "selftest failed: the top passed without the partition's figures"; exit 1; fi
 	@grep -q "no partition figures" $(CLOCK)/selftest/top.log && \
 		echo "selftest passed: the missing partition figures are reported"
 
 # flat timing of the top and its four partitions, each partition with its own copy of the parasitics
 FLAT := $(OWN)/flat
-FLAT_TOP_NETLIST ?= $(BUILD)/classifier/final/classifier.v
-FLAT_FIELD_NETLIST ?= $(BUILD)/field_tree/final/field_tree.v
-FLAT_TOP_SPEF ?= $(BUILD)/signoff/classifier/parasitics
-FLAT_FIELD_SPEF ?= $(BUILD)/signoff/field_tree/parasitics
+FLAT_TOP_NETLIST ?= $(TOP)/final/classifier.v
+FLAT_FIELD_NETLIST ?= $(FIELD)/final/field_tree.v
+FLAT_TOP_SPEF ?= $(BUILD)/signoff/$(TOP_LEVEL)/parasitics
+FLAT_FIELD_SPEF ?= $(BUILD)/signoff/$(FIELD_LEVEL)/parasitics
 FLAT_MODES ?= func shift bist
 FLAT_SDC_DIR ?= constraints/classifier
 FLAT_MACRO_LIBS := $(BUILD)/views/fakeram7_64x256.lib $(BUILD)/views/fakeram_256x128.lib \
@@ -189,7 +195,7 @@ flat_timing_selftest: flat_inputs
 
 # a trial on the placed databases with estimated parasitics, before routed views exist
 FLAT_TRIAL := $(OWN)/flat/trial
-TRIAL_TOP_ODB := $(BUILD)/classifier/orfs/results/asap7/classifier/base/3_place.odb
+TRIAL_TOP_ODB := $(TOP_RESULTS)/3_place.odb
 flat_estimate = mkdir -p $(FLAT_TRIAL)/$(1) && STAGE_ODB=$(2) STAGE_SDC=$(3) STAGE_RC=$(4) \
 	STAGE_NETLIST=$(FLAT_TRIAL)/$(1)/$(1).v STAGE_SPEF_DIR=$(FLAT_TRIAL)/$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	MACRO_LIBS="$(FLAT_MACRO_LIBS)" $(LAYPNR) -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/estimate_parasitics.tcl \
@@ -205,3 +211,20 @@ flat_timing_trial:
 	@$(call flat_estimate,classifier,$(TRIAL_TOP_ODB),constraints/classifier/func.sdc,$(FLOW_HOME)/platforms/asap7/setRC.tcl)
 	@$(call flat_check_inputs,$(FLAT_INPUTS))
 	@$(flat_modes)
+
+# a routed partition in which the register nearest to a spare flop is renamed as a spare: its clock is on a leaf
+# net, so the check has to count it among the flops and leave out only the spare flops on tie nets
+SPARE_FLOP = $(CLOCK)/selftest/spare_flop
+clock_spare_selftest:
+	@mkdir -p $(SPARE_FLOP)
+	@SPARE_FLOP_ODB=$(CLOCK_FIELD_ODB) SPARE_FLOP_OUT=$(SPARE_FLOP)/field_tree.odb \
+		$(LAYPNR) -exit $(PROJECT_ROOT)/tests/clock/spare_flop_in_use.tcl > $(SPARE_FLOP)/rename.log 2>&1 \
+		|| { tail -5 $(SPARE_FLOP)/rename.log; exit 1; }
+	@python3 tests/clock/renamed_register.py "$$(sed -n 's/^renamed register: //p' $(SPARE_FLOP)/rename.log)" \
+		spare_c99_flop_0 $(CLOCK_PARASITICS)/$(FIELD_LEVEL)/parasitics/SS.spef $(SPARE_FLOP)/SS.spef
+	@$(call clock_tree_run,field_tree,SS,$(SPARE_FLOP)/field_tree.odb,$(SPARE_FLOP)/SS.spef,$(CLOCK_FIELD_LIBS),$(SPARE_FLOP)/figures.tsv,,$(SPARE_FLOP)/clock.log) \
+		|| { tail -5 $(SPARE_FLOP)/clock.log; exit 1; }
+	@spares=$$(sed -n 's/^spare flops on tie nets: //p' $(SPARE_FLOP)/rename.log); \
+	grep -qx "spare flops left out: $$spares" $(SPARE_FLOP)/clock.log || { \
+		echo "selftest failed: the renamed register on a clock net was left out"; grep "spare flops left out" $(SPARE_FLOP)/clock.log; exit 1; }; \
+	echo "selftest passed: $$spares spare flops on tie nets left out, the renamed register counted"
