@@ -3,27 +3,32 @@
 	classifier_early
 
 # top level
-TOP := $(BUILD)/classifier
+TOP := $(BUILD)/$(TOP_LEVEL)
 TOP_SDC := constraints/classifier/func.sdc
 TOP_FLOW_SDC := constraints/classifier/flow.sdc
-TOP_CONFIG := flow/classifier/config.mk
+TOP_CONFIG := flow/$(TOP_LEVEL)/config.mk
+# the derivative's own hooks and settings, beside the shared ones of flow/classifier
+TOP_OWN_HOOKS := $(if $(LEVEL_SUFFIX),$(sort $(wildcard flow/$(TOP_LEVEL)/*.tcl flow/$(TOP_LEVEL)/*.py flow/$(TOP_LEVEL)/*.mk)))
+TOP_GDS_PINS := $(firstword $(wildcard flow/$(TOP_LEVEL)/gds_pins.py) flow/classifier/gds_pins.py)
 TOP_NETLIST := $(TOP)/synth/classifier.v
 TOP_RESULTS := $(TOP)/orfs/results/asap7/classifier/base
 TOP_ECO := $(TOP)/orfs/results/asap7/classifier/eco
 TOP_FINAL := $(TOP)/final
 TOP_SDC_FILES := $(filter-out constraints/classifier/views.sdc,$(wildcard constraints/classifier/*.sdc))
 
-# partition views, from the partition's own build
-FIELD_VIEWS ?= $(BUILD)/field_tree/views
-FIELD_GDS ?= $(BUILD)/field_tree/final/field_tree.gds
+# partition views, from the partition's own build; FIELD is set after this file is read, so these and the
+# flow command expand when used
+FIELD_VIEWS ?= $(FIELD)/views
+FIELD_GDS ?= $(FIELD)/final/field_tree.gds
 
-TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/$(TOP_CONFIG) WORK_HOME=$(TOP)/orfs FLOW_HOME=$(FLOW_HOME) \
 	SYNTH_NETLIST_FILES=$(TOP_NETLIST) CLASSIFIER_BUILD=$(TOP) $(PNR_TOOL_VARS) \
 	FIELD_TREE_VIEWS=$(FIELD_VIEWS) FIELD_TREE_GDS=$(FIELD_GDS) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*"
 TOP_FLOW_INPUTS := $(TOP_CONFIG) flow/classifier/rc.tcl $(TOP_SDC_FILES) \
 	flow/classifier/classifier.mk $(MAKE_INPUTS)
+TOP_FLOW_INPUTS += $(TOP_OWN_HOOKS)
 TOP_FLOORPLAN_HOOKS := flow/classifier/macro_place.tcl flow/classifier/pins.tcl flow/classifier/tapcell.tcl \
 	flow/classifier/pdn.tcl flow/classifier/bumps.tcl flow/classifier/scan_replace.tcl \
 	flow/classifier/regions.tcl flow/classifier/floorplan.tcl
@@ -38,7 +43,7 @@ classifier_outline:
 classifier_bumps: classifier_outline
 	$(call staged,$(TOP)/stamps/bumps.sha256,$(TOP)/outline/outline.mk $(TOP_CONFIG) scripts/bump_plan.py, \
 		python3 scripts/bump_plan.py --config $(TOP_CONFIG) --outline $(TOP)/outline/outline.mk \
-			--out $(TOP)/bumps --toml signoff/classifier_bumps.toml)
+			--out $(TOP)/bumps --toml signoff/$(TOP_LEVEL)_bumps.toml)
 
 classifier_synth:
 	$(call staged,$(TOP)/synth/synth.sha256,$(RTL_FILES) $(TOP_SDC_FILES) \
@@ -57,7 +62,7 @@ classifier_floorplan: views classifier_synth classifier_bumps
 		$(call write_stage_def,$(TOP_RESULTS)/2_floorplan.odb,$(TOP)/floorplan/classifier.def))
 
 # spare-cell clusters; the top's strips and channels take more clusters than 2% of its logic would give
-TOP_SPARE_CLUSTERS := 64
+TOP_SPARE_CLUSTERS ?= 64
 classifier_spares: classifier_floorplan
 	$(call staged,$(TOP)/stamps/spares.sha256,$(TOP)/floorplan/classifier.def scripts/spare_cells.py $(MAKE_INPUTS), \
 		mkdir -p $(TOP)/spares && \
@@ -95,10 +100,10 @@ classifier_eco: classifier_route
 # metal fill, final report and the GDS merged with the partition's; sign-off reads final/
 classifier_final: classifier_eco
 	$(call staged,$(TOP)/stamps/final.sha256,$(TOP_ECO)/5_route.odb $(FIELD_GDS) \
-		flow/classifier/gds_pins.py $(TOP_FLOW_INPUTS), \
+		$(TOP_GDS_PINS) $(TOP_FLOW_INPUTS), \
 		$(TOP_FLOW) FLOW_VARIANT=eco do-finish do-gds > $(TOP)/final.log 2>&1 && mkdir -p $(TOP_FINAL) && \
 		$(call write_stage_def,$(TOP_ECO)/6_final.odb,$(TOP_FINAL)/classifier.def) && \
-		python3 flow/classifier/gds_pins.py $(TOP_ECO)/6_final.gds $(TOP_FINAL)/classifier.gds)
+		python3 $(TOP_GDS_PINS) $(TOP_ECO)/6_final.gds $(TOP_FINAL)/classifier.gds)
 
 # abstract and timing views for the next level, one corner a session
 TOP_VIEWS := $(TOP)/views
@@ -126,8 +131,8 @@ classifier_picture: classifier_final
 IR_DEF ?= $(firstword $(wildcard $(TOP_FINAL)/classifier.def) $(TOP)/place/classifier.def)
 IR_SCALE ?= 1.25
 IR_LIMIT_PCT ?= 3.0
-IR_POWER_TSV ?= $(BUILD)/signoff/classifier/power/instances.tsv
-IR_PARTITION_REPORT ?= $(BUILD)/signoff/field_tree/report.json
+IR_POWER_TSV ?= $(BUILD)/signoff/$(TOP_LEVEL)/power/instances.tsv
+IR_PARTITION_REPORT ?= $(BUILD)/signoff/$(FIELD_LEVEL)/report.json
 IR_TOP_RUN ?= the top's last sign-off run in this build
 IR_PARTITION_RUN ?= the partition's last sign-off run in this build
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -159,4 +164,4 @@ classifier_ir_selftest:
 
 # constraints and taps before routing
 classifier_early: classifier_place
-	signoff run signoff/classifier.toml --early $(TOP)/place/classifier.def
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP)/place/classifier.def
