@@ -843,6 +843,27 @@ The sum at each instance is the project's own IR check (``classifier_ir``). It s
 
 The top takes most of the budget because it carries the whole block's current from 24 bumps of each net down through four layers. A cell in a partition is at most about 2.4 um along an M5 strap from the nearest M6 strap of the top, so the partition's own drop is small. The worst sum lies at the north-west corner of ``u_field_1``, where the nearest bump is a VSS one.
 
+The derivative top is checked in the same way, with its cells at 1.25 times their power in the workload run of top2k-02 (23.43 mW in all), the rule memories as above, and each partition at 1.25 times its own run's 11.68 mW with its own worst drop, both of ft2k-01. The derivative block draws less current, so its 35 bumps keep the drop close to the 4,096 top's, and the worst sum, 8.62 mV (1.23%), again lies at the north-west corner of ``u_field_1`` on VSS. Sign-off's own analysis of the whole derivative die reads 0.865% (VSS) at the workload's power, against the top's 2.0%.
+
+.. list-table:: Drop at each derivative instance at 1.25 times the peak power (own IR check on top2k-02)
+   :header-rows: 1
+
+   * - Instance
+     - VDD top / own / sum (mV)
+     - VSS top / own / sum (mV)
+   * - ``u_field_0``
+     - 2.92 / 1.07 / 3.98
+     - 5.75 / 1.10 / 6.85
+   * - ``u_field_1``
+     - 3.38 / 1.07 / 4.45
+     - 7.52 / 1.10 / 8.62
+   * - ``u_field_2``
+     - 4.04 / 1.07 / 5.11
+     - 3.23 / 1.10 / 4.33
+   * - ``u_field_3``
+     - 3.88 / 1.07 / 4.95
+     - 3.16 / 1.10 / 4.26
+
 Timing budgets
 --------------
 
