@@ -56,6 +56,7 @@ own_slvt:
 own_clock:
 	$(MAKE) --no-print-directory clock_tree CLOCK_RUN="$(HANDOFF_RUN)"
 	$(MAKE) --no-print-directory clock_tree_selftest
+	$(MAKE) --no-print-directory clock_spare_selftest
 
 own_flat:
 	$(MAKE) --no-print-directory flat_timing FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/$(TOP_LEVEL)/layout/final.v \

@@ -17,6 +17,9 @@ module field_tree_reset_tb;
   logic                         ecc_corrected;
   logic                         bist_start = 0;
   logic [4:0]                   bist_done;
+
+  // the derivative builds three of the five macros, and the others read 0
+  localparam logic [4:0] BUILT_MACROS = 5'((1 << FIELD_MACROS) - 1);
   logic [4:0]                   bist_fail;
   logic                         scan_en = 0;
   logic [FIELD_SCAN_CHAINS-1:0] scan_in = '0;
@@ -85,11 +88,11 @@ module field_tree_reset_tb;
     @(posedge clk);
     bist_start <= 0;
     fork
-      wait (bist_done === 5'b11111);
+      wait (bist_done === BUILT_MACROS);
       repeat (4000) @(posedge clk);
     join_any
     disable fork;
-    if (bist_done !== 5'b11111)
+    if (bist_done !== BUILT_MACROS)
       $error("BIST did not finish: done %b", bist_done);
     $display("%t: BIST done %b fail %b", $time, bist_done, bist_fail);
     write_node(2'd0, 9'd0);
