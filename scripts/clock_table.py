@@ -2,8 +2,12 @@
 """Table of the clock tree figures for the plan, from the clock tree check's figures at SS and FF."""
 
 import argparse
+import os
 import sys
 from pathlib import Path
+
+# the block skew bound that the clock check was run with, as in the check
+BLOCK_SKEW_BUDGET = float(os.environ.get("CLOCK_BLOCK_SKEW_BUDGET", "35"))
 
 CORNERS = ("SS", "FF")
 LEVELS = ("field_tree", "classifier")
@@ -92,7 +96,7 @@ FIGURES = [
      "ring_clk"),
     ("partition clock pins ``u_field_0`` to ``u_field_3``", "", "classifier", partition_pins, "clk"),
     ("partition flops at the top (pin and own insertion delay)", "", "classifier", partition_flops, "clk"),
-    ("every flop of the block on ``clk``, skew", "at most 35", "classifier", block, "clk"),
+    ("every flop of the block on ``clk``, skew", f"at most {BLOCK_SKEW_BUDGET:g}", "classifier", block, "clk"),
     ("top setup skew of timed paths on ``clk``", "", "classifier", lambda r, c: timed(r, "setup", c), "clk"),
     ("the same with the partition's internal latency", "", "classifier",
      lambda r, c: timed(r, "setup_internal", c), "clk"),
