@@ -124,7 +124,7 @@ clock_tree:
 	@failed=0; $(foreach corner,$(CLOCK_CORNERS), \
 		$(call clock_tree_level,field_tree,$(corner),$(CLOCK_FIELD_ODB),$(CLOCK_FIELD_LIBS)); \
 		$(call clock_tree_level,classifier,$(corner),$(CLOCK_TOP_ODB),$(call clock_top_libs,$(corner)));) \
-	python3 scripts/clock_table.py --run "$(CLOCK_RUN)" $(CLOCK) > $(CLOCK)/table.rst || failed=1; \
+	$(CLOCK_BUDGET_SETTING)python3 scripts/clock_table.py --run "$(CLOCK_RUN)" $(CLOCK) > $(CLOCK)/table.rst || failed=1; \
 	if [ $$failed = 1 ]; then echo "clock_tree: fail"; exit 1; fi; echo "clock_tree: pass, table in $(CLOCK)/table.rst"
 
 # run name for the table of the plan
