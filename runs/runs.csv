@@ -50,3 +50,5 @@ rel-1.1,classifier,2026-12-25,8056632,release,27.2,0,11.4,,0,4794,76.6,"release 
 drc-seeds-1.1,field_tree,2026-12-25,d531d9a,drc,,,,,0,,,"signoff --only drc with seeds 1-4 on the ft-09 layout: all pass, 45 of 225 windows each, 0 judged markers, 17,942 to 18,651 in stock-broken rules"
 drc-seeds-1.1,classifier,2026-12-25,ddbee04,drc,,,,,0,,,"signoff --only drc with seeds 1-4 on the top-so4 layout: all pass, 258 of 1,290 windows each, 0 judged markers, 547,834 to 558,710 in stock-broken rules"
 ft2k-01,field_tree_2k,2026-12-25,7450772,signoff,50.4,0,13.3,0,0,7477,53.0,"derivative partition on its first outline (119.88 um square die, 14,371.2 um2), kept and frozen; signoff whole SIGNOFF PASS, then --record, then 29 passed with record 16/16; 892 gcell edges over adjusted capacity at the level-3 channel, routed clean"
+top2k-01,classifier_2k,2026-12-25,167fbd1,final,25.4,0,,0,0,,,"derivative top on the 4,096 top's hooks and ft2k-01: 379.782 x 254.340 um die, 10.008 um channels, 35 bumps; tree 13 levels; partitions 0 to 10 ps ahead of the top's flops; trials trace the 4,096 top's deeper tree to the partition view's longer latest-flop path"
+top2k-02,classifier_2k,2026-12-25,e740aca,signoff,30.1,0,10.5,0,0,4770,,"partition delay buffers set by the mean of the partition's flops, block skew 27.5 ps at SS; signoff --record SIGNOFF PASS (30 passed), then whole run 31 passed with record 18/18; flat +32.4 / +10.6 ps; drop at each instance at most 8.62 mV"
