@@ -97,16 +97,16 @@ The plan was reviewed against the requirements before design work, by working co
      - In the derivative, a BIST ended only when all 24 done bits were 1. With the missing bank read as absent (done 0) the BIST never ended, every later write was refused and every lookup gave the default action with error set until a core reset. Read as done and failed, ``BIST_FAIL`` read 0x0C6318 and every part would be rejected. The released RTL read the missing bank as passed, which hid both.
      - high
      - A BIST starts only the built macros and ends when every built macro is done. A macro that is not built reads 0 in both ``BIST_DONE`` and ``BIST_FAIL``, and software masks both with the build register's mask.
-     - the derivative's BIST runs
+     - the derivative's build run (a fault in every built macro), and the first BIST of every derivative run
    * - R18
      - The first plan of the derivative counted root boundaries *b1* to *b3* and refused *b4* to *b7*, while the specification names them *b0* to *b6*. A tree filled from 2,047 boundaries has *b0* = B[511], so every key of rank 512 to 1,023 got label 511, and so on up to rank 2,046, and three quarters of lookups missed their rules with no error.
      - high
      - The root counts *b0* to *b2*. A root word with a nonzero *b3* to *b6*, and a write to a level-3 node of bank 1, are refused and leave the tables unchanged.
-     - the derivative's lookup, refused-write and ECC runs, with the model
+     - the derivative's full_tree and build runs, with the model
    * - R19
      - A build register in both builds would change the released 4,096 RTL, so its layouts would no longer match what was signed off. In the derivative alone, and with one ``ID`` for both, software that serves both builds would read "no macros present" (an unmapped 0) on a 4,096 part.
      - medium
      - Every derivative change stands behind the define. The derivative has its own ``ID``, and a read of 0 at the build register means the 4,096 build with all 24 macros. Equivalence shows that the 4,096 build of the new RTL equals the released routed netlist of each level.
-     - equivalence of the 4,096 build against the released routed netlists; reads of ``ID`` and the build register in both builds
+     - run eq-4096-1.2 (equivalence of the 4,096 build against the released routed netlists); the reads of ``ID`` and the build register after reset in every run of both builds
 
 The first review also left four points to the specification, as open choices and not as faults: the ring packet format, the hash functions, the reset lengths and the order of BIST against writes. Interface now defines all four.

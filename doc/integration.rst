@@ -3,7 +3,9 @@ Integration
 
 The classifier is handed over as one hardened block, ``classifier``, which contains four placed instances of the hardened partition ``field_tree``. The chip sees only the top's ports, outline and bumps. Its ports, registers and reset behaviour are specified in Interface, and its structure and budgets in Plan.
 
-This is release 1.1 of the block, at commit 8056632. Its views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.1, whose hand-off package's ``MANIFEST`` names the same commit; the layouts are those that sign-off passed in runs ft-09 (partition) and top-so4 (top), with spare cells at both levels. Release 1.0 stays at commit e813560. The release notes give the figures.
+This is release 1.2 of the block, at commit 81c3886. It holds two builds of the same RTL: the 4,096-interval build, unchanged from release 1.1, and the 2,048-interval derivative, whose levels are signed off as ``classifier_2k`` and ``field_tree_2k`` (Interface and Plan, sections Derivative at 2,048 leaf intervals). Both builds keep the module names ``classifier`` and ``field_tree``, their ports and their pin sides, so a chip takes the views of one build only. Their views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.2, whose hand-off packages' ``MANIFEST`` files name the same commit; the layouts are those that sign-off passed in runs ft-09 and top-so4 (4,096 build) and ft2k-01 and top2k-02 (derivative). Release 1.1 stays at commit 8056632 and release 1.0 at e813560. The release notes give the figures.
+
+The derivative's top is 379.782 x 254.340 um against 424.062 x 298.62 um, with 35 bumps on the same 50 um pattern from its lower-left corner, and its register map adds the build register at 0x018. Software that serves both builds reads ``ID`` and the build register, and masks ``BIST_DONE`` and ``BIST_FAIL`` with the present mask (0 at 0x018 means all 24 macros).
 
 Views
 -----
@@ -125,7 +127,7 @@ The specification limits static IR drop to 3% of 0.70 V per rail at 1.25 times t
 Memory BIST
 -----------
 
-All 24 macros are tested by their own March C- engines on ``clk``, started over the register ring. Software writes ``BIST_START`` to ``COMMAND``, polls ``STATUS`` until busy falls, and reads the done and fail bits of each macro (Interface, sections Registers and Commands). Macro numbers 0 to 19 are the partitions' (five a partition), 20 to 23 the rule memories. A run takes under 3,000 ``clk`` cycles, lookups go on with the default action meanwhile, and every word is left at zero, so the tables must be reloaded and ``CLEAR_INVALID`` sent afterwards. ``scan_en`` must be 0 during a BIST.
+All 24 macros (16 in the derivative) are tested by their own March C- engines on ``clk``, started over the register ring. Software writes ``BIST_START`` to ``COMMAND``, polls ``STATUS`` until busy falls, and reads the done and fail bits of each macro (Interface, sections Registers and Commands). Macro numbers 0 to 19 are the partitions' (five a partition), 20 to 23 the rule memories. A run takes under 3,000 ``clk`` cycles, lookups go on with the default action meanwhile, and every word is left at zero, so the tables must be reloaded and ``CLEAR_INVALID`` sent afterwards. ``scan_en`` must be 0 during a BIST.
 
 Spare cells and metal-only ECO
 ------------------------------
