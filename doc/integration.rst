@@ -168,7 +168,7 @@ No tool computes the patch from an RTL change. It is derived as follows:
 #. The changed registers' input cones are read in the released netlist and in the new synthesized netlist. Register names survive from synthesis to layout, and gate and net names do not, so the patch is written at the released netlist's registers and nets, with the fewest spares that give the new function.
 #. The ECO stage is run. The ECO database must be equivalent to the new RTL and must differ from the released RTL, the metal-only check must pass, and the level must pass sign-off's timing and layout checks.
 
-A partition fix changes the metal of all four instances, since they share one layout. The partition's views are then written again, and the top is timed and merged with the new partition GDS. One rehearsal at each level, on a copy, is recorded as runs ft-eco1 and top-eco1. Both used one spare inverter.
+A partition fix changes the metal of all four instances, since they share one layout. The partition's views are then written again, and the top is timed and merged with the new partition GDS. One rehearsal at each level, on a copy, is recorded as runs ft-eco1 and top-eco1. Both used one spare inverter. The derivative's levels take the same stage with ``LEAF=2048`` and carry their own spare lists. No rehearsal has been run on them.
 
 A spare flop (``SDFHx1``, output ``QN`` only) has its clock, data, scan input and scan enable on the cluster's tie-low net. A fix that puts one into use writes these lines:
 
