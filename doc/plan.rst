@@ -539,6 +539,12 @@ A core two rows smaller (140.40 um) overflowed at global route in the strip at t
 
 The derivative partition was sized from the routed 4,096 partition, whose standard cells grew 1.44 times from synthesis. Its 2,150 um\ :sup:`2` of cells at synthesis and 4,365 um\ :sup:`2` of macros gave 7,460 um\ :sup:`2` and a core of 118.6 um at 53%, taken on the grid as 118.80 um. The first routed run held 53.0%, so the outline was kept.
 
+.. image:: images/field_tree_2k.png
+   :width: 600
+   :alt: routed derivative partition of run ft2k-01, drawn up to M3
+
+The derivative partition of run ft2k-01 (rebuilt unchanged in rel-1.2), drawn the same way: the level-2 memory near the middle, the bank-0 pair against the east edge with its pin channel between the two halves, and the 32 spare clusters.
+
 .. list-table:: Derivative partition outline
    :header-rows: 1
 
@@ -606,6 +612,12 @@ The figures are those of top-12. The margins are set to at least 2.16 um on both
 ``u_field_0`` and ``u_field_1`` form the west column at x = 30 um, lower and upper, and ``u_field_2`` and ``u_field_3`` the east column at x = 182.064 um. The lower row starts at y = 2.256 um and the upper row at y = 154.320 um. The four instances therefore sit at different offsets to the 100 um period of the bump pattern, so the power grid below is built to serve any offset.
 
 The derivative top is derived in the same way from the derivative partition's abstract, with the same strip widths, channel setting and margins.
+
+.. image:: images/classifier_2k.png
+   :width: 600
+   :alt: routed derivative top of run top2k-02, drawn up to M7
+
+The derivative top of run top2k-02 (rebuilt unchanged in rel-1.2), drawn up to M7 by ``flow/classifier/picture.py``: the four derivative partitions in the 2 x 2 grid with 10.008 um channels, the rule memories in the east strip.
 
 .. list-table:: Derivative die, west to east and south to north (top2k-02)
    :header-rows: 1

@@ -1,6 +1,87 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds the 2,048-leaf-interval derivative as a second product beside the 4,096 build of release 1.1, which stays as released. Both builds come from the release commit 81c3886, chosen by the define ``LEAF_INTERVALS_2048`` in the derivative's design files. The derivative's figures come from the sign-off runs ft2k-01 (partition) and top2k-02 (top) and the project's own checks on those layouts; the 4,096 build's from ft-09 and top-so4. The release run rel-1.2 rebuilt both builds from a fresh clone with ``make signoff`` in 66 minutes and equalled every figure.
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+* The derivative: levels ``field_tree_2k`` and ``classifier_2k`` with their own configurations, outlines, layouts, sign-off and hand-off package (Plan and Interface, sections Derivative at 2,048 leaf intervals). Each partition keeps the level-2 memory and level-3 bank 0, 16 macros in the block.
+* RTL behind the define alone: the derivative's root counts *b0* to *b2*, the core refuses a root word with a nonzero *b3* to *b6* and a level-3 write to bank 1, the derivative has its own ``ID`` (0x41434C02) and a build register at 0x018, and its BIST runs and waits for the built macros only, with an absent macro read as 0 in ``BIST_DONE`` and ``BIST_FAIL`` (review findings R17 to R19). Without the define the RTL synthesizes to release 1.1's netlists byte for byte and is equivalent to the released routed netlists (eq-4096-1.2).
+* The bench and model serve both builds. The derivative runs a full tree of 2,047 boundaries, the refused writes, a double error in the root's unused boundaries, BIST with a fault in every built macro against the present mask, and reads of ``ID`` and the build register, which the 4,096 build reads too (Verification, section Derivative at 2,048 leaf intervals).
+* The 4,096 top's deeper clock tree of release 1.1 is traced to the partition's timing view: the tree builder balances each partition by the path to its latest flop, which the spare cells lengthened, and pads the top's registers to match (Plan, section Clock tree). The derivative's clock hook sets each partition's delay buffer by the mean of the partition's flops, which holds the derivative block's flops to 27.5 ps. The 4,096 build is left as released: the same hook there would bring its block skew to about 30 ps and cost about 500 more hold buffers, and would not make its tree shallower.
+* The derivative holds the block's flop skew to 30 ps. The clock check leaves out a spare flop only while its clock is on a tie net, and Integration says how a spare flop is brought into use.
+* ``make signoff`` builds and signs off both builds, and writes one hand-off package a build with its own ``MANIFEST``. CI runs the derivative's bench, coverage and mutants at both levels, its early sign-off at both levels, and the derivative partition's placed equivalence and floorplan check.
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 4,096 build's figures are those of release 1.1 below, measured again in rel-1.2, where its sign-off gave SIGNOFF PASS with ``--release`` at both levels (30 and 31 passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+     - Run
+   * - sign-off verdict, ``--release``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 31 passed
+     - rel-1.2
+   * - sign-off verdict, whole run with ``--record``
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 30 passed
+     - ft2k-01, top2k-02
+   * - setup slack at SS
+     - +50.4 ps
+     - +30.1 ps
+     - ft2k-01, top2k-02
+   * - hold slack at FF
+     - +13.3 ps
+     - +10.5 ps
+     - ft2k-01, top2k-02
+   * - flat timing of the top with its partitions, setup at SS and hold at FF
+     -
+     - +32.4 ps, +10.6 ps
+     - own check on ft2k-01 and top2k-02
+   * - lookup rate and latency
+     -
+     - 1.0604 G lookups/s (1.000 a cycle), 17 cycles
+     - top2k-02
+   * - power at the peak workload, TT
+     - 11.68 mW
+     - 84.7 mW with its partitions
+     - ft2k-01, top2k-02
+   * - static IR drop at the workload's power
+     - 0.126%
+     - 0.865%
+     - ft2k-01, top2k-02
+   * - drop at each instance at 1.25 times the peak, worst sum
+     -
+     - 8.62 mV (1.23%), limit 21.0 mV
+     - own check on top2k-02
+   * - outline
+     - 119.88 um square die (14,371.2 um2), 53.0% utilization
+     - 379.782 x 254.340 um, channels 10.008 um, 35 bumps
+     - ft2k-01, top2k-02
+   * - spare cells
+     - 32 clusters, 352 cells
+     - 64 clusters, 704 cells (2.0%)
+     - ft2k-01, top2k-02
+   * - cells, synthesized and placed (spares apart)
+     - 12,664 and 17,786
+     - 16,324 and 35,582, block 106,726 placed
+     - ft2k-01, top2k-02
+
+Rebuilding
+~~~~~~~~~~
+
+A clean checkout of 81c3886 rebuilds release 1.2, both builds, with ``make signoff``; the record of rel-1.2 in ``runs/`` gives its steps, excerpts of the four sign-off reports, the two hand-off ``MANIFEST`` files and each README figure beside the rebuilt one. Release 1.1 stays at commit 8056632 and release 1.0 at e813560; a clean checkout of either rebuilds it the same way.
+
 Release 1.1
 -----------
 

@@ -350,7 +350,7 @@ Survivor 100 of the partition's mutants check (the write step of a BIST engine t
 
 The syndrome range check of the decoders is seen at the ports only for words in macros. INJECT inverts at most two positions: one gives a syndrome from 1 to 232, or 0 for the parity bit, and two read as a double error whatever the syndrome. A word in flops (tree levels 0 and 1) can therefore never show an odd-weight error with a syndrome above 232. In macros the bist run adds a planted stuck bit to two injected errors, which reaches the check at levels 2 and 3. No rule macro carries a stuck bit, so the check of the rule entries' decoder is not reached.
 
-Sign-off's rtl check does not prove every compare point. The points that it leaves undecided rest on 64 random runs of 20,000 cycles, which found no difference from the RTL. In the release run rel-1.1 these were 929 of the partition's 14,229 points and 451 of the top's 16,558. The sign-off runs ft-09 and top-so4, on the same layouts, left 904 and 445, and rel-1.0 left 931 and 444. All of them lie in the SEC-DED decoders and encoders and in the tree's boundary compares. The table below is printed by ``scripts/rtl_points.py`` from each level's sign-off report and its list of undecided points:
+Sign-off's rtl check does not prove every compare point. The points that it leaves undecided rest on 64 random runs of 20,000 cycles, which found no difference from the RTL. In the release run rel-1.1 these were 929 of the partition's 14,229 points and 451 of the top's 16,558. The sign-off runs ft-09 and top-so4, on the same layouts, left 904 and 445, and rel-1.0 left 931 and 444. The release run rel-1.2 left 904 and 445 on the same netlists, and 776 of the derivative partition's 13,447 points and 445 of its top's 16,558, as ft2k-01 and top2k-02 did. All of them lie in the SEC-DED decoders and encoders and in the tree's boundary compares. The table below is printed by ``scripts/rtl_points.py`` from each level's sign-off report and its list of undecided points:
 
 .. code-block:: sh
 

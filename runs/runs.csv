@@ -52,3 +52,7 @@ drc-seeds-1.1,classifier,2026-12-25,ddbee04,drc,,,,,0,,,"signoff --only drc with
 ft2k-01,field_tree_2k,2026-12-25,7450772,signoff,50.4,0,13.3,0,0,7477,53.0,"derivative partition on its first outline (119.88 um square die, 14,371.2 um2), kept and frozen; signoff whole SIGNOFF PASS, then --record, then 29 passed with record 16/16; 892 gcell edges over adjusted capacity at the level-3 channel, routed clean"
 top2k-01,classifier_2k,2026-12-25,167fbd1,final,25.4,0,,0,0,,,"derivative top on the 4,096 top's hooks and ft2k-01: 379.782 x 254.340 um die, 10.008 um channels, 35 bumps; tree 13 levels; partitions 0 to 10 ps ahead of the top's flops; trials trace the 4,096 top's deeper tree to the partition view's longer latest-flop path"
 top2k-02,classifier_2k,2026-12-25,e740aca,signoff,30.1,0,10.5,0,0,4770,,"partition delay buffers set by the mean of the partition's flops, block skew 27.5 ps at SS; signoff --record SIGNOFF PASS (30 passed), then whole run 31 passed with record 18/18; flat +32.4 / +10.6 ps; drop at each instance at most 8.62 mV"
+rel-1.2,field_tree,2026-12-25,81c3886,release,52.6,0,14.7,,0,10538,53.1,"release 1.2 by make signoff from a fresh clone: signoff --release SIGNOFF PASS (30 passed, record 16/16); DEF equal ft-09"
+rel-1.2,classifier,2026-12-25,81c3886,release,27.2,0,11.4,,0,4794,76.6,"release 1.2: signoff --release SIGNOFF PASS (31 passed, record 18/18); own checks and hand-off pass; DEF equal top-so4"
+rel-1.2,field_tree_2k,2026-12-25,81c3886,release,50.4,0,13.3,,0,7477,53.0,"release 1.2: signoff --release SIGNOFF PASS (29 passed, record 16/16); DEF equal ft2k-01"
+rel-1.2,classifier_2k,2026-12-25,81c3886,release,30.1,0,10.5,,0,4770,,"release 1.2: signoff --release SIGNOFF PASS (31 passed, record 18/18); own checks and hand-off (44 files a build) pass; DEF equal top2k-02; 66 minutes for both builds"
