@@ -1104,7 +1104,7 @@ Clocks, modes, uncertainties, corners, port names, port budgets, latency, throug
 * Tree. The root counts only *b0* to *b2*, so no word, written or corrupted, can send a key to the missing bank. The core refuses a root word with a nonzero *b3* to *b6* and a write to a level-3 node of bank 1. Labels stay 12 bits wide.
 * Pipeline. The stages are those of the 4,096 build, E9 included, so the latency stays 17 and at most 20 behind writes. The bank select is a plain register.
 * Ring. The derivative has its own ``ID`` and the build register, and its BIST runs and waits for the built macros only (Interface, section Derivative at 2,048 leaf intervals).
-* The 4,096 build. Every derivative change stands behind the define. Synthesis of the 4,096 build from the new RTL gives netlists that are byte for byte those of release 1.1 at both levels, and equivalence checks the new RTL against the released routed netlists.
+* The 4,096 build. Every derivative change stands behind the define. Synthesis of the 4,096 build from the new RTL gives netlists that are byte for byte those of release 1.1 at both levels, and the new RTL is equivalent to the released routed netlists of both levels (run eq-4096-1.2).
 * Floorplan. The partition is drawn again for three macros with the same west-to-east flow, and sized for 53% utilization of the routed derivative partition. The four partitions stand in the same 2 x 2 grid, the top's strips keep their contents and the top's rectangle shrinks to fit. The bump array stays anchored at the top's lower-left corner, so each instance sits at a new offset to the bumps and the per-instance IR check is run again.
 
 Each derivative level has its own configuration and build folder (``make LEAF=2048``), and the top's configuration names the derivative partition's own sign-off report, views and GDS.
