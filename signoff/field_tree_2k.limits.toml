@@ -32,3 +32,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# The outline is fixed at RTL freeze: a 119.88 um square die (118.80 um core) sized for 53% utilization
+# of the routed partition. Both bounds hold it, since all four instances and the top's floorplan rest on it.
+[[goal]]
+figure = "die_area_um2"
+min = 14370.5
+max = 14372.0
