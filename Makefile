@@ -97,15 +97,16 @@ field_tree_spares: field_tree_floorplan
 		$(call write_stage_def,$(FIELD_RESULTS)/2_floorplan.odb,$(FIELD)/floorplan/field_tree.def) && \
 		$(call spare_plan,$(FIELD)/floorplan/field_tree.def,$(FIELD_SPARE_CLUSTERS),$(FIELD)/spares/plan.csv))
 
-field_tree_place: field_tree_spares
+field_tree_place: field_tree_floorplan
 	$(call staged,$(FIELD)/stamps/place.sha256,$(FIELD_RESULTS)/2_floorplan.odb flow/field_tree/scan_stitch.tcl \
-		$(FIELD)/spares/plan.csv scripts/spare_place.tcl scripts/spare_lock.tcl $(FIELD_FLOW_INPUTS), \
+		$(FIELD_FLOW_INPUTS), \
 		$(FIELD_FLOW) do-place && mkdir -p $(FIELD)/place && $(call write_stage_def,$(FIELD_RESULTS)/3_place.odb,$(FIELD)/place/field_tree.def))
 
-field_tree_cts: field_tree_place
+# clock tree, then the spare cells, then repair
+field_tree_cts: field_tree_place field_tree_spares
 	$(call staged,$(FIELD)/stamps/cts.sha256,$(FIELD_RESULTS)/3_place.odb flow/field_tree/pre_cts.tcl \
-		flow/field_tree/post_cts.tcl $(FIELD_FLOW_INPUTS), \
-		$(FIELD_FLOW) do-cts)
+		flow/field_tree/post_cts.tcl $(FIELD)/spares/plan.csv scripts/spare_place.tcl $(FIELD_FLOW_INPUTS), \
+		$(FIELD_FLOW) do-cts && mkdir -p $(FIELD)/cts && $(call write_stage_def,$(FIELD_RESULTS)/4_cts.odb,$(FIELD)/cts/field_tree.def))
 
 field_tree_grt: field_tree_cts
 	$(call staged,$(FIELD)/stamps/grt.sha256,$(FIELD_RESULTS)/4_cts.odb flow/field_tree/global_route.tcl \

@@ -79,17 +79,17 @@ ci_scan_shift: field_tree_place
 ci_slvt_share: field_tree_place
 	$(MAKE) --no-print-directory slvt_share SLVT_LAYOUTS=$(FIELD)/place/field_tree.def
 
-# spare clusters in the partition's picture, drawn from the placed partition
-ci_picture_spares: field_tree_place
-	$(MAKE) --no-print-directory field_tree_picture_selftest PICTURE_TEST_DEF=$(FIELD)/place/field_tree.def
+# spare clusters in the partition's picture, drawn from the partition with its tree and spares
+ci_picture_spares: field_tree_cts
+	$(MAKE) --no-print-directory field_tree_picture_selftest PICTURE_TEST_DEF=$(FIELD)/cts/field_tree.def
 
-# spare cells of the placed partition
-ci_spares: field_tree_place
-	python3 scripts/spare_cells.py check --def $(FIELD)/place/field_tree.def --placed-def $(FIELD)/place/field_tree.def \
+# spare cells of the partition, placed after its tree
+ci_spares: field_tree_cts
+	python3 scripts/spare_cells.py check --def $(FIELD)/cts/field_tree.def --placed-def $(FIELD)/cts/field_tree.def \
 		--plan $(FIELD)/spares/plan.csv --lef $(SPARE_LEFS)
 
-ci_spares_selftest: field_tree_place
-	$(MAKE) --no-print-directory spare_check_selftest SPARE_SELFTEST_DEF=$(FIELD)/place/field_tree.def
+ci_spares_selftest: field_tree_cts
+	$(MAKE) --no-print-directory spare_check_selftest SPARE_SELFTEST_DEF=$(FIELD)/cts/field_tree.def
 
 # metal-only check on layouts built from the kit's cells
 ci_metal_only_selftest:

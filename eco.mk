@@ -57,10 +57,10 @@ classifier_eco_metal: eco_change_file
 		METAL_ONLY_ECO_DEF=$(TOP)/eco_metal/classifier.def METAL_ONLY_BASE_GDS=$(TOP_FINAL)/classifier.gds \
 		METAL_ONLY_ECO_GDS=$(TOP)/eco_metal/classifier.gds METAL_ONLY_OUT=$(TOP)/eco_metal/metal_only.txt
 
-# spare cells of a level: as planned, unmoved since placement, tied by their own cluster, in reach of every row
-# $(1) level's build folder, $(2) layout
+# spare cells of a level: as planned, unmoved since they were placed after the tree, tied by their own cluster,
+# in reach of every row; $(1) level's build folder, $(2) layout
 .PHONY: own_spares spare_check_selftest
-spare_check = python3 scripts/spare_cells.py $(3) --def $(2) --placed-def $(1)/place/$(notdir $(2)) \
+spare_check = python3 scripts/spare_cells.py $(3) --def $(2) --placed-def $(1)/cts/$(notdir $(2)) \
 	--plan $(1)/spares/plan.csv --lef $(SPARE_LEFS)
 
 own_spares:

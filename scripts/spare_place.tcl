@@ -1,6 +1,8 @@
 # spare-cell clusters from the plan, inputs tied low by the cluster's own tie cell
+# The spares go in once the clock tree is built. Placed earlier, they moved the cells around them and the rows
+# that the tree builder had for its buffers, and the partition's tree came out two levels deeper.
 # Repair and resizing leave dont_touch cells alone. Spare flops stay free of it, because a dont_touch flop
-# stops the tree builder; they sit on no timing path, so repair has no reason to touch them.
+# stops the tree builder; their clocks are tied, so they sit on no timing path and no tree.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -40,12 +42,29 @@ dict for {cluster members} $cells {
 }
 global_connect
 
+# spares into the free sites nearest their planned places, every other cell held where it stands
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_c* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# spares stay where they are now, through repair and routing
+set count 0
 dict for {cluster members} $cells {
   foreach member $members {
     lassign $member inst kind
     if {$kind ne "flop"} {
       $inst setDoNotTouch 1
     }
+    $inst setPlacementStatus FIRM
+    incr count
   }
 }
-puts "spare cells: [llength [concat {*}[dict values $cells]]] in [dict size $cells] clusters"
+puts "spare cells: $count in [dict size $cells] clusters, placed after the clock tree and locked"

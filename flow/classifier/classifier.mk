@@ -68,18 +68,20 @@ classifier_spares: classifier_floorplan
 		mkdir -p $(TOP)/spares && \
 		$(call spare_plan,$(TOP)/floorplan/classifier.def,$(TOP_SPARE_CLUSTERS),$(TOP)/spares/plan.csv))
 
-# placement, with the scan chains stitched after the first global placement and the spares placed after the second
-classifier_place: classifier_spares
+# placement, with the scan chains stitched after the first global placement
+classifier_place: classifier_floorplan
 	$(call staged,$(TOP)/stamps/place.sha256,$(TOP_RESULTS)/2_floorplan.odb flow/classifier/scan_stitch.tcl \
-		$(TOP)/spares/plan.csv scripts/spare_place.tcl scripts/spare_lock.tcl $(TOP_FLOW_INPUTS), \
+		$(TOP_FLOW_INPUTS), \
 		$(TOP_FLOW) do-place > $(TOP)/place.log 2>&1 && \
 		mkdir -p $(TOP)/place && \
 		$(call write_stage_def,$(TOP_RESULTS)/3_place.odb,$(TOP)/place/classifier.def))
 
-classifier_cts: classifier_place
+# clock tree, then the spare cells, then repair
+classifier_cts: classifier_place classifier_spares
 	$(call staged,$(TOP)/stamps/cts.sha256,$(TOP_RESULTS)/3_place.odb flow/classifier/pre_cts.tcl \
-		flow/classifier/post_cts.tcl $(TOP_FLOW_INPUTS), \
-		$(TOP_FLOW) do-cts > $(TOP)/cts.log 2>&1)
+		flow/classifier/post_cts.tcl $(TOP)/spares/plan.csv scripts/spare_place.tcl $(TOP_FLOW_INPUTS), \
+		$(TOP_FLOW) do-cts > $(TOP)/cts.log 2>&1 && mkdir -p $(TOP)/cts && \
+		$(call write_stage_def,$(TOP_RESULTS)/4_cts.odb,$(TOP)/cts/classifier.def))
 
 classifier_grt: classifier_cts
 	$(call staged,$(TOP)/stamps/grt.sha256,$(TOP_RESULTS)/4_cts.odb flow/classifier/global_route.tcl \

@@ -89,10 +89,9 @@ export TOP_SCAN_CHAINS = 20
 export TOP_SCAN_FIRST_CHAIN = 80
 export TOP_SCAN_CHAIN_LIMIT = 300
 
-# spare cells: placed after global placement, locked after detailed placement
+# spare cells: placed by the clock-tree hook once the tree is built, then locked
 export SPARE_PLAN = $(CLASSIFIER_BUILD)/spares/plan.csv
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/spare_place.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/scripts/spare_lock.tcl
+export SPARE_PLACE_TCL = $(PROJECT_ROOT)/scripts/spare_place.tcl
 
 # clock tree and repair
 # The rule memories come off the clock net for the tree and go onto its leaf nets afterwards. The partitions

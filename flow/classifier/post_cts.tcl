@@ -1,3 +1,6 @@
+# spare cells, now that the tree is built
+source $::env(SPARE_PLACE_TCL)
+
 # rule memory clock pins onto the register tree
 # each memory takes the leaf net of its own clock whose buffer is nearest its clock pin, through a buffer of its
 # own; a leaf behind a clock gate never serves
@@ -78,19 +81,19 @@ foreach entry $::rule_memory_clock_pins {
 }
 
 # partition clock pins against the top's flops
-# The tree builder takes a partition's latency from its Liberty clock-tree path, and its register tree can end
-# later than that by a level or more, which clocks the partitions' flops ahead of the top's and costs hold
-# buffers on every path into the top. Each partition clock pin is fed through delay buffers until its flops,
-# at the pin's late arrival plus the Liberty's late path at the pin's slew, lie within 5 ps of the top's flops'
-# mean late arrival.
-proc liberty_tree_path {liberty slew} {
+# The tree builder balances a partition by its Liberty clock-tree path, which is the latest of its flops, so
+# the partition's flops as a whole come out ahead of the top's. Each partition clock pin is fed through one delay
+# buffer where its flops' mean, at the pin's late arrival plus the partition's mean path, is over 2 ps ahead of
+# the top's flops' mean late arrival.
+proc liberty_tree_path {liberty type slew} {
   set text [read [set file [open $liberty]]]
   close $file
   if {![regexp {lu_table_template\(template_3\)\s*\{[^\}]*index_1\("([^"]+)"\)} $text -> index]} {
     error "no template_3 in $liberty"
   }
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(template_3\) \{\s*values\("([^"]+)"\)} $text -> values]} {
-    error "no clock-tree path in $liberty"
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(template_3\) \{\s*values\("([^"]+)"\)} $type]
+  if {![regexp $pattern $text -> values]} {
+    error "no $type clock-tree path in $liberty"
   }
   set slews [split $index ,]
   set values [split $values ,]
@@ -102,6 +105,17 @@ proc liberty_tree_path {liberty slew} {
     }
   }
   return [lindex $values end]
+}
+
+# The max path is the latest flop with the late derate and the min path the earliest with the early derate,
+# the constraints' on-chip variation. The flops' mean, read late as the top's flops are, lies midway between
+# the latest flop and the earliest one brought to the late derate.
+set ::early_derate 0.95
+set ::late_derate 1.05
+proc partition_path {slew} {
+  set latest [liberty_tree_path $::env(FIELD_TREE_SLOW_LIB) max $slew]
+  set earliest [liberty_tree_path $::env(FIELD_TREE_SLOW_LIB) min $slew]
+  return [expr {($latest + $earliest * $::late_derate / $::early_derate) / 2}]
 }
 
 # late arrivals only: with both corners loaded, the early arrival is the fast corner's
@@ -119,8 +133,7 @@ proc partition_gap {partitions top_flops} {
   set gaps {}
   foreach name $partitions {
     set pin [get_pins $name/clk]
-    set path [liberty_tree_path $::env(FIELD_TREE_SLOW_LIB) [get_property $pin slew_max_rise]]
-    lappend gaps [expr {$top - [mean_arrival $pin] - $path}]
+    lappend gaps [expr {$top - [mean_arrival $pin] - [partition_path [get_property $pin slew_max_rise]]}]
   }
   return [list $top $gaps]
 }
@@ -148,7 +161,7 @@ foreach name $partitions {
   lassign [partition_gap [list $name] $top_flops] top gaps
   set gap [lindex $gaps 0]
   puts [format "partition clock: %s flops %.1f ps ahead of the top's flops (mean %.1f ps)" $name $gap $top]
-  if {$gap < 5.0} {
+  if {$gap < 2.0} {
     continue
   }
   set buffer [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell [lindex $delay_cells 0] \

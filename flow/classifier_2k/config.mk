@@ -6,7 +6,6 @@ export PLATFORM = asap7
 
 export PROJECT_ROOT ?= $(abspath $(DESIGN_DIR)/../..)
 export CLASSIFIER_FLOW = $(PROJECT_ROOT)/flow/classifier
-export CLASSIFIER_2K_FLOW = $(PROJECT_ROOT)/flow/classifier_2k
 export CLASSIFIER_BUILD ?= $(PROJECT_ROOT)/build/classifier_2k
 
 # netlist and constraints
@@ -92,17 +91,15 @@ export TOP_SCAN_CHAINS = 20
 export TOP_SCAN_FIRST_CHAIN = 80
 export TOP_SCAN_CHAIN_LIMIT = 300
 
-# spare cells: placed after global placement, locked after detailed placement
+# spare cells: placed by the clock-tree hook once the tree is built, then locked
 export SPARE_PLAN = $(CLASSIFIER_BUILD)/spares/plan.csv
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/spare_place.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/scripts/spare_lock.tcl
+export SPARE_PLACE_TCL = $(PROJECT_ROOT)/scripts/spare_place.tcl
 
 # clock tree and repair
 # The rule memories come off the clock net for the tree and go onto its leaf nets afterwards. The partitions
-# stay on the tree builder's macro tree, which allows for their clock pin latency from their Liberty; the
-# derivative's own hook then sets each partition's delay buffer by the mean of its flops.
+# stay on the tree builder's macro tree, which allows for their clock pin latency from their Liberty.
 export PRE_CTS_TCL = $(CLASSIFIER_FLOW)/pre_cts.tcl
-export POST_CTS_TCL = $(CLASSIFIER_2K_FLOW)/post_cts.tcl
+export POST_CTS_TCL = $(CLASSIFIER_FLOW)/post_cts.tcl
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
   -distance_between_buffers 80 -max_skew 20 -apply_ndr half

@@ -1,7 +1,12 @@
+# spare cells, now that the tree is built
+source $::env(SPARE_PLACE_TCL)
+
 # macro clock pins onto the register tree
-# each macro gets a buffer of its own beside its clock pin, driven by the net that feeds the nearest leaf buffer,
-# so it is clocked with that leaf's registers; hung on the leaf itself, two macro pins of 25 fF and the wire
-# across the channel slowed the leaf's edge to 132 ps; a leaf behind a clock gate never serves
+# Each macro gets a buffer of its own beside its clock pin, driven by a net that feeds leaf buffers, so it is
+# clocked with those leaves' registers. Hung on a leaf itself, two macro pins of 25 fF and the wire across the
+# channel slowed the leaf's edge to 132 ps. Of those nets, the one whose driver stands nearest the pin serves,
+# since the wire from that driver to the macro's buffer made the memories the partition's latest clock pins.
+# A leaf behind a clock gate never serves.
 set block [ord::get_db_block]
 
 # true if only buffers stand between the net and a port
@@ -40,14 +45,16 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL" || ![buffered_from_port $net]} {
     continue
   }
-  set box [[$driver getInst] getBBox]
-  dict set leaves [$net getName] [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set parent_box [[[$parent getFirstOutput] getInst] getBBox]
+  dict set leaves [$net getName] [list $net $parent [expr {([$parent_box xMin] + [$parent_box xMax]) / 2}] \
+    [expr {([$parent_box yMin] + [$parent_box yMax]) / 2}]]
 }
 if {![dict size $leaves]} {
   error "no buffered leaf nets of the clock tree"
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach entry $::macro_clock_pins {
@@ -55,17 +62,16 @@ foreach entry $::macro_clock_pins {
   set macro [$block findInst $inst_name]
   set pin [$macro findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
+  set parent ""
   set best_distance 0
   dict for {name leaf} $leaves {
-    lassign $leaf net x y
+    lassign $leaf net feed x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
+    if {$parent eq "" || $distance < $best_distance} {
+      set parent $feed
       set best_distance $distance
     }
   }
-  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
 
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
   set net [odb::dbNet_create $block "clknet_macro_$index"]
@@ -80,7 +86,7 @@ foreach entry $::macro_clock_pins {
   set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? $pin_x - $step : $pin_x + $step}]
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "macro clock: %s by clkbuf_macro_%d from %s, %.1f um from that leaf's buffer" $inst_name $index \
+  puts [format "macro clock: %s by clkbuf_macro_%d from %s, %.1f um from its driver" $inst_name $index \
     [$parent getName] [expr {$best_distance / double($dbu)}]]
   incr index
 }
@@ -91,7 +97,9 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(FIELD_TREE_SDC)
 
-# repair against propagated clocks
+# repair against propagated clocks, to the margins of the repair after the tree
+set ::env(SETUP_SLACK_MARGIN) $::env(FIELD_REPAIR_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(FIELD_REPAIR_HOLD_MARGIN)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

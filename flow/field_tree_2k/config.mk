@@ -53,10 +53,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FIELD_FLOW_DIR)/scan_stitch.tcl
 export FIELD_SCAN_CHAINS = 20
 export FIELD_SCAN_CHAIN_LIMIT = 300
 
-# spare cells: placed after global placement, locked after detailed placement
+# spare cells: placed by the clock-tree hook once the tree is built, then locked
 export SPARE_PLAN = $(FIELD_BUILD)/spares/plan.csv
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/spare_place.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/scripts/spare_lock.tcl
+export SPARE_PLACE_TCL = $(PROJECT_ROOT)/scripts/spare_place.tcl
 
 # clock tree and repair
 # the macros' clock pins come off the clock net for the tree and are fed afterwards by buffers of their own at
@@ -65,14 +64,17 @@ export LAYER_PARASITICS_FILE = $(FIELD_FLOW_DIR)/rc.tcl
 export PRE_CTS_TCL = $(FIELD_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FIELD_FLOW_DIR)/post_cts.tcl
 export FIELD_TREE_SDC = $(SDC_FILE)
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+# the clock gates' trunk in BUFx16f, 100 um between its cells, as in the 4,096 partition
+export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
-  -distance_between_buffers 60 -max_skew 20 -apply_ndr half
+  -distance_between_buffers 100 -max_skew 20 -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
 # hold is repaired to 20 ps, because routing took 5 ps of the earlier 10 ps margin and the top's flat timing
 # takes another 4 to 6 ps inside the partition
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 5
+export FIELD_REPAIR_SETUP_MARGIN = 45
+export FIELD_REPAIR_HOLD_MARGIN = 22
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FIELD_FLOW_DIR)/global_route.tcl
