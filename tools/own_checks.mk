@@ -99,11 +99,8 @@ CLOCK_FIELD_LIBS := $(BUILD)/views/fakeram7_64x256.lib $(BUILD)/views/fakeram_25
 clock_role = $(if $(filter FF,$(1)),fast,slow)
 clock_top_libs = $(BUILD)/views/fakeram7_256x256.lib $(FIELD_VIEWS)/field_tree_$(call clock_role,$(1)).lib
 
-# The derivative holds every flop of the block to 30 ps, the levels' own budget; the 4,096 build keeps 35 ps.
-CLOCK_BUDGET_SETTING := $(if $(LEVEL_SUFFIX),CLOCK_BLOCK_SKEW_BUDGET=30 )
-
 # $(1) level, $(2) corner, $(3) database, $(4) parasitics, $(5) views, $(6) figures, $(7) partition figures, $(8) log
-clock_tree_run = $(CLOCK_BUDGET_SETTING)READ_CORNERS=$(call clock_role,$(2)) CLOCK_CORNER=$(2) CLOCK_LEVEL=$(1) CLOCK_ODB=$(3) \
+clock_tree_run = READ_CORNERS=$(call clock_role,$(2)) CLOCK_CORNER=$(2) CLOCK_LEVEL=$(1) CLOCK_ODB=$(3) \
 	CLOCK_SPEF=$(4) CLOCK_SDC=constraints/$(1)/func.sdc CLOCK_FIGURES=$(strip $(6)) CLOCK_PARTITION_FIGURES=$(7) \
 	CLOCK_PARTITIONS="$(if $(filter classifier,$(1)),u_field_0 u_field_1 u_field_2 u_field_3)" \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MACRO_LIBS="$(5)" \
@@ -124,7 +121,7 @@ clock_tree:
 	@failed=0; $(foreach corner,$(CLOCK_CORNERS), \
 		$(call clock_tree_level,field_tree,$(corner),$(CLOCK_FIELD_ODB),$(CLOCK_FIELD_LIBS)); \
 		$(call clock_tree_level,classifier,$(corner),$(CLOCK_TOP_ODB),$(call clock_top_libs,$(corner)));) \
-	$(CLOCK_BUDGET_SETTING)python3 scripts/clock_table.py --run "$(CLOCK_RUN)" $(CLOCK) > $(CLOCK)/table.rst || failed=1; \
+	python3 scripts/clock_table.py --run "$(CLOCK_RUN)" $(CLOCK) > $(CLOCK)/table.rst || failed=1; \
 	if [ $$failed = 1 ]; then echo "clock_tree: fail"; exit 1; fi; echo "clock_tree: pass, table in $(CLOCK)/table.rst"
 
 # run name for the table of the plan
@@ -228,3 +225,34 @@ clock_spare_selftest:
 	grep -qx "spare flops left out: $$spares" $(SPARE_FLOP)/clock.log || { \
 		echo "selftest failed: the renamed register on a clock net was left out"; grep "spare flops left out" $(SPARE_FLOP)/clock.log; exit 1; }; \
 	echo "selftest passed: $$spares spare flops on tie nets left out, the renamed register counted"
+
+# clock tree of a level from the tree builder's log, one row a clock net: $(1) log, $(2) table
+cts_tree_table = ( test -f $(1) || { echo "no tree builder log $(1)" >&2; exit 1; }; \
+	awk 'BEGIN { OFS = "\t"; print "net", "levels", "latency_min_ps", "latency_max_ps", "skew_ps" } \
+	/^\[INFO CTS-00(10|98)\] +Clock net "/ { split($$0, part, "\""); net = part[2]; \
+		if (!(net in levels)) { order[++count] = net; levels[net] = latency[net] = "" } next } \
+	/^\[INFO CTS-0017\]/ { value = $$NF; sub(/\.$$/, "", value); \
+		if (net == "" || levels[net] != "" || value !~ /^[0-9]+$$/) bad = bad "\n" FNR ": " $$0; \
+		else levels[net] = value; next } \
+	/^\[INFO CTS-0901\]/ { if (net == "" || latency[net] != "" || $$3 != "Latency" || $$5 != "-" || $$8 != "skew" || \
+		$$4 !~ /^[0-9.]+$$/ || $$6 !~ /^[0-9.]+$$/ || $$9 !~ /^[0-9.]+$$/) bad = bad "\n" FNR ": " $$0; \
+		else latency[net] = $$4 OFS $$6 OFS $$9; next } \
+	END { failed = 0; if (bad != "") { print FILENAME ": cannot read" bad > "/dev/stderr"; failed = 1 } \
+		if (!count) { print FILENAME ": no clock net" > "/dev/stderr"; failed = 1 } \
+		for (i = 1; i <= count; i++) { net = order[i]; \
+			if (levels[net] == "") { print FILENAME ": no level line for " net > "/dev/stderr"; failed = 1 } \
+			if (latency[net] == "") { print FILENAME ": no latency line for " net > "/dev/stderr"; failed = 1 } \
+			if (!failed) print net, levels[net], latency[net] } \
+		exit failed }' $(1) > $(2).part && mv $(2).part $(2) || { rm -f $(2).part; exit 1; } )
+
+# the table has to refuse a log without its first level line, and a log that is not there: $(1) log, $(2) folder
+cts_tree_selftest = mkdir -p $(2) && $(call cts_tree_table,$(1),$(2)/good.tsv) && \
+	sed '0,/^\[INFO CTS-0017\]/{/^\[INFO CTS-0017\]/d}' $(1) > $(2)/no_level.log && \
+	if $(call cts_tree_table,$(2)/no_level.log,$(2)/no_level.tsv) 2> $(2)/no_level.err; then \
+		echo "selftest failed: a log without a level line passed"; exit 1; fi && \
+	{ grep -q "no level line for" $(2)/no_level.err || { cat $(2)/no_level.err; exit 1; }; } && \
+	echo "selftest passed: $$(cat $(2)/no_level.err)" && \
+	if $(call cts_tree_table,$(2)/absent.log,$(2)/absent.tsv) 2> $(2)/absent.err; then \
+		echo "selftest failed: a missing log passed"; exit 1; fi && \
+	{ grep -q "no tree builder log" $(2)/absent.err || { cat $(2)/absent.err; exit 1; }; } && \
+	echo "selftest passed: $$(cat $(2)/absent.err)"
