@@ -163,5 +163,6 @@ include tools/checks.mk
 include tools/equiv.mk
 include tools/own_checks.mk
 include eco.mk
+include recovery.mk
 -include ci.mk
 -include signoff.mk

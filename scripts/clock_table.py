@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 # the block skew bound that the clock check was run with, as in the check
-BLOCK_SKEW_BUDGET = float(os.environ.get("CLOCK_BLOCK_SKEW_BUDGET", "35"))
+BLOCK_SKEW_BUDGET = float(os.environ.get("CLOCK_BLOCK_SKEW_BUDGET", "30"))
 
 CORNERS = ("SS", "FF")
 LEVELS = ("field_tree", "classifier")

@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 # budgets in ps
 set flop_skew_budget 30.0
 set macro_after_budget {0.0 70.0}
-set block_skew_budget 35.0
+set block_skew_budget 30.0
 if {[info exists ::env(CLOCK_BLOCK_SKEW_BUDGET)]} {
   set block_skew_budget [expr {double($::env(CLOCK_BLOCK_SKEW_BUDGET))}]
 }
