@@ -78,3 +78,11 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 if {$::sdc_mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
 }
+
+# scan input hold in the flow
+# The scan inputs start their chains at gated flops, the latest in the partition, and sign-off's reference for
+# the budgets sat 4.6 ps earlier at FF than the flow's. Their hold came out 11 ps under the repair's margin of
+# 22 ps at sign-off, so the flow repairs it from 6 ps ahead of the mean arrival.
+if {$::sdc_mode eq "flow"} {
+  set_input_delay {*}$outside -min -6 [get_ports scan_in*]
+}

@@ -54,7 +54,10 @@ if {![dict size $leaves]} {
   error "no buffered leaf nets of the clock tree"
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# The memories are the partition's latest clock pins, and the timing view's late clock-tree path follows them.
+# BUFx12f clocks them about 6 ps earlier at FF than BUFx8 and 10 ps earlier than BUFx4f, still after the mean of
+# the flops.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach entry $::macro_clock_pins {
