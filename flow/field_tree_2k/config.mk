@@ -1,5 +1,5 @@
 # The derivative partition (2,048 leaf intervals, no level-3 bank 1). It takes the hooks of the 4,096 partition
-# from flow/field_tree, which serve one level-3 pair as well as two, and differs in its outline.
+# from flow/field_tree and differs in its outline and its macro placement.
 FIELD_2K_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FIELD_2K_FLOW_DIR)/../..)
 FIELD_FLOW_DIR := $(PROJECT_ROOT)/flow/field_tree
@@ -38,7 +38,7 @@ export IO_CONSTRAINTS = $(FIELD_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FIELD_FLOW_DIR)/floorplan.tcl
 
 # macro placement
-export MACRO_PLACEMENT_TCL = $(FIELD_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACEMENT_TCL = $(FIELD_2K_FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 # level 3 is one pair, the two slices of bank 0
 export FIELD_LEVEL3_PAIRS = 1
