@@ -84,15 +84,29 @@ if {$swapped > 0} {
 # stronger drivers on the wires still over
 # A wire still over after the reroute and the swap runs where no row lies between its ends (under a partition's
 # edge), so no repeater can split it. Its driver becomes the strongest SLVT buffer, in room made by taking the
-# fill cells out. Every other cell is locked while it is legalized, its nets are routed again, and the fill goes
-# back.
+# fill cells out, and a port's wire gets that buffer beside its port. Every other cell is locked while it is
+# legalized, its nets are routed again, and the fill goes back.
 if {[llength $left] > 0} {
   remove_fillers
   global_route -start_incremental
   set rerouted {}
   set resized {}
   foreach net [lsort -unique [lmap pin $left {get_full_name [get_nets -of_objects [get_pins $pin]]}]] {
-    set inst [[[$block findNet $net] getFirstOutput] getInst]
+    # a port's own wire gets a buffer beside the port, which then drives the wire
+    set driver [[$block findNet $net] getFirstOutput]
+    if {$driver eq "NULL"} {
+      set port [lindex [[$block findNet $net] getBTerms] 0]
+      set box [$port getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      set buffer [insert_buffer -net $net -buffer_cell BUFx16f_ASAP7_75t_SL -buffer_name eco_port_buffer \
+        -net_name eco_port_net -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]
+      set name [get_full_name $buffer]
+      puts "eco: $name beside port [$port getName]"
+      lappend resized $name
+      lappend rerouted $net [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
+      continue
+    }
+    set inst [$driver getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }

@@ -100,9 +100,10 @@ export SPARE_PLACE_TCL = $(PROJECT_ROOT)/scripts/spare_place.tcl
 # stay on the tree builder's macro tree, which allows for their clock pin latency from their Liberty.
 export PRE_CTS_TCL = $(CLASSIFIER_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(CLASSIFIER_FLOW)/post_cts.tcl
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+# the clock trunk across the die in BUFx16f at 150 um, as in the 4,096 top
+export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
-  -distance_between_buffers 80 -max_skew 20 -apply_ndr half
+  -distance_between_buffers 150 -max_skew 20 -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
