@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. That review gave R1 to R12. The write and reset handling of the specification was reviewed again after it changed, which gave R13 to R15. The reset sweeps that followed RTL freeze gave R16. The plan of the 2,048-interval derivative was reviewed for all three kinds of fault together, which gave R17 to R19. Each fix is now part of Plan or Interface.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. That review gave R1 to R12. The write and reset handling of the specification was reviewed again after it changed, which gave R13 to R15. The reset sweeps that followed RTL freeze gave R16. The plan of the 2,048-interval derivative was reviewed for all three kinds of fault together, which gave R17 to R19. The plan of the clock and power recovery of release 1.3 was read against the released layouts and their run records, which gave R20 to R23. Each fix is now part of Plan or Interface.
 
 .. list-table::
    :header-rows: 1
@@ -108,5 +108,25 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - Every derivative change stands behind the define. The derivative has its own ``ID``, and a read of 0 at the build register means the 4,096 build with all 24 macros. Equivalence shows that the 4,096 build of the new RTL equals the released routed netlist of each level.
      - run eq-4096-1.2 (equivalence of the 4,096 build against the released routed netlists); the reads of ``ID`` and the build register after reset in every run of both builds
+   * - R20
+     - The partition's clock-tree path was bounded at release 1.0's 264 ps, the view's entry at a 320 ps input slew that the pin never sees. At the pins' own slew (about 20 ps) release 1.0 gives 233.5 ps and release 1.1 267.0 ps, so a view reading 264 ps at the pin would pass while still about 30 ps late, which is nearly all of the regression that deepened the top's tree.
+     - high
+     - No entry of the partition view's clock-tree path, early or late, rise or fall, may exceed release 1.0's at the same input slew, at SS and at FF. ``make tree_path`` compares the views entry by entry with tables taken from release 1.0's views, and fails on any entry over.
+     - ``tree_path`` on the views of ft-10 (Plan, section Clock tree), and its self-test
+   * - R21
+     - The targets of 14 levels and 6,809 hold buffers were reached only on release 1.0's placement, which had no spare cells. On top-so4's placement, release 1.0's partition view still gives 18 levels and 5,572 hold buffers from the tree's repair, and with the partitions off the tree the registers alone need 14 levels (479 to 487 ps) against 12 (411 to 422 ps). Recovering the partition's view alone would not meet the targets.
+     - high
+     - A trial came first: the top placed anew with its spares, the recovered view and the mean-based delay buffers, through global routing's hold repair, with the register tree alone traced on that placement. The top's register tree is held to 12 levels as a target of its own.
+     - run rec-01 (the trial), then top-so5 with the tree levels, hold buffers by endpoint class and power breakdown
+   * - R22
+     - The first plan swapped SLVT cells with setup to spare to slower thresholds for leakage. At TT the block's SLVT cells leak about 0.2 mW against 1.5 mW to recover, while each swap spends setup that a metal-only fix cannot buy back and could undo the slew ECO's drivers. The power target was also top-so2's 108.2 mW, from before the last RTL change, where release 1.0 measured 108.07 mW (top-so3).
+     - high
+     - No cell's threshold is changed for leakage, and leakage is reported in the breakdown only. The power target is 108.07 mW. Setup at SS is a target at release 1.0's +33.8 ps (top) and +34.7 ps (flat), and no margin may fall below its release 1.2 figure.
+     - sign-off's power figure and the breakdown of rec-00 and top-so5, and the slack of every level against the guards
+   * - R23
+     - The derivative had no setup or hold guard. The 4,096 build's figures do not apply to it (its partition's hold, +13.3 ps, is below the 4,096 partition's), and the shared hooks lay it out again.
+     - medium
+     - The derivative keeps its release 1.2 margins (setup +50.4, +30.1 and +32.4 ps, hold +13.3, +10.5 and +10.6 ps) and ends no worse on tree levels, top hold buffers, block skew and power.
+     - runs ft2k-02 and top2k-03 with ``--record``, and the own flat timing and clock checks
 
 The first review also left four points to the specification, as open choices and not as faults: the ring packet format, the hash functions, the reset lengths and the order of BIST against writes. Interface now defines all four.
