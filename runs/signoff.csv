@@ -33,29 +33,29 @@ classifier_2k,timed_endpoints,36140
 classifier_2k,wire_length_um,734169
 field_tree,bench_latency_cycles,17
 field_tree,bench_lookups_per_cycle,1
-field_tree,cell_area_um2,3279.13
+field_tree,cell_area_um2,3328.13
 field_tree,core_area_um2,19864.1
 field_tree,die_area_um2,20169.7
 field_tree,excepted_endpoints,0
 field_tree,exceptions,5
-field_tree,hold_slack_ns,0.014727
+field_tree,hold_slack_ns,0.017397
 field_tree,period_ns,0.943
-field_tree,power_mw,17.414
-field_tree,setup_slack_ns,0.052628
+field_tree,power_mw,17.4132
+field_tree,setup_slack_ns,0.078571
 field_tree,synth_cells,14292
 field_tree,timed_endpoints,29302
-field_tree,wire_length_um,189847
+field_tree,wire_length_um,190836
 field_tree_2k,bench_latency_cycles,17
 field_tree_2k,bench_lookups_per_cycle,1
-field_tree_2k,cell_area_um2,3053.23
+field_tree_2k,cell_area_um2,3103.03
 field_tree_2k,core_area_um2,14113.4
 field_tree_2k,die_area_um2,14371.2
 field_tree_2k,excepted_endpoints,0
 field_tree_2k,exceptions,5
-field_tree_2k,hold_slack_ns,0.013271
+field_tree_2k,hold_slack_ns,0.019224
 field_tree_2k,period_ns,0.943
-field_tree_2k,power_mw,11.6801
-field_tree_2k,setup_slack_ns,0.05044
+field_tree_2k,power_mw,11.7388
+field_tree_2k,setup_slack_ns,0.072215
 field_tree_2k,synth_cells,12664
 field_tree_2k,timed_endpoints,27475
-field_tree_2k,wire_length_um,158953
+field_tree_2k,wire_length_um,150594
