@@ -10,9 +10,13 @@ CI_STEPS := ci_function_field_tree ci_function_classifier ci_function_field_tree
 	bench_sweeps_selftest ci_early_field_tree_2k ci_equiv_field_tree_2k ci_floorplan_field_tree_2k \
 	ci_early_classifier_2k
 
-.PHONY: ci ci_list $(CI_STEPS)
+.PHONY: ci ci_list ci_background_list $(CI_STEPS)
 ci_list:
 	@echo $(CI_STEPS)
+
+# steps that .ci/run starts beside the others
+ci_background_list:
+	@echo ci_function_field_tree ci_function_classifier ci_function_field_tree_2k ci_function_classifier_2k
 
 # bench, coverage, mutants and design rules at both levels
 ci_function_field_tree:
