@@ -99,13 +99,16 @@ export SPARE_PLACE_TCL = $(PROJECT_ROOT)/scripts/spare_place.tcl
 export PRE_CTS_TCL = $(CLASSIFIER_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(CLASSIFIER_FLOW)/post_cts.tcl
 # The trunk from the clock port on the west edge to the east strip crosses the 424 um die. In BUFx12f at 80 um it
-# took ten stages to the east strip's clock gates and the registers alone needed 13 levels; BUFx16f at 150 um
-# takes it in three, and the registers need 11.
+# took ten stages to the east strip's clock gates and the registers alone needed 12 to 14 levels; BUFx16f at
+# 150 um takes it in three, and the registers need 10 or 11 (rec-01). At 100 um the whole tree came out at 14
+# levels with 8,534 hold buffers.
 export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
   -distance_between_buffers 150 -max_skew 20 -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Sign-off read the worst hold, a scan hop between two leaves of the payload stage-2 column, at the flow's own
+# margin of 10 ps; 13 ps keeps release 1.2's +11.4 ps at sign-off.
+export HOLD_SLACK_MARGIN = 13
 export SETUP_SLACK_MARGIN = 5
 
 # routing: signals up to M7, M8 and M9 carry power only

@@ -83,8 +83,10 @@ foreach entry $::rule_memory_clock_pins {
 # partition clock pins against the top's flops
 # The tree builder balances a partition by its Liberty clock-tree path, which is the latest of its flops, so
 # the partition's flops as a whole come out ahead of the top's. Each partition clock pin is fed through one delay
-# buffer where its flops' mean, at the pin's late arrival plus the partition's mean path, is over 2 ps ahead of
-# the top's flops' mean late arrival.
+# buffer where its flops' mean, at the pin's late arrival plus the partition's mean path, is over 10 ps ahead of
+# the top's flops' mean late arrival. These estimates put the top's flops about 30 ps later than sign-off does
+# on the 4,096 top's long trunk, and the two partitions that a 2 ps threshold delayed ended 21 ps after the top's
+# flops there (first layout of release 1.3), so a smaller gap is left alone.
 proc liberty_tree_path {liberty type slew} {
   set text [read [set file [open $liberty]]]
   close $file
@@ -161,7 +163,7 @@ foreach name $partitions {
   lassign [partition_gap [list $name] $top_flops] top gaps
   set gap [lindex $gaps 0]
   puts [format "partition clock: %s flops %.1f ps ahead of the top's flops (mean %.1f ps)" $name $gap $top]
-  if {$gap < 2.0} {
+  if {$gap < 10.0} {
     continue
   }
   set buffer [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell [lindex $delay_cells 0] \
@@ -205,8 +207,11 @@ foreach port [$block getBTerms] {
       }
     }
   } elseif {![[$inst getMaster] isBlock]} {
+    # a bus bit's brackets would stand in the cell's name, which sign-off's power step could not match to the
+    # parasitics (ring_in_data[11] in the first layout of release 1.3)
     set name [$port getName]
-    set buffer [insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_port -net_name ${name}_buffered]
+    set base [regsub -all {[^A-Za-z0-9_]} $name _]
+    set buffer [insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${base}_port -net_name ${base}_buffered]
     set_dont_touch $buffer
     puts "port buffer added: $name"
   }
