@@ -217,5 +217,31 @@ if {[llength $removed] > 0} {
   }
 }
 
+# partition clock drivers
+# Each partition clock pin has a leaf buffer of its own. By sign-off's parasitics the partitions' flops landed 6
+# to 16 ps after the top's at SS, where the clock hook's placement estimates saw them at or ahead of the top's,
+# and the block's flops spread over 31.7 ps (first sign-off of release 1.3). The SLVT twin of each such driver,
+# of the same footprint and pins, clocks the partitions about 5 ps earlier at SS and 1.5 ps at FF, and needs no
+# new routing.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "field_tree"} {
+    continue
+  }
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco: no driver on [$inst getName]/clk"
+  }
+  set buffer [$driver getInst]
+  set name [[$buffer getMaster] getName]
+  # a delay buffer that the clock hook chose keeps its cell
+  if {[string match *_clock_delay* [$buffer getName]]} {
+    continue
+  }
+  if {[regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin]} {
+    $buffer swapMaster [[ord::get_db] findMaster $twin]
+    puts "eco: [$inst getName] clock driver [$buffer getName] $name to $twin"
+  }
+}
+
 write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/../base/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
