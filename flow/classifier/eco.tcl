@@ -153,6 +153,45 @@ if {[llength $left] > 0} {
   error "eco: [llength $left] pins still over $::env(ECO_SLEW_LIMIT) ps"
 }
 
+# hold on the routed wires
+# Where ECO_HOLD_MARGIN is set, the endpoints still under it on the extracted wires get hold buffers here. The
+# repair before routing can then keep a lower margin, which pads every endpoint that its estimates read close.
+# Cells keep their footprints, new buffers are legalized with every other cell locked, and the changed nets are
+# routed again.
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set ::clock_tree_built 1
+  source $::env(TOP_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+  set added 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      incr added
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract_routed 5_4_eco_hold
+  puts "eco: $added hold buffers added on the routed layout"
+}
+
 # setup misses that hold buffers cause
 # The flow repairs input hold 20 ps ahead of the mean clock arrival for shift mode, and on a few key input paths
 # those buffers, with the references taken again from the routed tree, leave setup at SS a few ps short at

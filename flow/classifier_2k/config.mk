@@ -106,8 +106,10 @@ export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7
   -distance_between_buffers 150 -max_skew 20 -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off read the worst hold, scan hops in the key buffer and the delay line, at 9.5 ps with the flow's own
-# margin of 10 ps, under release 1.2's +10.5 ps; 12 ps keeps it with the fewest extra buffers.
-export HOLD_SLACK_MARGIN = 12
+# margin of 10 ps, under release 1.2's +10.5 ps. A margin of 12 ps before routing took 314 more hold buffers, over
+# release 1.2's count, so the routed layout's ECO takes the endpoints still under 12 ps on the extracted wires.
+export HOLD_SLACK_MARGIN = 10
+export ECO_HOLD_MARGIN = 12
 export SETUP_SLACK_MARGIN = 5
 
 # routing: signals up to M7, M8 and M9 carry power only
