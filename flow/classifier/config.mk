@@ -107,8 +107,10 @@ export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7
   -distance_between_buffers 150 -max_skew 20 -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off read the worst hold, a scan hop between two leaves of the payload stage-2 column, at the flow's own
-# margin of 10 ps; 13 ps keeps release 1.2's +11.4 ps at sign-off.
+# margin of 10 ps; 13 ps keeps release 1.2's +11.4 ps at sign-off. Flat timing still read one scan hop of the
+# delay line at +10.97 ps, so the routed layout's ECO takes the endpoints under 15 ps on the extracted wires.
 export HOLD_SLACK_MARGIN = 13
+export ECO_HOLD_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
 
 # routing: signals up to M7, M8 and M9 carry power only
