@@ -83,10 +83,10 @@ foreach entry $::rule_memory_clock_pins {
 # partition clock pins against the top's flops
 # The tree builder balances a partition by its Liberty clock-tree path, which is the latest of its flops, so
 # the partition's flops as a whole come out ahead of the top's. Each partition clock pin is fed through one delay
-# buffer where its flops' mean, at the pin's late arrival plus the partition's mean path, is over 10 ps ahead of
-# the top's flops' mean late arrival. These estimates put the top's flops about 30 ps later than sign-off does
-# on the 4,096 top's long trunk, and the two partitions that a 2 ps threshold delayed ended 21 ps after the top's
-# flops there (first layout of release 1.3), so a smaller gap is left alone.
+# buffer where its flops' mean, at the pin's late arrival plus the partition's mean path, is over 25 ps ahead of
+# the top's flops' mean late arrival. These estimates put the top's flops 15 to 30 ps later than sign-off does on
+# the BUFx16f trunk. With a 2 ps threshold two partitions of the 4,096 top were delayed and ended 21 ps after the
+# top's flops, and with 10 ps the derivative's four were delayed and ended 15 to 20 ps after them.
 proc liberty_tree_path {liberty type slew} {
   set text [read [set file [open $liberty]]]
   close $file
@@ -163,7 +163,7 @@ foreach name $partitions {
   lassign [partition_gap [list $name] $top_flops] top gaps
   set gap [lindex $gaps 0]
   puts [format "partition clock: %s flops %.1f ps ahead of the top's flops (mean %.1f ps)" $name $gap $top]
-  if {$gap < 10.0} {
+  if {$gap < 25.0} {
     continue
   }
   set buffer [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell [lindex $delay_cells 0] \

@@ -106,9 +106,11 @@ export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7
   -distance_between_buffers 150 -max_skew 20 -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off read the worst hold, scan hops in the key buffer and the delay line, at 9.5 ps with the flow's own
-# margin of 10 ps, under release 1.2's +10.5 ps. A margin of 12 ps before routing took 314 more hold buffers, over
-# release 1.2's count, so the routed layout's ECO takes the endpoints still under 12 ps on the extracted wires.
-export HOLD_SLACK_MARGIN = 10
+# margin of 10 ps, under release 1.2's +10.5 ps, and a margin of 12 ps before routing took 6,406 hold buffers,
+# over release 1.2's 6,362. The repair before routing aims at 7 ps, and the routed layout's ECO takes the
+# endpoints still under 12 ps on the extracted wires. The count hardly follows the first margin: 6,529 at 7 ps
+# and 6,531 at 10 ps, since most of the repaired ends miss by far more.
+export HOLD_SLACK_MARGIN = 7
 export ECO_HOLD_MARGIN = 12
 export SETUP_SLACK_MARGIN = 5
 

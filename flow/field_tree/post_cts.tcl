@@ -56,8 +56,12 @@ if {![dict size $leaves]} {
 
 # The memories are the partition's latest clock pins, and the timing view's late clock-tree path follows them.
 # BUFx12f clocks them about 6 ps earlier at FF than BUFx8 and 10 ps earlier than BUFx4f, still after the mean of
-# the flops.
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# the flops. A level may name another cell (FIELD_MACRO_CLOCK_BUFFER).
+set buffer_cell BUFx12f_ASAP7_75t_L
+if {[info exists ::env(FIELD_MACRO_CLOCK_BUFFER)]} {
+  set buffer_cell $::env(FIELD_MACRO_CLOCK_BUFFER)
+}
+set buffer_master [[ord::get_db] findMaster $buffer_cell]
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach entry $::macro_clock_pins {

@@ -73,6 +73,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # takes another 4 to 6 ps inside the partition
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 5
+# the derivative's memories sit nearer their taps, and through BUFx12f they were clocked up to 3.3 ps ahead of
+# the flops' mean at SS (2.4 ps at FF), against the budget of 0 to 70 ps after it; BUFx4f puts them about 10 ps
+# later
+export FIELD_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export FIELD_REPAIR_SETUP_MARGIN = 45
 export FIELD_REPAIR_HOLD_MARGIN = 22
 
