@@ -168,15 +168,46 @@ No tool computes the patch from an RTL change. It is derived as follows:
 #. The changed registers' input cones are read in the released netlist and in the new synthesized netlist. Register names survive from synthesis to layout, and gate and net names do not, so the patch is written at the released netlist's registers and nets, with the fewest spares that give the new function.
 #. The ECO stage is run. The ECO database must be equivalent to the new RTL and must differ from the released RTL, the metal-only check must pass, and the level must pass sign-off's timing and layout checks.
 
-A partition fix changes the metal of all four instances, since they share one layout. The partition's views are then written again, and the top is timed and merged with the new partition GDS. One rehearsal at each level, on a copy, is recorded as runs ft-eco1 and top-eco1. Both used one spare inverter. The derivative's levels take the same stage with ``LEAF=2048`` and carry their own spare lists. No rehearsal has been run on them.
+A partition fix changes the metal of all four instances, since they share one layout. The partition's views are then written again, and the top is timed and merged with the new partition GDS. The derivative's levels take the same stage with ``LEAF=2048`` and carry their own spare lists.
 
 A spare flop (``SDFHx1``, output ``QN`` only) has its clock, data, scan input and scan enable on the cluster's tie-low net. A fix that puts one into use writes these lines:
 
-* ``CLK`` is connected to a leaf net of the clock that the new register belongs to (``clk`` for every partition register and for the top's core logic, ``ring_clk`` for the ring node). The leaf net is the output net of the clock buffer nearest to the flop that already drives flops of that clock, found in the released netlist. A trunk or root net is never taken, because an extra load there shifts the arrival of every sink below it. A leaf buffer drives a cluster of at most 24 sinks in the partition and 16 at the top, so one more pin and a wire of at most 30 um add a few femtofarads to a single leaf.
-* ``D`` is connected to the fix's data net. ``SE`` and ``SI`` stay on the tie net, so the flop always takes ``D``.
+* ``CLK`` is connected to an ungated leaf net of the clock that the new register belongs to (``clk`` for every partition register and for the top's core logic, ``ring_clk`` for the ring node). An ungated leaf is driven by a clock buffer that reaches the clock port through buffers and inverters alone. A leaf below a clock gate is never taken, even when it is nearer, because the new register would miss every cycle in which that gate is closed. The leaf net is the output net of the ungated clock buffer nearest to the flop that already drives flops of that clock, found in the released netlist. A trunk or root net is never taken, because an extra load there shifts the arrival of every sink below it. A leaf buffer drives a cluster of at most 24 sinks in the partition and 16 at the top, so one more pin and a wire of at most 30 um add a few femtofarads to a single leaf.
+* ``D`` is connected to the fix's data net.
+* ``SE`` and ``SI`` are connected back to the cluster's tie-low net, because the ``add`` line frees every input of the spare and would leave them open. Each takes a line of the form ``connect NAME SE spare_cNN_low`` (and the same for ``SI``), where ``NAME`` is the added name and ``NN`` the cluster of the spare that the stage takes. The flop then always takes ``D``.
 * The inversion of ``QN`` is taken into the fix's logic, or a spare inverter follows the flop.
 
-The ECO stage reroutes the leaf net whole, because its pins changed, with the non-default rule of the tree. The tree itself is not rebuilt. After the stage, the level's sign-off timing is run again at every corner and mode, which times the new register's setup, hold and clock slew and the changed leaf's other sinks. The project's clock check (``make own_clock``) leaves out a spare flop only while its clock is on a tie net, so it counts the new register among the flops of its clock and holds it to the skew budget of Plan, section Clock tree. A hold miss at the new register is mended with a spare buffer on its data input (``insert buf``), since a metal-only change can add no delay cell. The metal-only check sees no change in the instances or in any layer below M1, because the flop keeps its place, master and orientation, and the change lies in the wires of the touched nets alone. The flop stays off the scan chains, so scan can neither load nor observe it, and the floorplan check still counts it among the spare flops apart from the chains. No rehearsal with a spare flop has been run.
+The leaf and the tie net depend on which spare the stage takes. That spare is therefore found in the released database first, by the stage's own rule (the free spare of the kind nearest to the instance in the ``add`` line).
+
+The ECO stage reroutes the leaf net whole, because its pins changed. Only the upper levels of the tree carry the non-default rule, since the tree builder applies it to the upper half of the levels. Leaf nets have none, so the rerouted leaf net is routed with the default rule, as it was before. The tree itself is not rebuilt. After the stage, the level's sign-off timing is run again at every corner and mode, which times the new register's setup, hold and clock slew and the changed leaf's other sinks. The project's clock check (``make own_clock``) leaves out a spare flop only while its clock is on a tie net, so it counts the new register among the flops of its clock and holds it to the skew budget of Plan, section Clock tree. A hold miss at the new register is mended with a spare buffer on its data input (``insert buf``), since a metal-only change can add no delay cell. The metal-only check sees no change in the instances or in any layer below M1, because the flop keeps its place, master and orientation, and the change lies in the wires of the touched nets alone. The flop stays off the scan chains, so scan can neither load nor observe it, and the floorplan check still counts it among the spare flops apart from the chains.
+
+The project's spare check (``make own_spares``) does not yet know a spare that has been put into use. On the ECO layout it fails at that spare with three findings: its clock input is on the leaf net, its data input is on a logic net, and its output drives a load.
+
+The following rehearsals were run on copies of a routed layout. Nothing of them ships. The derivative's top has no rehearsal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Layout
+     - Spares used
+   * - ft-eco1
+     - partition
+     - release 1.1
+     - one inverter
+   * - top-eco1
+     - top
+     - release 1.1
+     - one inverter
+   * - ft2k-eco1
+     - derivative partition
+     - release 1.3's macro placement, before its memories' clock buffers changed
+     - one NAND2
+   * - top-eco2
+     - 4,096 top
+     - final top of release 1.3
+     - one flop
 
 Known weaknesses
 ----------------
