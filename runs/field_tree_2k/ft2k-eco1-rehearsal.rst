@@ -1,7 +1,7 @@
 ft2k-eco1: metal-only ECO rehearsal on the derivative partition, on a copy
 ==========================================================================
 
-This is a rehearsal on a copy. Nothing of it ships. The RTL change was made in a scratch copy of the RTL of commit 679a307, and the derivative partition's new routed layout (the one with its own macro placement, final DEF sha256 ``3caa0d5e``) was copied with the macro views into a scratch build folder, where the ECO stage ran with ``LEAF=2048``. The project's RTL and its build folder were not changed. That layout was later built again with BUFx4f in place of BUFx12f on the memories' clock pins (the layout that ft2k-02 signed off), which moves no spare and changes no net of this patch; the rehearsal was not repeated on it.
+This is a rehearsal on a copy. Nothing of it ships. The RTL change was made in a scratch copy of the RTL of commit 679a307, and the derivative partition's new routed layout (the one with its own macro placement, final DEF sha256 ``3caa0d5e``) was copied with the macro views into a scratch build folder, where the ECO stage ran with ``LEAF=2048``. The project's RTL and its build folder were not changed. That layout was later built again with BUFx4f in place of BUFx12f on the memories' clock pins (the layout that ft2k-02 signed off). The rehearsal was not repeated on that layout, and its patch was not checked against it.
 
 The change inverts the level-3 correction term in the next state of one register of the derivative partition (``rtl/field_tree.sv``, stage E10)::
 
