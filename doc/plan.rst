@@ -141,16 +141,16 @@ Clock tree
 
 The partition builds its own tree. The top's tree drives the top's flops and the four partition clock pins, and it reads each partition's insertion delay from the partition's timing model. Registers on the two sides of a partition port must see the clock within the skew that sign-off checks at port registers.
 
-The memories' clock pins are taken off the clock net before the tree is built and are fed afterwards through a buffer of their own, so the tree builder does not give them a macro tree that runs ahead of the flops. In the partition that buffer is driven by the net that feeds the nearest leaf buffer (ft-05), so a memory is clocked a little after the flops beside it. At the top it is inserted on the nearest leaf net itself, so a rule memory is clocked one buffer after the flops, 41 to 62 ps after their mean at SS (top-so4). In rel-1.0 the top's worst setup path, from a partition's label output to a rule memory's address (+33.8 ps at SS), was timed with that delay, and it would lose much of it if the rule memories were fed as the partition's memories are.
+The memories' clock pins are taken off the clock net before the tree is built and are fed afterwards through a buffer of their own, so the tree builder does not give them a macro tree that runs ahead of the flops. In the partition that buffer is a BUFx12f driven by the leaf-feeding net whose driver stands nearest the memory's clock pin, so a memory is clocked a little after the flops (5.7 to 7.4 ps after their mean at SS, ft-10). The memories are the partition's latest clock pins, so the late clock-tree path of its timing view follows them. At the top the buffer is inserted on the nearest leaf net itself, so a rule memory is clocked one buffer after the flops, 46 to 61 ps after their mean at SS. In rel-1.0 the top's worst setup path, from a partition's label output to a rule memory's address (+33.8 ps at SS), was timed with that delay, and it would lose much of it if the rule memories were fed as the partition's memories are.
 
-The top's tree builder times each partition instance by the clock-tree path of its Liberty view and balances the top's flops against the pin's arrival plus that path. With the spare cells in place the partition's own tree came out two levels deeper (9 against 7) and about 20 ps later, and the top's register tree, three levels deeper, ended 10 to 16 ps later than the partitions' flops. Clocked that much ahead of the top, the partitions' outputs needed about 1,500 more hold buffers in the top's east strip, and the block's flops spread over 38.6 ps at SS, over the budget below. The top's clock hook therefore feeds each partition clock pin through one delay buffer after the tree is built. It measures the top flops' mean late arrival and each partition's late arrival plus the Liberty's late clock-tree path at the pin's slew, tries six drives and thresholds of buffer, and keeps the one that leaves the smallest gap. In the runs of release 1.1 the gaps were within 2 ps after the buffer.
+The top's tree builder times each partition instance by the clock-tree path of its Liberty view and balances the top's flops against the pin's arrival plus that path. That path is the partition's latest clock pin with the late derate, so the partitions' flops as a whole tend to come out ahead of the top's. The top's clock hook therefore feeds a partition clock pin through one delay buffer after the tree is built, where the partition's flops, at the pin's late arrival plus the partition's mean clock-tree path, are more than 10 ps ahead of the top flops' mean late arrival. It tries six drives and thresholds of buffer and keeps the one that leaves the smallest gap. The mean path lies midway between the latest flop and the earliest one brought to the late derate. The hook reads placement estimates, which put the 4,096 top's flops about 30 ps later than sign-off on its long trunk, so a smaller gap is left alone. The routed top's ECO then gives each partition clock pin's own leaf buffer its SLVT twin, which clocks the partitions about 5 ps earlier at SS and 1.5 ps at FF (Clock and power recovery).
 
-The figures below come from the project's clock-tree check (``clock_tree``), which reads the routed layout of each level with sign-off's extracted parasitics of the corner, one corner a session. The insertion delay of a clock pin is the mean of its early and late arrival of the rising edge with the 5% derates, as sign-off takes it, and the skew of a group is its largest less its smallest insertion delay. At the top, the arrival at a partition's flops is the top's insertion delay at the partition's clock pin plus the partition's own insertion delay at the same corner. The flops' skew agrees with sign-off's own clock skew figure of each level (14.0 ps in ft-09 and 30.0 ps in top-so4, at SS).
+The figures below come from the project's clock-tree check (``clock_tree``), which reads the routed layout of each level with sign-off's extracted parasitics of the corner, one corner a session. The insertion delay of a clock pin is the mean of its early and late arrival of the rising edge with the 5% derates, as sign-off takes it, and the skew of a group is its largest less its smallest insertion delay. At the top, the arrival at a partition's flops is the top's insertion delay at the partition's clock pin plus the partition's own insertion delay at the same corner. The flops' skew agrees with sign-off's own clock skew figure of each level (14.0 ps in ft-09 and 30.0 ps in top-so4, at SS, release 1.2).
 
 The budgets are these:
 
 * The flops on one clock at one level lie within 30 ps of each other at SS and at FF. The tree builder aims at 20 ps (``-max_skew``), and the other 10 ps is left for routing and extraction. A group within 30 ps of itself keeps every flop well inside the 47 ps (5% of the period) that sign-off allows a register on a port path from the mean arrival, whichever flop faces the port.
-* Every flop on ``clk`` in the block, the top's and the partitions' together, lies within 35 ps of the others at SS and at FF. The partitions' flops can sit only as close to the top's as the delay buffer on their clock pins places them, which the clock hook chooses from placement estimates; in release 1.1 they came out about 7 ps ahead of the top's mean. The 5 ps over the levels' own budget allows for that, and every flop stays inside the 47 ps on either side of a partition port. Release 1.0 held the block to 30 ps, which its layouts met with 26.4 ps.
+* Every flop on ``clk`` in the block, the top's and the partitions' together, lies within 30 ps of the others at SS and at FF, in both builds. Release 1.1 and 1.2 allowed the 4,096 block 35 ps, since their partitions' flops came out about 7 ps ahead of the top's mean, and that block read 30.4 ps. Release 1.0 met 30 ps with 26.4 ps.
 * A memory's clock pin lies between the mean of its level's flops and 70 ps after it. A memory clocked ahead of the flops would need hold buffers on every input against the memories' 50 ps of hold. A later clock shortens the paths out of the memory, which had 80 ps of setup slack at SS at the top and about 500 ps in the partition (rel-1.0). The 70 ps bound is about one buffer driving a memory's clock pin at SS, the 54 to 64 ps that the rule memories follow their flops by, and a little more.
 * The clock gates and the skew of timed paths have no budget. Their figures are explained below.
 
@@ -164,124 +164,124 @@ The budgets are these:
      - Run
    * - partition flops, insertion delay
      -
-     - 230.6 to 244.6
-     - 134.5 to 147.5
-     - ft-09, top-so4
+     - 205.6 to 219.1
+     - 119.2 to 131.2
+     - ft-10, top-so5
    * - partition flops, skew
      - at most 30
-     - 14.0
-     - 12.9
-     - ft-09, top-so4
+     - 13.6
+     - 12.0
+     - ft-10, top-so5
    * - partition memories, insertion delay
      -
-     - 261.5 to 266.4
-     - 152.1 to 155.9
-     - ft-09, top-so4
+     - 215.7 to 217.4
+     - 128.4 to 132.0
+     - ft-10, top-so5
    * - partition memories, after the mean of the flops
      - 0 to 70
-     - 24.8 to 29.8
-     - 11.7 to 15.5
-     - ft-09, top-so4
+     - 5.7 to 7.4
+     - 4.1 to 7.7
+     - ft-10, top-so5
    * - partition clock gates, insertion delay
      -
-     - 109.1 to 112.0
-     - 67.0 to 69.9
-     - ft-09, top-so4
+     - 89.1 to 92.7
+     - 54.4 to 56.1
+     - ft-10, top-so5
    * - partition setup skew of timed paths
      -
-     - 168.1 (flop to clock gate)
-     - 108.3 (flop to clock gate)
-     - ft-09, top-so4
+     - 172.3 (flop to clock gate)
+     - 112.0 (flop to clock gate)
+     - ft-10, top-so5
    * - partition hold skew of timed paths
      -
-     - 108.8 (flop to clock gate)
-     - 59.8 (flop to clock gate)
-     - ft-09, top-so4
+     - 111.5 (flop to clock gate)
+     - 62.0 (flop to clock gate)
+     - ft-10, top-so5
    * - top flops on ``clk``, insertion delay
      -
-     - 439.5 to 469.4
-     - 263.8 to 283.1
-     - ft-09, top-so4
+     - 374.8 to 400.3
+     - 229.4 to 259.3
+     - ft-10, top-so5
    * - top flops on ``clk``, skew
      - at most 30
-     - 30.0
-     - 19.3
-     - ft-09, top-so4
+     - 25.5
+     - 29.9
+     - ft-10, top-so5
    * - top flops on ``ring_clk``, insertion delay
      -
-     - 389.0 to 409.7
-     - 228.6 to 246.5
-     - ft-09, top-so4
+     - 324.0 to 349.8
+     - 199.4 to 228.4
+     - ft-10, top-so5
    * - top flops on ``ring_clk``, skew
      - at most 30
-     - 20.8
-     - 17.9
-     - ft-09, top-so4
+     - 25.7
+     - 29.0
+     - ft-10, top-so5
    * - rule memories, insertion delay
      -
-     - 496.0 to 516.6
-     - 297.7 to 310.4
-     - ft-09, top-so4
+     - 430.4 to 444.6
+     - 266.4 to 273.4
+     - ft-10, top-so5
    * - rule memories, after the mean of the top's flops
      - 0 to 70
-     - 41.1 to 61.6
-     - 22.5 to 35.2
-     - ft-09, top-so4
+     - 46.3 to 60.5
+     - 26.9 to 33.9
+     - ft-10, top-so5
    * - top clock gates on ``clk``, insertion delay
      -
-     - 336.9 to 347.7
-     - 206.3 to 211.3
-     - ft-09, top-so4
+     - 230.3 to 272.5
+     - 148.6 to 173.6
+     - ft-10, top-so5
    * - top clock gates on ``ring_clk``, insertion delay
      -
-     - 306.7 to 309.1
-     - 189.6 to 190.5
-     - ft-09, top-so4
+     - 242.5 to 246.0
+     - 157.2 to 160.4
+     - ft-10, top-so5
    * - partition clock pins ``u_field_0`` to ``u_field_3``
      -
-     - 208.5 to 211.3
-     - 125.5 to 130.9
-     - ft-09, top-so4
+     - 173.9 to 182.2
+     - 110.6 to 113.2
+     - ft-10, top-so5
    * - partition flops at the top (pin and own insertion delay)
      -
-     - 439.0 to 455.9
-     - 260.0 to 278.4
-     - ft-09, top-so4
+     - 379.5 to 401.3
+     - 229.8 to 244.4
+     - ft-10, top-so5
    * - every flop of the block on ``clk``, skew
-     - at most 35
-     - 30.4
-     - 23.2
-     - ft-09, top-so4
+     - at most 30
+     - 26.5
+     - 29.9
+     - ft-10, top-so5
    * - top setup skew of timed paths on ``clk``
      -
-     - 326.5 (flop to partition pin)
-     - 205.8 (flop to partition pin)
-     - ft-09, top-so4
+     - 274.5 (flop to partition pin)
+     - 186.3 (flop to partition pin)
+     - ft-10, top-so5
    * - the same with the partition's internal latency
      -
-     - 193.0 (flop to clock gate)
-     - 121.5 (flop to clock gate)
-     - ft-09, top-so4
+     - 204.4 (flop to clock gate)
+     - 138.2 (flop to clock gate)
+     - ft-10, top-so5
    * - top hold skew of timed paths on ``clk``
      -
-     - -355.9 (partition pin to memory)
-     - -215.7 (partition pin to memory)
-     - ft-09, top-so4
+     - -305.3 (partition pin to memory)
+     - -189.8 (partition pin to memory)
+     - ft-10, top-so5
    * - the same with the partition's internal latency
      -
-     - -137.8 (partition pin to memory)
-     - -87.4 (partition pin to memory)
-     - ft-09, top-so4
+     - 142.9 (flop to clock gate)
+     - 86.6 (flop to clock gate)
+     - ft-10, top-so5
    * - top setup skew of timed paths on ``ring_clk``
      -
-     - 148.8 (flop to clock gate)
-     - 95.1 (flop to clock gate)
-     - ft-09, top-so4
+     - 144.3 (flop to clock gate)
+     - 100.3 (flop to clock gate)
+     - ft-10, top-so5
    * - top hold skew of timed paths on ``ring_clk``
      -
-     - 71.1 (flop to clock gate)
-     - -41.7 (flop to flop)
-     - ft-09, top-so4
+     - 62.0 (flop to clock gate)
+     - -49.2 (flop to flop)
+     - ft-10, top-so5
 
 The check prints the table for a new run with ``make clock_tree CLOCK_RUN=NAME``, in ``build/own/clock/table.rst``, and fails when a figure is over its budget or cannot be read.
 
@@ -289,7 +289,7 @@ The skew of timed paths is what the timer reports for the pair of clock pins, jo
 
 An earlier version of the check read 205 to 280 ps at SS in the partition (a spread of 74 ps) and a setup skew of 180 ps. It estimated placement parasitics on the routed layout, which put the late end 13 to 20 ps later than the extracted parasitics do. It took its spread over every clock pin, from the early arrival at a flop of a level-1 word to the late arrival of the falling edge at a level-3 memory, so the spread held the derates and the memories' later clock besides the flops' skew. Its setup skew was the flop and clock gate pair above. The tree was not at fault.
 
-The derivative partition is checked in the same way. On the smaller die its tree has 256 cells against 378, and its flops are clocked about 38 ps earlier at SS than the 4,096 partition's. The derivative block's flops on ``clk`` are held to 30 ps, the budget that release 1.0 met. The clock check takes that bound from ``CLOCK_BLOCK_SKEW_BUDGET``, which defaults to the 4,096 block's 35 ps, and with it at 30 the routed top of release 1.1 fails at 30.4 ps.
+The derivative partition is checked in the same way. On the smaller die its tree has 256 cells against 378, and its flops are clocked about 38 ps earlier at SS than the 4,096 partition's. The derivative block's flops on ``clk`` are held to 30 ps, as the 4,096 block's are. The clock check prints the bound it ran with, and the routed top of release 1.1 fails it at 30.4 ps.
 
 .. list-table:: Clock arrival of the derivative partition (ps)
    :header-rows: 1
@@ -391,56 +391,245 @@ The derivative top is checked with the derivative partition's own figures at its
      - 22.1
      - ft2k-01, top2k-02
 
-With spare cells in place the 4,096 top's tree came out three levels deeper than in release 1.0 (17 against 14 in the tree builder's report), with 1,235 more hold buffers and setup at SS down from +33.8 to +27.2 ps (top-so4). The cause is the partition's timing view, through the way the tree builder balances the partitions. The trials below build the 4,096 top's tree again on saved placements and change one input at a time (top2k-01). The latencies are the builder's own estimates at SS, and the lower figure of each is a partition clock pin.
+Clock and power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: The 4,096 top's tree on saved placements (top2k-01)
+Release 1.1 put spare cells into both levels, placed after global placement and legalized ahead of the tree. The partition's tree then came out two levels deeper (9 against 7), and the late clock-tree path of its timing view grew by about 34 ps at the pin's slew (233.5 to 267.0 ps at 20 ps). The top's tree builder balances each partition pin by that path and padded the top's register tree to match, and on top-so4's placement the registers alone needed 14 levels against 12. The 4,096 top grew from 14 to 17 levels, its flops sat 440 to 470 ps after the clock port at SS, hold repair took 8,044 buffers, setup at the top fell from +33.8 to +27.2 ps, the block's flops spread over 30.4 ps and the block drew 109.6 mW at the peak workload against release 1.0's 108.07 mW. Release 1.3 recovers these at their causes in both builds. The figures before are those of release 1.2's layouts (rec-00), measured by the same scripts as the figures after (``make recovery_figures``).
+
+The partition's tree. The partition's latest registers sit behind its nine clock gates, which stand near the clock port on the west edge and fan out over the whole die, so the way from the port to the gates sets the tree's depth, and the builder pads every other branch to it. Whether the builder put a root buffer at the port, one stage more for the whole tree, changed with small shifts of the placement: the spare cells alone took the tree from 7 to 9 levels, and taking them out of the same placement gave 8. The spare cells are now placed once the tree is built, with every other cell held, and a BUFx16f stands at the clock port before the tree is built, which makes the root stage the same in every layout (7 levels on release 1.0's placement, on this one and on the derivative's, where the same settings without it gave 6 to 9). The trunk to the gates may use BUFx16f at up to 100 um. The memories are the partition's latest clock pins, and the view's late path follows them, so each memory's clock buffer is a BUFx12f on the tapped net whose driver stands nearest its pin. Spare flops, whose clocks are tied, are never tree sinks. The view's clock-tree path now lies under release 1.0's at every entry, early and late, rise and fall, at SS and at FF (``make tree_path``, which fails on any entry over):
+
+.. list-table:: Clock-tree path of the partition's timing view, release 1.0 / release 1.2 / ft-10 (ps)
    :header-rows: 1
 
-   * - Placement
-     - Partition view
-     - Partition clock pins
-     - Levels
-     - Latency (ps)
-   * - release 1.0 flow, rebuilt
-     - release 1.0
-     - on the tree
-     - 14
-     - 203 to 435
-   * - release 1.0 flow, rebuilt
-     - none
-     - off the tree
-     - 12
-     - 415 to 422
-   * - release 1.0 flow on the newer view, no spare cells
-     - release 1.1
-     - on the tree
+   * - Corner, path
+     - 0 ps
+     - 5 ps
+     - 10 ps
+     - 20 ps
+     - 40 ps
+     - 80 ps
+     - 160 ps
+     - at the pin's limit
+   * - SS, early rise
+     - 186.5 / 215.4 / 181.0
+     - 187.9 / 216.8 / 182.4
+     - 189.5 / 218.2 / 183.9
+     - 192.2 / 221.3 / 186.7
+     - 196.8 / 226.4 / 191.3
+     - 203.2 / 233.1 / 197.7
+     - 211.8 / 241.8 / 206.4
+     - 222.2 / 252.0 / 216.8
+   * - SS, early fall
+     - 190.6 / 219.6 / 187.5
+     - 192.1 / 221.0 / 189.0
+     - 193.7 / 222.4 / 190.6
+     - 196.7 / 225.6 / 193.6
+     - 202.3 / 231.6 / 199.2
+     - 210.8 / 240.3 / 207.6
+     - 222.9 / 252.5 / 219.7
+     - 239.9 / 269.3 / 236.7
+   * - SS, late rise
+     - 227.8 / 261.1 / 210.0
+     - 229.2 / 262.6 / 211.4
+     - 230.7 / 264.0 / 213.0
+     - 233.5 / 267.0 / 215.7
+     - 238.1 / 272.1 / 220.2
+     - 244.5 / 278.8 / 226.6
+     - 253.3 / 287.5 / 235.2
+     - 264.2 / 297.8 / 245.6
+   * - SS, late fall
+     - 237.6 / 271.2 / 219.5
+     - 239.1 / 272.6 / 221.0
+     - 240.7 / 274.0 / 222.6
+     - 243.7 / 277.2 / 225.7
+     - 249.2 / 283.1 / 231.1
+     - 257.8 / 291.9 / 239.5
+     - 270.1 / 304.1 / 251.5
+     - 287.5 / 320.9 / 268.5
+   * - FF, early rise
+     - 110.9 / 126.6 / 108.4
+     - 112.1 / 127.8 / 109.6
+     - 113.1 / 129.1 / 110.6
+     - 114.7 / 131.1 / 112.2
+     - 117.1 / 133.8 / 114.6
+     - 120.5 / 137.3 / 117.9
+     - 124.3 / 141.3 / 121.7
+     - 127.8 / 144.8 / 125.3
+   * - FF, early fall
+     - 112.0 / 127.8 / 109.6
+     - 113.3 / 129.2 / 111.0
+     - 114.7 / 130.6 / 112.3
+     - 117.0 / 133.3 / 114.6
+     - 120.8 / 137.4 / 118.3
+     - 126.8 / 143.5 / 124.2
+     - 136.0 / 152.9 / 133.4
+     - 149.8 / 166.6 / 147.3
+   * - FF, late rise
+     - 133.2 / 151.7 / 126.0
+     - 134.4 / 152.9 / 127.2
+     - 135.4 / 154.2 / 128.2
+     - 137.0 / 156.2 / 129.7
+     - 139.4 / 158.9 / 132.1
+     - 142.8 / 162.4 / 135.3
+     - 146.7 / 166.4 / 139.1
+     - 150.4 / 170.0 / 142.7
+   * - FF, late fall
+     - 135.9 / 154.4 / 130.1
+     - 137.3 / 155.8 / 131.5
+     - 138.6 / 157.2 / 132.8
+     - 140.9 / 159.9 / 135.1
+     - 144.7 / 164.0 / 138.8
+     - 150.7 / 170.1 / 144.6
+     - 160.1 / 179.5 / 153.8
+     - 174.1 / 193.3 / 167.8
+
+The top's tree. The top's latest registers sit behind the east strip's clock gates, 340 um of die from the clock port, and the builder pads the rest to them. In BUFx12f at no more than 80 um the trunk took ten to twelve stages and wandered along the channel between the partitions, and the registers alone needed 12 to 16 levels from one placement to the next (rec-01). The trunk is now built of BUFx16f at up to 150 um and takes three stages. On the placement of top-so5 the registers alone need 8 levels (343 to 358 ps by the builder's estimate at SS), and the whole tree, partitions on it, 12 (release 1.0 14, release 1.2 17). Each partition's delay buffer is set by the mean of its flops, as the derivative's was, and only where the hook's estimate puts them more than 10 ps ahead; none was needed in the 4,096 top. The routed top's ECO gives each partition clock pin's own leaf buffer its SLVT twin, since by sign-off's parasitics the partitions' flops landed 6 to 16 ps after the top's at SS and took the block to 31.7 ps. These four cells are the only threshold changes of the recovery, and they are made for the clock's arrival, not for leakage.
+
+Hold repair. The repair before routing works on estimates, and sign-off read its worst hold, scan hops between two leaves, at the repair's own margin. The top repairs hold to 13 ps after the tree and at global route, and the routed layout's ECO takes the endpoints still under 15 ps on the extracted wires (12 ps over a 10 ps repair in the derivative). The key and payload inputs, the largest class, came down with the shallower tree and with no partition delay buffer: the payload inputs took 2,649 buffers against 3,833. Before the routed ECO the payload stages' class fell from 819 to none and the scan shift class from 414 to 282; the ECO's 1,005 buffers, on the endpoints that flat timing and sign-off read closest, went back mostly to scan hops (661) and to the payload stage-2 column (311). The other register paths, almost all of them into the rule memories, which are clocked one buffer after the flops for the setup of the partition-to-memory paths, fell from 2,066 to 1,579. Two attempts were not kept. Taking the -20 ps of the flow's constraints off the key and payload inputs left their repair to global route, whose estimates read those inputs 40 to 60 ps short, and the top took 7,946 buffers before routing. Leaving hold to global route alone took 8,227. The flow's constraints are unchanged.
+
+Power. The block's power at the peak workload is that of sign-off's power check, with the bench's workload activity, split by ``scripts/power_breakdown.py``. The memories' 69.6 mW are fixed by the per-instance figures, so the recovery comes from the top's clock network, hold buffers and repair buffers. No cell's threshold is changed for leakage: the block's leakage at TT is under 0.2 mW, and a slower threshold would spend setup that a metal-only fix cannot buy back.
+
+.. list-table:: Targets of the recovery, 4,096 build
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.0
+     - Release 1.2
+     - Release 1.3
+   * - partition tree levels
+     - at most 7
+     - 7
+     - 9
+     - 7 (ft-10)
+   * - partition view's clock-tree path
+     - no entry over release 1.0's
+     -
+     - 28.8 to 34.3 ps over at SS, 15.7 to 19.7 ps over at FF
+     - 3.1 to 18.9 ps under at SS, 2.4 to 7.7 ps under at FF
+   * - top tree levels, whole tree / registers alone
+     - at most 14 / 12
+     - 14 / 12
+     - 17 / 14
+     - 12 / 8 (top-so5)
+   * - every flop of the block on ``clk``, SS / FF
+     - within 30 ps
+     - 26.4 ps at SS
+     - 30.4 / 23.2 ps
+     - 26.5 / 29.9 ps
+   * - top hold buffers
+     - at most 6,809
+     - 6,809
+     - 8,044
+     - 6,307
+   * - setup at SS, partition / top / flat
+     - top +33.8 ps, flat +34.7 ps, none under release 1.2
+     - +41.5 / +33.8 / +34.7 ps
+     - +52.6 / +27.2 / +32.5 ps
+     - +78.6 / +59.9 / +64.1 ps
+   * - hold at FF, partition / top / flat
+     - none under release 1.2
+     - +14.5 / +10.0 / +10.0 ps
+     - +14.7 / +11.4 / +11.4 ps
+     - +17.4 / +16.9 / +16.9 ps
+   * - block power at the peak workload
+     - at most 108.07 mW
+     - 108.07 mW
+     - 109.60 mW
+     - 107.48 mW
+   * - worst drop at a partition instance, 1.25 times the peak
+     - at most 21.0 mV
+     - 8.70 mV
+     - 8.95 mV
+     - 8.62 mV
+
+.. list-table:: Power of the 4,096 block by part at the peak workload (mW, TT)
+   :header-rows: 1
+
+   * - Part
+     - top-so4 (release 1.2)
+     - top-so5
+   * - top clock network
+     - 3.11
+     - 2.72
+   * - top registers
+     - 5.61
+     - 5.60
+   * - top hold buffers
+     - 2.72
+     - 1.47
+   * - top repair buffers
+     - 8.31
+     - 7.93
+   * - top port buffers
+     - 0.70
+     - 0.58
+   * - top other logic
+     - 0.22
+     - 0.24
+   * - rule memories
+     - 19.21
+     - 19.21
+   * - four partitions (each: clock network 1.67, registers 3.07, memories 12.60 mW in both)
+     - 69.66
+     - 69.65
+   * - top leakage, every instance
+     - 0.07
+     - 0.08
+   * - block
+     - 109.60
+     - 107.48
+
+.. list-table:: Hold buffers by the class of their endpoint, 4,096 build
+   :header-rows: 1
+
+   * - Class
+     - partition, ft-09
+     - partition, ft-10
+     - top, top-so4
+     - top, top-so5
+   * - key and payload inputs
+     - 938
+     - 962
+     - 4,438
+     - 3,048
+   * - other input ports
+     - 0
+     - 0
+     - 138
+     - 196
+   * - payload stages
+     -
+     -
+     - 819
+     - 311
+   * - partition outputs into the top
+     -
+     -
+     - 33
+     - 69
+   * - scan shift
+     - 2,293
+     - 2,548
+     - 414
+     - 943
+   * - other register paths
+     - 85
+     - 51
+     - 2,066
+     - 1,579
+   * - more than one class
      - 18
-     - 263 to 537
-   * - release 1.0 flow on the newer view, no spare cells
-     - none
-     - off the tree
      - 12
-     - 411 to 422
-   * - top-so4
-     - release 1.1
-     - on the tree
-     - 17
-     - 207 to 481
-   * - top-so4, the top's spare cells removed
-     - release 1.1
-     - on the tree
-     - 18
-     - 254 to 532
+     - 136
+     - 161
+   * - all
+     - 3,334
+     - 3,573
+     - 8,044
+     - 6,307
 
-The builder hangs the partition clock pins on its macro tree and balances each one by the clock-tree path of the partition's Liberty view, which is the path to the partition's latest flop with the late derate. Every register branch is then padded with delay buffers until it ends no earlier than a partition pin's arrival plus that path. On either placement of the release 1.0 flow the top's registers alone need 12 levels. The release 1.0 view, with a path of 228 to 264 ps, adds two levels and 13 ps to them. The view of the partition with spare cells, whose own tree is two levels deeper, has a path of 261 to 298 ps and adds six levels and 115 ps. With the release 1.0 flow, that view alone raised the hold buffers of the tree's repair from 5,475 to 6,735. The top's own spare cells are not the cause. A top without them comes out 18 levels deep on the newer view, and removing them from top-so4's placement before the tree leaves it as deep.
-
-Balancing on the latest flop also leaves the partition's flops as a whole 15 to 27 ps ahead of the top's by their mean. Release 1.1's delay buffers measure the gap by the same latest-flop path, so they closed only part of it and left the partitions about 7 ps ahead, which took the block's skew to 30.4 ps.
-
-The derivative's partition view has a path of 219 to 257 ps, below release 1.0's, and the builder adds one level to the derivative top's own 12 (13 levels, top2k-02). The derivative's clock hook keeps the partitions on the builder's tree and sets each delay buffer by the mean of the partition's flops, which it takes midway between the latest flop and the earliest one brought to the late derate, about 11 ps short of the latest-flop path at SS. The gaps after the tree, 15.5 to 21.6 ps by the mean, came to within 1.5 ps by the hook's estimate, and sign-off's parasitics put the partitions' flops 2 to 8 ps after the top's. On the flow's own parasitics the block's skew fell from 28.6 ps with release 1.1's hook (top2k-01) to 26.0 ps, and sign-off's parasitics give the 27.5 ps above, for 206 more hold buffers (6,362 against 6,156).
-
-Two other ways were tried and not taken. Hanging the partitions on the finished register tree, off the builder's macro tree, removes the padding (12 levels on the derivative), but the nets that arrive early enough lie at the tree's third level, 117 to 207 um from the partition pins. The partitions then share little of the tree with the top's flops beside their pins, and the tree's hold repair on the derivative grew from 4,352 to 6,411 buffers. A run-time copy of the partition's view with the flops' mean as its clock-tree path took the rebuilt top of the newer view from 18 to 16 levels, but top-so4's placement from 17 to 19, so the builder's response to it cannot be relied on.
-
-The same cause lies in the 4,096 top. Its delay buffers set by the mean (a trial on top-so4's placement, top2k-01) bring the partitions within 3.4 ps of the top's flops, which can take the block's skew down to the top's own 30.0 ps at best. Global routing's hold repair then adds 3,152 buffers against 2,637, so the 1,235 hold buffers and the deeper tree would stay.
+@@DERIVATIVE@@
 
 Resets
 ------
@@ -680,13 +869,13 @@ Each macro has its pins on its west edge in R0 and blocks M1 to M4.
      - bank 0 in R180, bank 1 in MX
      - ft-03, ft-05
    * - derivative level 2
-     - as above, 4 um west of the level-3 pair
+     - 4 um west of the level-3 pair, its south edge 17.28 um above the pair's
      - R0
-     - ft2k-01
+     - ft2k-02
    * - derivative level 3, bank 0
-     - one pair facing a 10 um channel, 2 um from the core's east edge
+     - one pair facing a 12 um channel, 2 um from the core's east edge, 8.64 um below the core's middle
      - low half in R180, high half in MX
-     - ft2k-01
+     - ft2k-02
    * - rule macros 0 and 1 (way 0)
      - east strip, 5 um from its west edge, stacked about the die's middle with 2 um between them
      - MY
@@ -696,7 +885,7 @@ Each macro has its pins on its west edge in R0 and blocks M1 to M4.
      - R0
      - top-05d, top-12
 
-The level-3 row is centred in height (y = 28.104 to 112.104 um), which leaves bands of 27.6 um south and 29.4 um north of it for the horizontal routes. R180 and MX flip both pairs about x, so the address pins sit at the south ends of the channels, the side nearer the level-2 read logic. The level-2 read word is corrected and compared on the side where it leaves the macro, so only the level-3 address has to pass the macro. Each level-3 pair holds the same bit slice of both banks, so the bank select sits in the channel between them.
+The level-3 row is centred in height (y = 28.104 to 112.104 um), which leaves bands of 27.6 um south and 29.4 um north of it for the horizontal routes. The derivative's core is 22 um shorter, and centred there its pair left 18.0 um north of it for the read, correction and compare logic of all 233 bits, whose read data of both slices leave the one channel's north end, and its level-2 memory 16.7 um south of it. Global routing overflowed there by 1,104 tracks (ft2k-01). The derivative's pair therefore stands 8.64 um below the middle and its level-2 memory 8.64 um higher, which gives bands of 26.7 um and 25.4 um, and its channel is 12 um wide. The overflow fell to 29 tracks and detailed routing cleared at its sixth pass (ft2k-02). R180 and MX flip both pairs about x, so the address pins sit at the south ends of the channels, the side nearer the level-2 read logic. The level-2 read word is corrected and compared on the side where it leaves the macro, so only the level-3 address has to pass the macro. Each level-3 pair holds the same bit slice of both banks, so the bank select sits in the channel between them.
 
 In the partition M5 runs north to south only, and horizontal routes pass the 84 um macro row in the bands above and below it. With the row on the south edge and the level-2 macro above it, 612 nets had to cross an edge of 326 tracks, and global routing failed (ft-02). Every arrangement that placed the level-2 macro against the north or west edge, or in the north-west corner, overflowed as well (ft-03).
 
@@ -1069,7 +1258,7 @@ A cluster is three rows high and 1.51 um wide. The gates are LVT, which most of 
 
 The count is set at about 2% of each level's placed logic cells. A metal fix of a logic bug seldom needs more than a few gates, so 2% covers several independent fixes in any part of a level, at a cost of under 0.3% of the core's area. The spread sets the other bound: every point of a standard-cell row must lie within about 20 um of a cluster's centre, so that a spare's wires stay short beside the logic that it joins. In the partition, 25 clusters reach every row area within 19 um, and 11 more raise the count to 2%. The derivative partition needs 23 for its reach and takes 9 more. The top's strips and channels are long and narrow, and 67 clusters are needed to reach every row area there, which comes to 2.0% of its logic. The derivative top's shorter strips are reached by 58, and it takes 64.
 
-The clusters are planned from the floorplan (``scripts/spare_cells.py plan``). The row area is sampled every 2 um along every row, outside the payload columns' regions. Cluster sites are the places where a whole cluster fits on rows with 0.2 um to spare. Sites that reach every sample within 18.5 um are chosen first, greedily by the samples that each reaches, and a site that the others make redundant within 19 um is dropped again. Further sites go where they are farthest from any cluster, up to the level's count. The cells are created after global placement, with every input tied to the cluster's own tie-low cell and every output left open (``scripts/spare_place.tcl``). Detailed placement legalizes them, and they are then set FIRM (``scripts/spare_lock.tcl``).
+The clusters are planned from the floorplan (``scripts/spare_cells.py plan``). The row area is sampled every 2 um along every row, outside the payload columns' regions. Cluster sites are the places where a whole cluster fits on rows with 0.2 um to spare. Sites that reach every sample within 18.5 um are chosen first, greedily by the samples that each reaches, and a site that the others make redundant within 19 um is dropped again. Further sites go where they are farthest from any cluster, up to the level's count. The cells are created once the clock tree is built, with every input tied to the cluster's own tie-low cell and every output left open (``scripts/spare_place.tcl``). Every other cell is held while detailed placement puts them on the free sites nearest their planned places, and they are then set FIRM. In release 1.1 they were created after global placement, ahead of the tree, and the partition's tree came out two levels deeper (Clock and power recovery).
 
 The flow keeps later steps away from the spares in two ways. The FIRM status holds every spare in place through the detailed placements of the clock tree, timing repair and routing. The gates and tie cells are also dont_touch, which repair, resizing and buffering leave alone. The spare flops cannot be dont_touch, because the tree builder stops on a dont_touch flop. Their clock, data, scan input and scan enable are tied low, so they sit on no timing path, are no sink of the clock tree, and give repair nothing to work on. The project's spare check confirms this on the routed layout of each level (``make own_spares``): every planned spare is present with its master, location and orientation as detailed placement left them, every input is on its own cluster's tie-low net and every output is open, and no sampled row point lies over 20 um from a cluster's centre. The spare lists (cell, kind, location, cluster) go into the hand-off package.
 

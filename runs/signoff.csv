@@ -1,20 +1,20 @@
 name,figure,value
 classifier,bench_latency_cycles,17
 classifier,bench_lookups_per_cycle,1
-classifier,cell_area_um2,4793.71
+classifier,cell_area_um2,4620.85
 classifier,core_area_um2,126633
 classifier,die_area_um2,126633
 classifier,excepted_endpoints,4706
 classifier,exceptions,27
-classifier,hold_slack_ns,0.011437
+classifier,hold_slack_ns,0.016912
 classifier,lookup_rate_gps,1.06045
 classifier,max_delays_ns,0.943
 classifier,period_ns,0.943
-classifier,power_mw,109.605
-classifier,setup_slack_ns,0.027223
+classifier,power_mw,107.485
+classifier,setup_slack_ns,0.059865
 classifier,synth_cells,16914
 classifier,timed_endpoints,36152
-classifier,wire_length_um,805278
+classifier,wire_length_um,775163
 classifier_2k,bench_latency_cycles,17
 classifier_2k,bench_lookups_per_cycle,1
 classifier_2k,cell_area_um2,4770.23
@@ -47,15 +47,15 @@ field_tree,timed_endpoints,29302
 field_tree,wire_length_um,190836
 field_tree_2k,bench_latency_cycles,17
 field_tree_2k,bench_lookups_per_cycle,1
-field_tree_2k,cell_area_um2,3103.03
+field_tree_2k,cell_area_um2,3095.61
 field_tree_2k,core_area_um2,14113.4
 field_tree_2k,die_area_um2,14371.2
 field_tree_2k,excepted_endpoints,0
 field_tree_2k,exceptions,5
-field_tree_2k,hold_slack_ns,0.019224
+field_tree_2k,hold_slack_ns,0.017845
 field_tree_2k,period_ns,0.943
-field_tree_2k,power_mw,11.7388
-field_tree_2k,setup_slack_ns,0.072215
+field_tree_2k,power_mw,11.722
+field_tree_2k,setup_slack_ns,0.076171
 field_tree_2k,synth_cells,12664
 field_tree_2k,timed_endpoints,27475
-field_tree_2k,wire_length_um,150594
+field_tree_2k,wire_length_um,150539
