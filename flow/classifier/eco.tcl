@@ -257,12 +257,12 @@ if {[llength $removed] > 0} {
 }
 
 # partition clock drivers
-# Each partition clock pin has a leaf buffer of its own. By sign-off's parasitics the partitions' flops landed 6
-# to 16 ps after the top's at SS, where the clock hook's placement estimates saw them at or ahead of the top's,
-# and the block's flops spread over 31.7 ps (first sign-off of release 1.3). The SLVT twin of each such driver,
-# of the same footprint and pins, clocks the partitions about 5 ps earlier at SS and 1.5 ps at FF, and needs no
-# new routing.
-foreach inst [$block getInsts] {
+# Each partition clock pin has a leaf buffer of its own. By sign-off's parasitics the 4,096 partitions' flops
+# landed 6 to 16 ps after the top's at SS, where the clock hook's placement estimates saw them at or ahead of the
+# top's, and the block's flops spread over 31.7 ps (first sign-off of release 1.3). The SLVT twin of each such
+# driver, of the same footprint and pins, clocks the partitions about 5 ps earlier at SS and 1.5 ps at FF, and
+# needs no new routing. A level whose partitions already land ahead of its flops sets ECO_PARTITION_CLOCK_KEEP.
+foreach inst [expr {[info exists ::env(ECO_PARTITION_CLOCK_KEEP)] ? {} : [$block getInsts]}] {
   if {[[$inst getMaster] getName] ne "field_tree"} {
     continue
   }

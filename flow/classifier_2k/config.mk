@@ -112,6 +112,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # and 6,531 at 10 ps, since most of the repaired ends miss by far more.
 export HOLD_SLACK_MARGIN = 7
 export ECO_HOLD_MARGIN = 12
+# With the SLVT drivers of the 4,096 top's ECO the derivative's partitions' flops landed 10 to 12 ps ahead of the
+# top's at SS and the block's flops spread over 29.1 ps, against release 1.2's 27.5 ps
+export ECO_PARTITION_CLOCK_KEEP = 1
 export SETUP_SLACK_MARGIN = 5
 
 # routing: signals up to M7, M8 and M9 carry power only
