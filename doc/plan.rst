@@ -483,9 +483,9 @@ The partition's tree. The partition's latest registers sit behind its nine clock
      - 160.1 / 179.5 / 153.8
      - 174.1 / 193.3 / 167.8
 
-The top's tree. The top's latest registers sit behind the east strip's clock gates, 340 um of die from the clock port, and the builder pads the rest to them. In BUFx12f at no more than 80 um the trunk took ten to twelve stages and wandered along the channel between the partitions, and the registers alone needed 12 to 16 levels from one placement to the next (rec-01). The trunk is now built of BUFx16f at up to 150 um and takes three stages. On the placement of top-so5 the registers alone need 8 levels (343 to 358 ps by the builder's estimate at SS), and the whole tree, partitions on it, 12 (release 1.0 14, release 1.2 17). Each partition's delay buffer is set by the mean of its flops, as the derivative's was, and only where the hook's estimate puts them more than 10 ps ahead; none was needed in the 4,096 top. The routed top's ECO gives each partition clock pin's own leaf buffer its SLVT twin, since by sign-off's parasitics the partitions' flops landed 6 to 16 ps after the top's at SS and took the block to 31.7 ps. These four cells are the only threshold changes of the recovery, and they are made for the clock's arrival, not for leakage.
+The top's tree. The top's latest registers sit behind the east strip's clock gates, 340 um of die from the clock port, and the builder pads the rest to them. In BUFx12f at no more than 80 um the trunk took ten to twelve stages and wandered along the channel between the partitions, and the registers alone needed 12 to 16 levels from one placement to the next (rec-01). The trunk is now built of BUFx16f at up to 150 um and takes three stages. On the placement of top-so5 the registers alone need 8 levels (343 to 358 ps by the builder's estimate at SS), and the whole tree, partitions on it, 12 (release 1.0 14, release 1.2 17). Each partition's delay buffer is set by the mean of its flops, as the derivative's was, and only where the hook's estimate puts them more than 10 ps ahead; none was needed in the 4,096 top. The routed top's ECO gives each partition clock pin's own leaf buffer its SLVT twin, since by sign-off's parasitics the partitions' flops landed 6 to 16 ps after the top's at SS and took the block to 31.7 ps. These four cells are the only threshold changes of the recovery, and they are made for the clock's arrival, not for leakage. The derivative's partitions land 5 to 7 ps ahead of its top's flops without them, and its ECO leaves those drivers as built (``ECO_PARTITION_CLOCK_KEEP``).
 
-Hold repair. The repair before routing works on estimates, and sign-off read its worst hold, scan hops between two leaves, at the repair's own margin. The top repairs hold to 13 ps after the tree and at global route, and the routed layout's ECO takes the endpoints still under 15 ps on the extracted wires (12 ps over a 10 ps repair in the derivative). The key and payload inputs, the largest class, came down with the shallower tree and with no partition delay buffer: the payload inputs took 2,649 buffers against 3,833. Before the routed ECO the payload stages' class fell from 819 to none and the scan shift class from 414 to 282; the ECO's 1,005 buffers, on the endpoints that flat timing and sign-off read closest, went back mostly to scan hops (661) and to the payload stage-2 column (311). The other register paths, almost all of them into the rule memories, which are clocked one buffer after the flops for the setup of the partition-to-memory paths, fell from 2,066 to 1,579. Two attempts were not kept. Taking the -20 ps of the flow's constraints off the key and payload inputs left their repair to global route, whose estimates read those inputs 40 to 60 ps short, and the top took 7,946 buffers before routing. Leaving hold to global route alone took 8,227. The flow's constraints are unchanged.
+Hold repair. The repair before routing works on estimates, and sign-off read its worst hold, scan hops between two leaves, at the repair's own margin. The top repairs hold to 13 ps after the tree and at global route, and the routed layout's ECO takes the endpoints still under 15 ps on the extracted wires (12 ps over a 7 ps repair in the derivative, whose count hardly moved between a first margin of 7 and of 10 ps). The key and payload inputs, the largest class, came down with the shallower tree and with no partition delay buffer: the payload inputs took 2,649 buffers against 3,833. Before the routed ECO the payload stages' class fell from 819 to none and the scan shift class from 414 to 282; the ECO's 1,005 buffers, on the endpoints that flat timing and sign-off read closest, went back mostly to scan hops (661) and to the payload stage-2 column (311). The other register paths, almost all of them into the rule memories, which are clocked one buffer after the flops for the setup of the partition-to-memory paths, fell from 2,066 to 1,579. Two attempts were not kept. Taking the -20 ps of the flow's constraints off the key and payload inputs left their repair to global route, whose estimates read those inputs 40 to 60 ps short, and the top took 7,946 buffers before routing. Leaving hold to global route alone took 8,227. The flow's constraints are unchanged.
 
 Power. The block's power at the peak workload is that of sign-off's power check, with the bench's workload activity, split by ``scripts/power_breakdown.py``. The memories' 69.6 mW are fixed by the per-instance figures, so the recovery comes from the top's clock network, hold buffers and repair buffers. No cell's threshold is changed for leakage: the block's leakage at TT is under 0.2 mW, and a slower threshold would spend setup that a metal-only fix cannot buy back.
 
