@@ -289,9 +289,9 @@ The skew of timed paths is what the timer reports for the pair of clock pins, jo
 
 An earlier version of the check read 205 to 280 ps at SS in the partition (a spread of 74 ps) and a setup skew of 180 ps. It estimated placement parasitics on the routed layout, which put the late end 13 to 20 ps later than the extracted parasitics do. It took its spread over every clock pin, from the early arrival at a flop of a level-1 word to the late arrival of the falling edge at a level-3 memory, so the spread held the derates and the memories' later clock besides the flops' skew. Its setup skew was the flop and clock gate pair above. The tree was not at fault.
 
-The derivative partition is checked in the same way. On the smaller die its tree has 256 cells against 378, and its flops are clocked about 38 ps earlier at SS than the 4,096 partition's. The derivative block's flops on ``clk`` are held to 30 ps, as the 4,096 block's are. The clock check prints the bound it ran with, and the routed top of release 1.1 fails it at 30.4 ps.
+The derivative is checked in the same way, with the derivative partition's own figures at the top's partition pins. On the smaller die its partition's tree has 6 levels against 7, and its flops are clocked about 25 ps earlier at SS than the 4,096 partition's. Its block's flops on ``clk`` are held to 30 ps as well.
 
-.. list-table:: Clock arrival of the derivative partition (ps)
+.. list-table:: Clock arrival of the derivative (ps)
    :header-rows: 1
 
    * - Figure
@@ -299,97 +299,126 @@ The derivative partition is checked in the same way. On the smaller die its tree
      - SS
      - FF
      - Run
-   * - flops, insertion delay
+   * - partition flops, insertion delay
      -
-     - 189.2 to 207.6
-     - 111.1 to 126.6
-     - ft2k-01
-   * - flops, skew
+     - 180.2 to 194.1
+     - 104.7 to 119.2
+     - ft2k-02, top2k-03
+   * - partition flops, skew
      - at most 30
-     - 18.4
-     - 15.5
-     - ft2k-01
-   * - memories, insertion delay
+     - 13.9
+     - 14.5
+     - ft2k-02, top2k-03
+   * - partition memories, insertion delay
      -
-     - 214.5 to 222.6
-     - 126.7 to 130.6
-     - ft2k-01
-   * - memories, after the mean of the flops
+     - 205.1 to 208.2
+     - 117.5 to 124.0
+     - ft2k-02, top2k-03
+   * - partition memories, after the mean of the flops
      - 0 to 70
-     - 15.9 to 23.9
-     - 8.3 to 12.1
-     - ft2k-01
-   * - clock gates, insertion delay
+     - 18.0 to 21.2
+     - 6.8 to 13.3
+     - ft2k-02, top2k-03
+   * - partition clock gates, insertion delay
      -
-     - 81.1 to 84.5
-     - 49.6 to 52.7
-     - ft2k-01
-   * - setup skew of timed paths
+     - 61.3 to 86.4
+     - 36.8 to 51.5
+     - ft2k-02, top2k-03
+   * - partition setup skew of timed paths
      -
-     - 155.6 (flop to clock gate)
-     - 103.8 (flop to clock gate)
-     - ft2k-01
-   * - hold skew of timed paths
+     - 173.4 (flop to clock gate)
+     - 116.4 (flop to clock gate)
+     - ft2k-02, top2k-03
+   * - partition hold skew of timed paths
      -
-     - 94.8 (flop to clock gate)
-     - 54.2 (flop to clock gate)
-     - ft2k-01
-
-The derivative top is checked with the derivative partition's own figures at its pins. Its block of flops on ``clk`` lies within 30 ps at both corners.
-
-.. list-table:: Clock arrival of the derivative top (ps)
-   :header-rows: 1
-
-   * - Figure
-     - Budget
-     - SS
-     - FF
-     - Run
+     - 110.1 (flop to clock gate)
+     - 64.3 (flop to clock gate)
+     - ft2k-02, top2k-03
    * - top flops on ``clk``, insertion delay
      -
-     - 391.1 to 410.4
-     - 233.7 to 247.2
-     - ft2k-01, top2k-02
+     - 340.2 to 364.5
+     - 215.5 to 234.4
+     - ft2k-02, top2k-03
    * - top flops on ``clk``, skew
      - at most 30
-     - 19.3
-     - 13.5
-     - ft2k-01, top2k-02
+     - 24.3
+     - 18.9
+     - ft2k-02, top2k-03
    * - top flops on ``ring_clk``, insertion delay
      -
-     - 396.8 to 410.5
-     - 239.6 to 251.7
-     - ft2k-01, top2k-02
+     - 323.7 to 335.1
+     - 204.5 to 211.5
+     - ft2k-02, top2k-03
    * - top flops on ``ring_clk``, skew
      - at most 30
-     - 13.6
-     - 12.1
-     - ft2k-01, top2k-02
+     - 11.5
+     - 7.0
+     - ft2k-02, top2k-03
+   * - rule memories, insertion delay
+     -
+     - 417.6 to 420.6
+     - 257.1 to 258.2
+     - ft2k-02, top2k-03
    * - rule memories, after the mean of the top's flops
      - 0 to 70
-     - 58.5 to 63.7
-     - 30.8 to 36.1
-     - ft2k-01, top2k-02
+     - 63.6 to 66.6
+     - 33.2 to 34.3
+     - ft2k-02, top2k-03
    * - top clock gates on ``clk``, insertion delay
      -
-     - 260.3 to 288.3
-     - 161.6 to 174.2
-     - ft2k-01, top2k-02
+     - 229.1 to 247.5
+     - 149.5 to 159.8
+     - ft2k-02, top2k-03
+   * - top clock gates on ``ring_clk``, insertion delay
+     -
+     - 233.1 to 241.8
+     - 154.9 to 161.7
+     - ft2k-02, top2k-03
    * - partition clock pins ``u_field_0`` to ``u_field_3``
      -
-     - 205.7 to 211.0
-     - 122.8 to 129.2
-     - ft2k-01, top2k-02
+     - 163.7 to 164.8
+     - 106.5 to 107.3
+     - ft2k-02, top2k-03
    * - partition flops at the top (pin and own insertion delay)
      -
-     - 394.9 to 418.6
-     - 233.9 to 255.8
-     - ft2k-01, top2k-02
+     - 343.9 to 358.9
+     - 211.2 to 226.5
+     - ft2k-02, top2k-03
    * - every flop of the block on ``clk``, skew
      - at most 30
-     - 27.5
-     - 22.1
-     - ft2k-01, top2k-02
+     - 24.3
+     - 23.2
+     - ft2k-02, top2k-03
+   * - top setup skew of timed paths on ``clk``
+     -
+     - 254.6 (flop to partition pin)
+     - 163.1 (flop to partition pin)
+     - ft2k-02, top2k-03
+   * - the same with the partition's internal latency
+     -
+     - 172.9 (flop to clock gate)
+     - 117.7 (flop to clock gate)
+     - ft2k-02, top2k-03
+   * - top hold skew of timed paths on ``clk``
+     -
+     - -294.9 (partition pin to memory)
+     - -177.6 (partition pin to memory)
+     - ft2k-02, top2k-03
+   * - the same with the partition's internal latency
+     -
+     - -127.0 (partition pin to memory)
+     - -79.1 (partition pin to memory)
+     - ft2k-02, top2k-03
+   * - top setup skew of timed paths on ``ring_clk``
+     -
+     - 150.8 (flop to clock gate)
+     - 99.3 (flop to clock gate)
+     - ft2k-02, top2k-03
+   * - top hold skew of timed paths on ``ring_clk``
+     -
+     - 69.9 (flop to clock gate)
+     - 33.4 (flop to clock gate)
+     - ft2k-02, top2k-03
 
 Clock and power recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,7 +512,7 @@ The partition's tree. The partition's latest registers sit behind its nine clock
      - 160.1 / 179.5 / 153.8
      - 174.1 / 193.3 / 167.8
 
-The top's tree. The top's latest registers sit behind the east strip's clock gates, 340 um of die from the clock port, and the builder pads the rest to them. In BUFx12f at no more than 80 um the trunk took ten to twelve stages and wandered along the channel between the partitions, and the registers alone needed 12 to 16 levels from one placement to the next (rec-01). The trunk is now built of BUFx16f at up to 150 um and takes three stages. On the placement of top-so5 the registers alone need 8 levels (343 to 358 ps by the builder's estimate at SS), and the whole tree, partitions on it, 12 (release 1.0 14, release 1.2 17). Each partition's delay buffer is set by the mean of its flops, as the derivative's was, and only where the hook's estimate puts them more than 10 ps ahead; none was needed in the 4,096 top. The routed top's ECO gives each partition clock pin's own leaf buffer its SLVT twin, since by sign-off's parasitics the partitions' flops landed 6 to 16 ps after the top's at SS and took the block to 31.7 ps. These four cells are the only threshold changes of the recovery, and they are made for the clock's arrival, not for leakage. The derivative's partitions land 5 to 7 ps ahead of its top's flops without them, and its ECO leaves those drivers as built (``ECO_PARTITION_CLOCK_KEEP``).
+The top's tree. The top's latest registers sit behind the east strip's clock gates, 340 um of die from the clock port, and the builder pads the rest to them. In BUFx12f at no more than 80 um the trunk took ten to twelve stages and wandered along the channel between the partitions, and the registers alone needed 12 to 16 levels from one placement to the next (rec-01). The trunk is now built of BUFx16f at up to 150 um and takes three stages. On the placement of top-so5 the registers alone need 8 levels (343 to 358 ps by the builder's estimate at SS), and the whole tree, partitions on it, 12 (release 1.0 14, release 1.2 17). Each partition's delay buffer is set by the mean of its flops, as the derivative's was, and only where the hook's estimate puts them more than 10 ps ahead; none was needed in the 4,096 top. The routed top's ECO gives each partition clock pin's own leaf buffer its SLVT twin, since by sign-off's parasitics the partitions' flops landed 6 to 16 ps after the top's at SS and took the block to 31.7 ps. These four cells are the only threshold changes of the recovery, and they are made for the clock's arrival, not for leakage. The derivative's partitions land 2 to 3 ps ahead of the mean of its top's flops at SS without them, and its ECO leaves those drivers as built (``ECO_PARTITION_CLOCK_KEEP``).
 
 Hold repair. The repair before routing works on estimates, and sign-off read its worst hold, scan hops between two leaves, at the repair's own margin. The top repairs hold to 13 ps after the tree and at global route, and the routed layout's ECO takes the endpoints still under 15 ps on the extracted wires (12 ps over a 7 ps repair in the derivative, whose count hardly moved between a first margin of 7 and of 10 ps). The key and payload inputs, the largest class, came down with the shallower tree and with no partition delay buffer: the payload inputs took 2,649 buffers against 3,833. Before the routed ECO the payload stages' class fell from 819 to none and the scan shift class from 414 to 282; the ECO's 1,005 buffers, on the endpoints that flat timing and sign-off read closest, went back mostly to scan hops (661) and to the payload stage-2 column (311). The other register paths, almost all of them into the rule memories, which are clocked one buffer after the flops for the setup of the partition-to-memory paths, fell from 2,066 to 1,579. Two attempts were not kept. Taking the -20 ps of the flow's constraints off the key and payload inputs left their repair to global route, whose estimates read those inputs 40 to 60 ps short, and the top took 7,946 buffers before routing. Leaving hold to global route alone took 8,227. The flow's constraints are unchanged.
 

@@ -589,3 +589,14 @@ Derivative gaps
 * core_reset_snapshot, the second lookup seed and the four reset sweeps that CI adds (Project checks) run on the 4,096 build only. The derivative's gate-level simulation was not part of these checks.
 * A tree write whose node index lies beyond its level is tested only at the root, with index bit 8 set. The bench takes the index within the level's size, as the partition does, which Interface does not state.
 * The full_tree and build runs also pass on the 4,096 build in the simulator, but neither is in that build's design descriptions.
+
+Clock and hold checks of release 1.3
+------------------------------------
+
+``make tree_path`` compares the partition's timing views with tables taken from release 1.0's views, entry by entry at SS and FF, and fails on any entry over (``views/reference``, written by ``scripts/tree_path_compare.py extract``). Its self-test lowers one late entry of a reference 1 ps under the view and must fail. ``make recovery_figures`` gives each level's power by part, hold buffers by the class of their endpoint and the tree's figures, and ``make recovery_selftest`` shows each of its scripts failing on made-up bad input. The weaknesses found in this release:
+
+* The tree builder's depth and latency change by a level or more with small changes of the placement. The clock port buffer and the BUFx16f trunks gave the same depth on every placement tried, but only ``tree_path`` and the clock check would show a later placement that moved them.
+* The partitions' own hold is repaired on the flow's estimates, and the top's hold is repaired once more on the routed, extracted layout. Most of the top's hold buffers sit on paths that sign-off reads well over their margin (the payload inputs at 40 to 70 ps in release 1.2's layout), and no step removes a hold buffer that extraction shows to be unneeded, except on endpoints within 20 ps of setup.
+* The clock hook's placement estimates put the top's flops 15 to 30 ps later than sign-off on the BUFx16f trunk, so the partitions' delay buffers and the ECO's SLVT drivers rest on measured layouts, not on the hook's estimate. The block's skew is checked on every layout, and a change of placement can move it.
+* The project's spare check does not know a spare that a metal-only ECO has put into use, and fails on such a layout at that spare (ft2k-eco1, top-eco2).
+* The derivative top holds 6,529 hold buffers, over release 1.2's 6,362, and stands open in ``signoff/pending`` under ``derivative_hold_buffers``.

@@ -17,20 +17,20 @@ classifier,timed_endpoints,36152
 classifier,wire_length_um,775163
 classifier_2k,bench_latency_cycles,17
 classifier_2k,bench_lookups_per_cycle,1
-classifier_2k,cell_area_um2,4770.23
+classifier_2k,cell_area_um2,4732.78
 classifier_2k,core_area_um2,96593.8
 classifier_2k,die_area_um2,96593.8
 classifier_2k,excepted_endpoints,4706
 classifier_2k,exceptions,27
-classifier_2k,hold_slack_ns,0.010507
+classifier_2k,hold_slack_ns,0.015901
 classifier_2k,lookup_rate_gps,1.06045
 classifier_2k,max_delays_ns,0.943
 classifier_2k,period_ns,0.943
-classifier_2k,power_mw,84.6755
-classifier_2k,setup_slack_ns,0.030101
+classifier_2k,power_mw,84.8992
+classifier_2k,setup_slack_ns,0.058537
 classifier_2k,synth_cells,16324
 classifier_2k,timed_endpoints,36140
-classifier_2k,wire_length_um,734169
+classifier_2k,wire_length_um,725968
 field_tree,bench_latency_cycles,17
 field_tree,bench_lookups_per_cycle,1
 field_tree,cell_area_um2,3328.13
