@@ -3,7 +3,7 @@ Integration
 
 The classifier is handed over as one hardened block, ``classifier``, which contains four placed instances of the hardened partition ``field_tree``. The chip sees only the top's ports, outline and bumps. Its ports, registers and reset behaviour are specified in Interface, and its structure and budgets in Plan.
 
-This is release 1.2 of the block, at commit 81c3886. It holds two builds of the same RTL: the 4,096-interval build, unchanged from release 1.1, and the 2,048-interval derivative, whose levels are signed off as ``classifier_2k`` and ``field_tree_2k`` (Interface and Plan, sections Derivative at 2,048 leaf intervals). Both builds keep the module names ``classifier`` and ``field_tree``, their ports and their pin sides, so a chip takes the views of one build only. Their views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.2, whose hand-off packages' ``MANIFEST`` files name the same commit; the layouts are those that sign-off passed in runs ft-09 and top-so4 (4,096 build) and ft2k-01 and top2k-02 (derivative). Release 1.1 stays at commit 8056632 and release 1.0 at e813560. The release notes give the figures.
+This is release 1.3 of the block, at commit 95fc92b. It holds two builds of the same RTL, that of release 1.2: the 4,096-interval build and the 2,048-interval derivative, whose levels are signed off as ``classifier_2k`` and ``field_tree_2k`` (Interface and Plan, sections Derivative at 2,048 leaf intervals). Release 1.3 lays out both builds again with recovered clock trees and hold repair (Plan, section Clock and power recovery). The ports, pin sides, outlines and bumps are those of release 1.2, while the partitions' timing views changed: their clock-tree paths are shorter, which a top built on release 1.2's views must take again. Both builds keep the module names ``classifier`` and ``field_tree``, their ports and their pin sides, so a chip takes the views of one build only. Their views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.3, whose hand-off packages' ``MANIFEST`` files name the same commit; the layouts are those that sign-off passed in runs ft-10 and top-so5 (4,096 build) and ft2k-02 and top2k-03 (derivative). Release 1.2 stays at commit 81c3886, release 1.1 at 8056632 and release 1.0 at e813560. The release notes give the figures.
 
 The derivative's top is 379.782 x 254.340 um against 424.062 x 298.62 um, with 35 bumps on the same 50 um pattern from its lower-left corner, and its register map adds the build register at 0x018. Software that serves both builds reads ``ID`` and the build register, and masks ``BIST_DONE`` and ``BIST_FAIL`` with the present mask (0 at 0x018 means all 24 macros).
 
@@ -122,7 +122,7 @@ The block has one supply, VDD at 0.70 V, and ground VSS. Bump centres are at (25
 
 Each pad is a 16 um square on M9, centred on its bump and slotted into five vertical stripes of 2.0 um at a 3.5 um pitch, joined by bars along its top and bottom edges, because the deck allows no M9 shape wider than 2.0 um. The stripes meet the block's M8 straps under them through V8 arrays. The package's bump lands on the whole footprint and joins every stripe. ``bump_plan.txt`` gives the geometry, and ``bump_pads.csv`` every shape.
 
-The specification limits static IR drop to 3% of 0.70 V per rail at 1.25 times the peak workload's power, measured from the bumps to the cells of every partition instance. The share of each level is given in Plan, section IR budget, and ``instances.rpt`` gives the top's drop at each instance's pins, the partition's own drop and their sum (at most 8.70 mV, 1.24%, in top-ir-03). Drop in the package and in the chip ahead of the bumps is outside that limit. The block draws 108.1 mW at the peak workload at TT (top-so3), of which the SRAM macros draw 69.6 mW by the specification's per-instance figures.
+The specification limits static IR drop to 3% of 0.70 V per rail at 1.25 times the peak workload's power, measured from the bumps to the cells of every partition instance. The share of each level is given in Plan, section IR budget, and ``instances.rpt`` gives the top's drop at each instance's pins, the partition's own drop and their sum (at most 8.62 mV, 1.23%, in top-so5, and 8.13 mV in the derivative, top2k-03). Drop in the package and in the chip ahead of the bumps is outside that limit. The block draws 107.5 mW at the peak workload at TT (top-so5), and the derivative 84.9 mW (top2k-03), of which the SRAM macros draw 69.6 mW and 48.8 mW by the specification's per-instance figures.
 
 Memory BIST
 -----------

@@ -658,7 +658,59 @@ Power. The block's power at the peak workload is that of sign-off's power check,
      - 8,044
      - 6,307
 
-@@DERIVATIVE@@
+The derivative takes every change that lies in a hook or setting it shares with the 4,096 build, and its own settings follow it where they serve (the BUFx16f trunks at both levels, the hold repair's margins). Where the 4,096 build's choice hurt the derivative, the derivative keeps its own: its memories' clock buffers are BUFx4f, since BUFx12f clocked them up to 3.3 ps ahead of its flops' mean, and its partition clock drivers stay as built, since the SLVT twins put its partitions 10 to 12 ps ahead of its top's flops and its block at 29.1 ps. Two of its figures end worse than release 1.2 and stand open in ``signoff/pending``: the top's hold buffers and the block's power.
+
+.. list-table:: The derivative, release 1.2 and release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Release 1.2 (ft2k-01, top2k-02)
+     - Release 1.3 (ft2k-02, top2k-03)
+   * - partition tree levels
+     -
+     - 7
+     - 6
+   * - top tree levels
+     - at most 13
+     - 13
+     - 11
+   * - every flop of the block on ``clk``, SS / FF
+     - at most 27.5 ps
+     - 27.5 / 22.1 ps
+     - 24.3 / 23.2 ps
+   * - top hold buffers
+     - at most 6,362
+     - 6,362
+     - 6,529 (open)
+   * - top hold buffers by class: key and payload inputs, other inputs, partition outputs, scan shift, other register paths, shared
+     -
+     - 3,757, 300, 91, 319, 1,704, 191
+     - 3,931, 339, 58, 522, 1,502, 177
+   * - setup at SS, partition / top / flat
+     - at least +50.4 / +30.1 / +32.4 ps
+     - +50.4 / +30.1 / +32.4 ps
+     - +76.2 / +58.5 / +64.6 ps
+   * - hold at FF, partition / top / flat
+     - at least +13.3 / +10.5 / +10.6 ps
+     - +13.3 / +10.5 / +10.6 ps
+     - +17.8 / +15.9 / +15.9 ps
+   * - block power at the peak workload
+     - at most 84.7 mW
+     - 84.68 mW
+     - 84.90 mW (open)
+   * - top's power by part: clock network, registers, hold buffers, repair buffers, port buffers, other logic, leakage
+     -
+     - 2.61, 5.59, 1.70, 7.59, 0.91, 0.28, 0.07 mW
+     - 2.77, 5.57, 1.66, 7.57, 0.91, 0.26, 0.05 mW
+   * - each partition
+     -
+     - 11.68 mW
+     - 11.72 mW
+   * - worst drop at a partition instance, 1.25 times the peak
+     - at most 21.0 mV
+     - 8.62 mV
+     - 8.13 mV
 
 Resets
 ------
@@ -714,9 +766,9 @@ Partition outline
 
 .. image:: images/field_tree.png
    :width: 600
-   :alt: routed field partition of run ft-09, drawn up to M3
+   :alt: routed field partition of run ft-10, drawn up to M3
 
-The picture is the routed partition of run ft-09, drawn up to M3 by ``flow/field_tree/picture.py``. The five memories are outlined in orange and named by instance. The level-2 memory stands at the west, and the four level-3 memories form a row east of it with two channels of standard cells. The rows are the light area, where the wires are drawn in light tints of their layer colours, and the dark rims around the memories are their halos, which hold no rows. Power straps are drawn dim. The 36 spare-cell clusters (instances named ``spare_cNN_*``) are outlined in magenta and numbered.
+The picture is the routed partition of run ft-10 (rebuilt unchanged in rel-1.3), drawn up to M3 by ``flow/field_tree/picture.py``. The five memories are outlined in orange and named by instance. The level-2 memory stands at the west, and the four level-3 memories form a row east of it with two channels of standard cells. The rows are the light area, where the wires are drawn in light tints of their layer colours, and the dark rims around the memories are their halos, which hold no rows. Power straps are drawn dim. The 36 spare-cell clusters (instances named ``spare_cNN_*``) are outlined in magenta and numbered.
 
 The outline is sized from the routed area, not from synthesis area, because scan, the clock tree and repair add cells after synthesis. Utilization counts standard cells, taps and macros over the core area of the routed partition, with fill and decap left out. The target is 53%.
 
@@ -759,9 +811,9 @@ The derivative partition was sized from the routed 4,096 partition, whose standa
 
 .. image:: images/field_tree_2k.png
    :width: 600
-   :alt: routed derivative partition of run ft2k-01, drawn up to M3
+   :alt: routed derivative partition of run ft2k-02, drawn up to M3
 
-The derivative partition of run ft2k-01 (rebuilt unchanged in rel-1.2), drawn the same way: the level-2 memory near the middle, the bank-0 pair against the east edge with its pin channel between the two halves, and the 32 spare clusters.
+The derivative partition of run ft2k-02 (rebuilt unchanged in rel-1.3), drawn the same way: the bank-0 pair against the east edge below the core's middle with its 12 um pin channel between the two halves, the level-2 memory west of it and higher, and the 32 spare clusters.
 
 .. list-table:: Derivative partition outline
    :header-rows: 1
@@ -833,9 +885,9 @@ The derivative top is derived in the same way from the derivative partition's ab
 
 .. image:: images/classifier_2k.png
    :width: 600
-   :alt: routed derivative top of run top2k-02, drawn up to M7
+   :alt: routed derivative top of run top2k-03, drawn up to M7
 
-The derivative top of run top2k-02 (rebuilt unchanged in rel-1.2), drawn up to M7 by ``flow/classifier/picture.py``: the four derivative partitions in the 2 x 2 grid with 10.008 um channels, the rule memories in the east strip.
+The derivative top of run top2k-03 (rebuilt unchanged in rel-1.3), drawn up to M7 by ``flow/classifier/picture.py``: the four derivative partitions in the 2 x 2 grid with 10.008 um channels, the rule memories in the east strip.
 
 .. list-table:: Derivative die, west to east and south to north (top2k-02)
    :header-rows: 1
@@ -1037,62 +1089,62 @@ The specification limits static drop to 3% of 0.70 V (21.0 mV) per rail at every
    * - partition, own grid, at the workload's power
      - 0.4%
      - 2.8
-     - 0.134% (VSS), 0.132% (VDD)
-     - ft-09
+     - 0.149%
+     - ft-10
    * - top, whole die, at the workload's power
      - 2.0%
      - 14.0
-     - 0.975%
-     - top-so4
+     - 0.995%
+     - top-so5
    * - sum at each instance, at 1.25 times the peak power
      - 3.0%
      - 21.0
-     - at most 8.95 mV (1.28%), table below
-     - own IR check on top-so4
+     - at most 8.62 mV (1.23%), table below
+     - own IR check on top-so5
 
-The sum at each instance is the project's own IR check (``classifier_ir``). It solves the top's grid on the routed top, fed at the 48 bump pads, with every top cell at 1.25 times its power in the workload run of top-so4 (25.93 mW in all), each rule memory at 1.25 x 4.8 mW, and each partition at 1.25 times its own run's 17.41 mW (ft-09). It reads the top's worst drop on that instance's M5 pins, cut into segments of about 12 um, and adds the partition's own worst drop of ft-09 multiplied by 1.25. M8 and M9, which the platform leaves without resistance, take M7's resistance per length. The check fails where any sum is over 3%.
+The sum at each instance is the project's own IR check (``classifier_ir``). It solves the top's grid on the routed top, fed at the 48 bump pads, with every top cell at 1.25 times its power in the workload run of top-so5 (23.28 mW in all), each rule memory at 1.25 x 4.8 mW, and each partition at 1.25 times its own run's 17.41 mW (ft-10). It reads the top's worst drop on that instance's M5 pins, cut into segments of about 12 um, and adds the partition's own worst drop of ft-10 multiplied by 1.25. M8 and M9, which the platform leaves without resistance, take M7's resistance per length. The check fails where any sum is over 3%.
 
-.. list-table:: Drop at each instance at 1.25 times the peak power (own IR check on top-so4)
+.. list-table:: Drop at each instance at 1.25 times the peak power (own IR check on top-so5)
    :header-rows: 1
 
    * - Instance
      - VDD top / own / sum (mV)
      - VSS top / own / sum (mV)
    * - ``u_field_0``
-     - 3.96 / 1.15 / 5.12
-     - 6.40 / 1.18 / 7.58
+     - 3.85 / 1.30 / 5.15
+     - 5.88 / 1.25 / 7.13
    * - ``u_field_1``
-     - 7.80 / 1.15 / 8.95
-     - 3.56 / 1.18 / 4.74
+     - 7.32 / 1.30 / 8.62
+     - 3.62 / 1.25 / 4.87
    * - ``u_field_2``
-     - 3.83 / 1.15 / 4.98
-     - 3.30 / 1.18 / 4.47
+     - 3.64 / 1.30 / 4.94
+     - 3.26 / 1.25 / 4.51
    * - ``u_field_3``
-     - 3.21 / 1.15 / 4.36
-     - 3.46 / 1.18 / 4.64
+     - 3.32 / 1.30 / 4.62
+     - 3.43 / 1.25 / 4.68
 
 The top takes most of the budget because it carries the whole block's current from 24 bumps of each net down through four layers. A cell in a partition is at most about 2.4 um along an M5 strap from the nearest M6 strap of the top, so the partition's own drop is small. The worst sum lies at the north-west corner of ``u_field_1``, where the nearest bump is a VSS one.
 
-The derivative top is checked in the same way, with its cells at 1.25 times their power in the workload run of top2k-02 (23.43 mW in all), the rule memories as above, and each partition at 1.25 times its own run's 11.68 mW with its own worst drop, both of ft2k-01. The derivative block draws less current, so its 35 bumps keep the drop close to the 4,096 top's, and the worst sum, 8.62 mV (1.23%), again lies at the north-west corner of ``u_field_1`` on VSS. Sign-off's own analysis of the whole derivative die reads 0.865% (VSS) at the workload's power, against the top's 2.0%.
+The derivative top is checked in the same way, with its cells at 1.25 times their power in the workload run of top2k-03 (23.50 mW in all), the rule memories as above, and each partition at 1.25 times its own run's 11.72 mW with its own worst drop, both of ft2k-02. The derivative block draws less current, so its 35 bumps keep the drop close to the 4,096 top's, and the worst sum, 8.13 mV (1.16%), lies at the north-west corner of ``u_field_1`` on VSS. Sign-off's own analysis of the whole derivative die reads 0.900% at the workload's power, against the top's 2.0%.
 
-.. list-table:: Drop at each derivative instance at 1.25 times the peak power (own IR check on top2k-02)
+.. list-table:: Drop at each derivative instance at 1.25 times the peak power (own IR check on top2k-03)
    :header-rows: 1
 
    * - Instance
      - VDD top / own / sum (mV)
      - VSS top / own / sum (mV)
    * - ``u_field_0``
-     - 2.92 / 1.07 / 3.98
-     - 5.75 / 1.10 / 6.85
+     - 2.99 / 1.14 / 4.13
+     - 5.73 / 1.31 / 7.04
    * - ``u_field_1``
-     - 3.38 / 1.07 / 4.45
-     - 7.52 / 1.10 / 8.62
+     - 3.30 / 1.14 / 4.44
+     - 6.81 / 1.31 / 8.13
    * - ``u_field_2``
-     - 4.04 / 1.07 / 5.11
-     - 3.23 / 1.10 / 4.33
+     - 4.10 / 1.14 / 5.24
+     - 3.32 / 1.31 / 4.64
    * - ``u_field_3``
-     - 3.88 / 1.07 / 4.95
-     - 3.16 / 1.10 / 4.26
+     - 3.89 / 1.14 / 5.03
+     - 3.17 / 1.31 / 4.48
 
 Timing budgets
 --------------
@@ -1155,30 +1207,30 @@ Size
      - Run
    * - partition, one instance
      - 14,292
-     - 19,887
-     - ft-09
+     - 20,175
+     - ft-10
    * - top's own
      - 16,914
-     - 36,751
-     - top-so4
+     - 34,818
+     - top-so5
    * - block: four partitions and the top
      - 74,082
-     - 116,299
-     - ft-09, top-so4
+     - 115,518
+     - ft-10, top-so5
    * - derivative partition, one instance
      - 12,664
-     - 17,786
-     - ft2k-01
+     - 18,130
+     - ft2k-02
    * - derivative top's own
      - 16,324
-     - 35,582
-     - top2k-02
+     - 35,643
+     - top2k-03
    * - derivative block: four partitions and the top
      - 66,980
-     - 106,726
-     - ft2k-01, top2k-02
+     - 108,163
+     - ft2k-02, top2k-03
 
-Synthesized cells are those of the netlist from synthesis, before scan, the clock tree and repair. Placed cells are the logic of the routed layout: the synthesized cells with scan, the clock trees, the repair buffers and the tie cells (20 a partition, 32 at the top). Spare cells are counted apart (396 a partition, 737 at the top, Spare cells), and so are taps, fill and decap cells, the 24 macros and, at the top, the four partition instances. Release 1.0 placed 19,704 cells a partition and 35,304 at the top (ft-08, top-so3). Of the top's 1,447 more cells, 1,235 are hold buffers (8,044 against 6,809), added after global routing since the top's clock tree came out three levels deeper with the spares in place (Clock tree). The routed layouts also hold 2,920 taps, 11,435 fill and 27,968 decap cells a partition, and 10,497 taps, 18,147 fill and 88,775 decap cells at the top.
+Synthesized cells are those of the netlist from synthesis, before scan, the clock tree and repair. Placed cells are the logic of the routed layout: the synthesized cells with scan, the clock trees, the repair buffers and the tie cells (20 a partition, 32 at the top). Spare cells are counted apart (396 a partition, 737 at the top, Spare cells), and so are taps, fill and decap cells, the 24 macros and, at the top, the four partition instances. Release 1.0 placed 19,704 cells a partition and 35,304 at the top (ft-08, top-so3), and release 1.2 19,887 and 36,751 (ft-09, top-so4), whose top held 8,044 hold buffers against release 1.0's 6,809. The top of release 1.3 holds 6,307 (Clock and power recovery). The routed layouts of release 1.2 also held 2,920 taps, 11,435 fill and 27,968 decap cells a partition, and 10,497 taps, 18,147 fill and 88,775 decap cells at the top.
 
 The plan's first estimate was 24,000 cells a partition and 17,000 for the top's own logic, counted at the first synthesis. The top came in at its estimate. The partition synthesizes to 14,292 cells and 2,276 um2 of standard cells, against 24,000 cells and about 3,400 um2, with ``LEAF_INTERVALS`` at 4,096, the largest value that the requirements accept. The estimate was not broken down by part, so the difference can only be placed against the measured netlist:
 
@@ -1197,16 +1249,16 @@ The plan now takes the measured size: 14,300 synthesized cells a partition, 17,0
      - Run
    * - SLVT share
      - at most 28% of cells at each level
-     - partition 6.3%, top 10.6%
-     - own SLVT check on ft-09 and top-so4
+     - partition 7.7%, top 11.5%
+     - own SLVT check on ft-10 and top-so5
    * - SLVT share, derivative partition
      - at most 28% of cells
-     - 4.3%
-     - own SLVT check on ft2k-01
+     - 2.7%
+     - own SLVT check on ft2k-02
    * - SLVT share, derivative top
      - at most 28% of cells
-     - 8.9%
-     - own SLVT check on top2k-02
+     - 7.7%
+     - own SLVT check on top2k-03
 
 LVT cells are not limited.
 

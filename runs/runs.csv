@@ -56,3 +56,11 @@ rel-1.2,field_tree,2026-12-25,81c3886,release,52.6,0,14.7,,0,10538,53.1,"release
 rel-1.2,classifier,2026-12-25,81c3886,release,27.2,0,11.4,,0,4794,76.6,"release 1.2: signoff --release SIGNOFF PASS (31 passed, record 18/18); own checks and hand-off pass; DEF equal top-so4"
 rel-1.2,field_tree_2k,2026-12-25,81c3886,release,50.4,0,13.3,,0,7477,53.0,"release 1.2: signoff --release SIGNOFF PASS (29 passed, record 16/16); DEF equal ft2k-01"
 rel-1.2,classifier_2k,2026-12-25,81c3886,release,30.1,0,10.5,,0,4770,,"release 1.2: signoff --release SIGNOFF PASS (31 passed, record 18/18); own checks and hand-off (44 files a build) pass; DEF equal top2k-02; 66 minutes for both builds"
+rec-00,classifier,2026-12-26,679a307,measure,27.2,0,11.4,,,,,"release 1.2's layouts measured by the recovery scripts: power by part, hold buffers by endpoint class, tree levels and insertion delays at both levels of both builds"
+rec-01,classifier,2026-12-26,0b418fe,trial,,,,,,,,"top placed anew with spares after the tree, a recovered partition view and the mean hook: 14 levels and 6,624 hold buffers at global route with release 1.2's trunk, 12 and 6,372 with BUFx16f at 150 um; registers alone 12 and 10"
+ft-10,field_tree,2026-12-26,8a0d42c,signoff,78.6,0,17.4,,0,10587,53.3,"spares after the tree, clock port buffer, BUFx16f trunk, BUFx12f memory clock buffers; 7 levels, view path under release 1.0's at every entry; signoff --record SIGNOFF PASS (29 passed)"
+top-so5,classifier,2026-12-26,733c5fa,signoff,59.9,0,16.9,,0,4621,76.4,"BUFx16f trunk at 150 um, 12 levels, no partition delay buffer, SLVT partition clock drivers and hold to 15 ps in the routed ECO; 6,307 hold buffers, block skew 26.5/29.9 ps, 107.48 mW; signoff --record SIGNOFF PASS (30 passed)"
+ft2k-02,field_tree_2k,2026-12-26,368fc30,signoff,76.2,0,17.8,30,0,7519,53.3,"new macro placement (pair 8.64 um lower, 12 um channel), BUFx4f memory clock buffers; overflow 1,104 to 30 tracks; signoff --record SIGNOFF PASS (29 passed)"
+top2k-03,classifier_2k,2026-12-26,5388fe1,signoff,58.5,0,15.9,,0,4733,,"11 levels, no partition delay buffer, drivers kept; block skew 24.3/23.2 ps; 6,529 hold buffers and 84.90 mW, both open; signoff --record SIGNOFF PASS (30 passed)"
+ft2k-eco1,field_tree_2k,2026-12-26,9ec60ef,eco,,,,,,,,"rehearsal on a copy of the first ft2k-02 layout: one spare NAND2, 4 nets rerouted; metal-only check pass; equivalence both ways as expected"
+top-eco2,classifier,2026-12-26,6ccaf5a,eco,54.8,0,17.3,,,,,"rehearsal on a copy of top-so5: one spare flop on an ungated leaf, 5 nets rerouted; metal-only check pass; flow timing only"
