@@ -14,9 +14,9 @@ CI_STEPS := ci_function_field_tree ci_function_classifier ci_function_field_tree
 ci_list:
 	@echo $(CI_STEPS)
 
-# steps that .ci/run starts beside the others
+# steps that .ci/run starts beside the others, in chains joined by +
 ci_background_list:
-	@echo ci_function_field_tree ci_function_classifier ci_function_field_tree_2k ci_function_classifier_2k
+	@echo ci_function_classifier+ci_function_field_tree_2k ci_function_classifier_2k+ci_function_field_tree
 
 # bench, coverage, mutants and design rules at both levels
 ci_function_field_tree:
