@@ -425,7 +425,7 @@ Clock and power recovery
 
 Release 1.1 put spare cells into both levels, placed after global placement and legalized ahead of the tree. The partition's tree then came out two levels deeper (9 against 7), and the late clock-tree path of its timing view grew by about 34 ps at the pin's slew (233.5 to 267.0 ps at 20 ps). The top's tree builder balances each partition pin by that path and padded the top's register tree to match, and on top-so4's placement the registers alone needed 14 levels against 12. The 4,096 top grew from 14 to 17 levels, its flops sat 440 to 470 ps after the clock port at SS, hold repair took 8,044 buffers, setup at the top fell from +33.8 to +27.2 ps, the block's flops spread over 30.4 ps and the block drew 109.6 mW at the peak workload against release 1.0's 108.07 mW. Release 1.3 recovers these at their causes in both builds. The figures before are those of release 1.2's layouts (rec-00), measured by the same scripts as the figures after (``make recovery_figures``).
 
-The partition's tree. The partition's latest registers sit behind its nine clock gates, which stand near the clock port on the west edge and fan out over the whole die, so the way from the port to the gates sets the tree's depth, and the builder pads every other branch to it. Whether the builder put a root buffer at the port, one stage more for the whole tree, changed with small shifts of the placement: the spare cells alone took the tree from 7 to 9 levels, and taking them out of the same placement gave 8. The spare cells are now placed once the tree is built, with every other cell held, and a BUFx16f stands at the clock port before the tree is built, which makes the root stage the same in every layout (7 levels on release 1.0's placement, on this one and on the derivative's, where the same settings without it gave 6 to 9). The trunk to the gates may use BUFx16f at up to 100 um. The memories are the partition's latest clock pins, and the view's late path follows them, so each memory's clock buffer is a BUFx12f on the tapped net whose driver stands nearest its pin. Spare flops, whose clocks are tied, are never tree sinks. The view's clock-tree path now lies under release 1.0's at every entry, early and late, rise and fall, at SS and at FF (``make tree_path``, which fails on any entry over):
+The partition's tree. The partition's latest registers sit behind its nine clock gates, which stand near the clock port on the west edge and fan out over the whole die, so the way from the port to the gates sets the tree's depth, and the builder pads every other branch to it. Whether the builder put a root buffer at the port, one stage more for the whole tree, changed with small shifts of the placement: the spare cells alone took the tree from 7 to 9 levels, and taking them out of the same placement gave 8. The spare cells are now placed once the tree is built, with every other cell held, and a BUFx16f stands at the clock port before the tree is built, which makes the root stage the same in every layout (7 levels on release 1.0's placement and on this one, 6 or 7 on the derivative's, where the same settings without it gave 6 to 9). The trunk to the gates may use BUFx16f at up to 100 um. The memories are the partition's latest clock pins, and the view's late path follows them, so each memory's clock buffer is a BUFx12f on the tapped net whose driver stands nearest its pin. Spare flops, whose clocks are tied, are never tree sinks. The view's clock-tree path now lies under release 1.0's at every entry, early and late, rise and fall, at SS and at FF (``make tree_path``, which fails on any entry over):
 
 .. list-table:: Clock-tree path of the partition's timing view, release 1.0 / release 1.2 / ft-10 (ps)
    :header-rows: 1
