@@ -1,6 +1,99 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 recovers what the spare cells of release 1.1 did to the 4,096 build's clock trees, hold repair and power, at their causes, and carries the fixes into the derivative. The RTL and the testbench are those of release 1.2, and both builds come from the release commit 95fc92b. The figures come from the sign-off runs ft-10 and top-so5 (4,096 build) and ft2k-02 and top2k-03 (derivative), with the project's own checks on those layouts. The release run rel-1.3 rebuilt both builds from a fresh clone with ``make signoff`` in 72 minutes and equalled every figure. The figures before are those of release 1.2's layouts (rec-00).
+
+Changes from 1.2
+~~~~~~~~~~~~~~~~
+
+* Spare cells are placed once the clock tree is built, at both levels of both builds, with every other cell held. Placed earlier they moved the cells around the partition's clock port and made its tree two levels deeper.
+* The partition's clock port has a BUFx16f before the tree is built, the clock gates' trunk may use BUFx16f at up to 100 um, and each memory's clock buffer taps the leaf-feeding net whose driver stands nearest its pin (BUFx12f in the 4,096 partition, BUFx4f in the derivative). The 4,096 partition's tree is 7 levels, and every entry of its view's clock-tree path lies under release 1.0's at SS and FF (``make tree_path``, review finding R20).
+* The top's clock trunk is built of BUFx16f at up to 150 um. The 4,096 top's tree is 12 levels (17 in release 1.2), and its registers alone need 8 (review finding R21, trial rec-01).
+* The top's clock hook sets each partition's delay buffer by the mean of its flops in both builds, and only where its estimate puts them more than 25 ps ahead. The 4,096 top's ECO gives each partition clock pin's leaf buffer its SLVT twin, which holds the block's flops within 26.5 ps at SS and 29.9 ps at FF. No cell's threshold is changed for leakage (review finding R22).
+* Hold is repaired after the tree, at global route and, in both tops, on the routed and extracted layout by the ECO stage (``ECO_HOLD_MARGIN``). The partition's flow repairs its scan inputs' hold from 6 ps ahead of the mean arrival.
+* The derivative partition's level-3 pair stands 8.64 um below the middle of its core and its level-2 memory 8.64 um higher, with a 12 um pin channel: global routing's overflow fell from 1,104 to 29 tracks (ft2k-02).
+* The clock check holds both builds' blocks to 30 ps. ``make recovery_figures`` gives each level's power by part, hold buffers by the class of their endpoint and its tree figures. CI runs the four levels' sign-off function runs beside its other steps.
+* Metal-only ECO rehearsals on copies of the new layouts: a spare flop on the 4,096 top (top-eco2) and a spare NAND2 on the derivative partition (ft2k-eco1).
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: 4,096 build
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (ft-09, top-so4)
+     - Release 1.3 (ft-10, top-so5)
+   * - sign-off verdict, whole run with ``--record``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (29 and 30 passed)
+   * - tree levels, partition and top
+     - 9 and 17
+     - 7 and 12
+   * - every flop of the block on ``clk``, SS and FF
+     - 30.4 and 23.2 ps
+     - 26.5 and 29.9 ps
+   * - hold buffers, partition and top
+     - 3,334 and 8,044
+     - 3,573 and 6,307
+   * - setup at SS, partition, top and flat
+     - +52.6, +27.2, +32.5 ps
+     - +78.6, +59.9, +64.1 ps
+   * - hold at FF, partition, top and flat
+     - +14.7, +11.4, +11.4 ps
+     - +17.4, +16.9, +16.9 ps
+   * - block power at the peak workload, TT
+     - 109.60 mW
+     - 107.48 mW
+   * - worst drop at a partition instance, 1.25 times the peak
+     - 8.95 mV
+     - 8.62 mV
+   * - placed cells in the block, spares apart
+     - 116,299
+     - 115,518
+
+.. list-table:: 2,048 derivative
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (ft2k-01, top2k-02)
+     - Release 1.3 (ft2k-02, top2k-03)
+   * - sign-off verdict, whole run with ``--record``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (29 and 30 passed)
+   * - tree levels, partition and top
+     - 7 and 13
+     - 6 and 11
+   * - every flop of the block on ``clk``, SS and FF
+     - 27.5 and 22.1 ps
+     - 24.3 and 23.2 ps
+   * - hold buffers, partition and top
+     - 3,283 and 6,362
+     - 3,631 and 6,529 (open)
+   * - setup at SS, partition, top and flat
+     - +50.4, +30.1, +32.4 ps
+     - +76.2, +58.5, +64.6 ps
+   * - hold at FF, partition, top and flat
+     - +13.3, +10.5, +10.6 ps
+     - +17.8, +15.9, +15.9 ps
+   * - block power at the peak workload, TT
+     - 84.68 mW
+     - 84.90 mW (open)
+   * - worst drop at a partition instance, 1.25 times the peak
+     - 8.62 mV
+     - 8.13 mV
+   * - partition global-route overflow
+     - 1,104 tracks
+     - 30 tracks
+   * - placed cells in the block, spares apart
+     - 106,726
+     - 108,163
+
+Open: the derivative top's hold buffers and the derivative block's power end worse than release 1.2 and stand in ``signoff/pending`` (README, section Status). Unchanged: the RTL, the bench, the outlines, the bumps, the ports and their sides.
+
 Release 1.2
 -----------
 

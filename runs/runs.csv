@@ -64,3 +64,7 @@ ft2k-02,field_tree_2k,2026-12-26,368fc30,signoff,76.2,0,17.8,30,0,7519,53.3,"new
 top2k-03,classifier_2k,2026-12-26,5388fe1,signoff,58.5,0,15.9,,0,4733,,"11 levels, no partition delay buffer, drivers kept; block skew 24.3/23.2 ps; 6,529 hold buffers and 84.90 mW, both open; signoff --record SIGNOFF PASS (30 passed)"
 ft2k-eco1,field_tree_2k,2026-12-26,9ec60ef,eco,,,,,,,,"rehearsal on a copy of the first ft2k-02 layout: one spare NAND2, 4 nets rerouted; metal-only check pass; equivalence both ways as expected"
 top-eco2,classifier,2026-12-26,6ccaf5a,eco,54.8,0,17.3,,,,,"rehearsal on a copy of top-so5: one spare flop on an ungated leaf, 5 nets rerouted; metal-only check pass; flow timing only"
+rel-1.3,field_tree,2026-12-26,95fc92b,release,78.6,0,17.4,,0,10587,53.3,"release 1.3 by make signoff from a fresh clone: signoff --release SIGNOFF PASS (30 passed, record 16/16); DEF equal ft-10"
+rel-1.3,classifier,2026-12-26,95fc92b,release,59.9,0,16.9,,0,4621,76.4,"release 1.3: signoff --release SIGNOFF PASS (31 passed, record 18/18); own checks and hand-off pass; DEF equal top-so5"
+rel-1.3,field_tree_2k,2026-12-26,95fc92b,release,76.2,0,17.8,30,0,7519,53.3,"release 1.3: signoff --release SIGNOFF PASS (30 passed, record 16/16); DEF equal ft2k-02"
+rel-1.3,classifier_2k,2026-12-26,95fc92b,release,58.5,0,15.9,,0,4733,,"release 1.3: signoff --release SIGNOFF PASS (31 passed, record 18/18); own checks and hand-off (44 files a build) pass; DEF equal top2k-03; 72 minutes for both builds"
