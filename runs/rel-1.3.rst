@@ -1,5 +1,5 @@
 rel-1.3: the release commit rebuilt from a clean clone, both builds
-==================================================================
+===================================================================
 
 ``make signoff SIGNOFF_RUN=rel-1.3`` was run once in a fresh clone of the release commit 95fc92b (release 1.3), with an empty build folder and the thread counts that the make files pin (six for synthesis and layout, two for the project's own checks). It built, signed off, checked and packaged the 4,096 build and then the derivative. It ran from 03:49 to 05:01 UTC, 72 minutes, beside two CI runs, and ended with ``make signoff: all passed``.
 

@@ -1,5 +1,5 @@
 top-so5: the 4,096 top with the recovered tree and hold repair, signed off and recorded
-=====================================================================================
+=======================================================================================
 
 The 4,096 top was laid out again on the partition of ft-10, with no change to its RTL, outline or bumps. Its spare cells are placed once the tree is built, its clock trunk is built of BUFx16f at up to 150 um, each partition's delay buffer is set by the mean of its flops where the clock hook's estimate puts them over 25 ps ahead (none was), hold is repaired to 13 ps after the tree and at global route, and the routed layout's ECO takes the hold endpoints under 15 ps on the extracted wires and gives each partition clock pin's own leaf buffer its SLVT twin. The whole sign-off run with ``--record`` (version 1.6d, 23 minutes beside other runs) gave SIGNOFF PASS and wrote the new figures to runs/signoff.csv. The layout is that of the earlier record run of this pass with 1,005 more hold buffers from the ECO; that run had read hold at +10.99 ps.
 
