@@ -49,6 +49,11 @@ reason = "scan chains are stitched after placement"
 
 [power]
 mode = "func"
+# the peak: the workload run's stretch of back-to-back keys with no ring write pending, whose first and last
+# clock edges the bench prints in ns (Plan, section Peak power window)
+workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 
 [[allow]]
 what = "unread_input"

@@ -1,5 +1,5 @@
 include = "signoff/field_tree_2k.limits.toml"
-design = "designs/field_tree_2k.json"
+design = "$field_design"
 patience = 2
 
 [files]
@@ -55,6 +55,11 @@ reason = "scan chains are stitched after placement"
 
 [power]
 mode = "func"
+# the peak: the workload run's stretch of back-to-back keys with no ring write pending, whose first and last
+# clock edges the bench prints in ns (Plan, section Peak power window)
+workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 
 # ports of level-3 bank 1, which the derivative does not build (Interface, section Derivative at 2,048 leaf intervals)
 [[allow]]
@@ -81,3 +86,8 @@ built = "build/release_views/field_tree_2k/field_tree.lef"
 [[rebuilt]]
 committed = "views/field_tree_2k/field_tree_*.lib"
 built = "build/release_views/field_tree_2k/field_tree_*.lib"
+
+[vars]
+# the design, whose bench names the instance that gives the partition's power; the comparison of the two
+# 32-bit fields runs the power check again on a copy that names the other (make partition_power)
+field_design = "designs/field_tree_2k.json"

@@ -3223,6 +3223,8 @@ module classifier_tb;
     int results_start;
     int window_cycles = 4000;
     real per_cycle;
+    real window_from_ns;
+    real window_to_ns;
     start_up();
     load_tables(0, 0, 480, 1);
     rule_key_percent = 50;
@@ -3234,12 +3236,17 @@ module classifier_tb;
       fail("bench: a write is pending in the measured window");
     max_latency_quiet = 0;
     window_start = core_cycle;
+    window_from_ns = $realtime;
     results_start = results_seen;
     core_cycles(window_cycles);
+    window_to_ns = $realtime;
     per_cycle = real'(results_seen - results_start) / real'(core_cycle - window_start);
     stop_keys();
     $display("FIGURE lookups_per_cycle %.3f", per_cycle);
     $display("FIGURE latency_cycles %0d", max_latency_quiet);
+    // the peak window for the power check: simulation times in ns of its first and last clock edge
+    $display("FIGURE peak_from_ns %.3f", window_from_ns);
+    $display("FIGURE peak_to_ns %.3f", window_to_ns);
     if (per_cycle < 0.999)
       fail($sformatf("throughput %.3f results per cycle with a key every cycle", per_cycle));
   endtask
