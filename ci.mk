@@ -8,7 +8,7 @@ CI_STEPS := ci_function_field_tree ci_function_classifier ci_function_field_tree
 	ci_picture_spares ci_metal_only_selftest ci_spares ci_spares_selftest \
 	bench_core_reset_bist bench_core_reset_waiting_write bench_ring_reset_bist bench_ring_reset_waiting_write \
 	bench_sweeps_selftest ci_early_field_tree_2k ci_equiv_field_tree_2k ci_floorplan_field_tree_2k \
-	ci_early_classifier_2k
+	ci_early_classifier_2k power_window_selftest
 
 .PHONY: ci ci_list ci_background_list $(CI_STEPS)
 ci_list:

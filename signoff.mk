@@ -1,10 +1,11 @@
 # every level from a clean checkout to GDS, sign-off at each level, the project's own checks, and the hand-off views
 SIGNOFF_OUT := $(BUILD)/signoff
 FIELD_FINAL_ODB := $(FIELD_RESULTS)/6_final.odb
-OWN_FINAL_CHECKS := own_scan_field own_scan_top reset_x_sim own_slvt own_clock own_flat own_floorplan own_ir own_spares
+OWN_FINAL_CHECKS := own_window own_partition_power own_scan_field own_scan_top reset_x_sim own_slvt own_clock own_flat \
+	own_floorplan own_ir own_spares
 
 .PHONY: signoff signoff_field_tree signoff_classifier own_final_checks handoff handoff_selftest release_views \
-	$(OWN_FINAL_CHECKS)
+	power_window_selftest $(OWN_FINAL_CHECKS)
 
 # run name for the hand-off manifest
 SIGNOFF_RUN ?= make-signoff-$(shell date -u +%Y%m%dT%H%M%SZ)
@@ -41,6 +42,25 @@ release_views:
 		$(FIELD_VIEWS)/field_tree.lef $(foreach corner,slow typical fast,$(FIELD_VIEWS)/field_tree_$(corner).lib)
 	python3 scripts/release_views.py --target "$(RELEASE_VIEWS_TARGET)" --out $(RELEASE_VIEWS)$(if $(LEVEL_SUFFIX),/$(TOP_LEVEL)) \
 		$(TOP)/views/classifier.lef
+
+# power runs in the peak window: the workload's length is the marked window and a key is taken in every cycle
+WINDOW_PERIOD_NS := 0.943
+own_window:
+	python3 scripts/power_window.py check --run $(SIGNOFF_OUT)/$(FIELD_LEVEL) --period $(WINDOW_PERIOD_NS)
+	python3 scripts/power_window.py check --run $(SIGNOFF_OUT)/$(TOP_LEVEL) --period $(WINDOW_PERIOD_NS)
+
+power_window_selftest:
+	python3 tests/window/selftest.py
+
+# the other 32-bit field's power in the same window, which must not exceed the named one's, since the top and
+# the drop at each partition instance take the named field's power for all four
+PARTITION_OTHER := $(BUILD)/window/$(FIELD_LEVEL)_other
+own_partition_power:
+	python3 scripts/power_window.py other-design --design designs/$(FIELD_LEVEL).json --out $(PARTITION_OTHER)/design.json
+	signoff run signoff/$(FIELD_LEVEL).toml --only power,ir -D field_design=$(PARTITION_OTHER)/design.json \
+		--out $(PARTITION_OTHER)/signoff
+	python3 scripts/power_window.py check --run $(PARTITION_OTHER)/signoff --period $(WINDOW_PERIOD_NS)
+	python3 scripts/power_window.py larger --named $(SIGNOFF_OUT)/$(FIELD_LEVEL) --other $(PARTITION_OTHER)/signoff
 
 # scan shift through every chain of the routed partition and of the routed top with its partitions
 own_scan_field:

@@ -70,6 +70,9 @@ def read_run(folder):
 def check(arguments):
     folder = pathlib.Path(arguments.run)
     length, _ = read_run(folder)
+    checks = json.loads((folder / "report.json").read_text()).get("checks", {})
+    if checks.get("power", {}).get("status") != "pass":
+        raise Failure(f"{folder}: the power check did not pass")
     markers = read_figures(folder / "activity" / "run.log")
     start, end = markers["peak_from_ns"], markers["peak_to_ns"]
     activity = read_activity(folder / "activity" / "activity.tcl")
@@ -191,6 +194,36 @@ def compare(arguments):
     return 1 if failed else 0
 
 
+def other_design(arguments):
+    design = json.loads(pathlib.Path(arguments.design).read_text())
+    named = design.get("bench", {}).get("instance")
+    pairs = {"dut.u_field_0": "dut.u_field_1", "dut.u_field_1": "dut.u_field_0"}
+    if named not in pairs:
+        raise Failure(f"{arguments.design}: the bench names {named}, not one of the 32-bit fields")
+    design["bench"]["instance"] = pairs[named]
+    out = pathlib.Path(arguments.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text(json.dumps(design, indent=2) + "\n")
+    print(f"{out}: {pairs[named]} in place of {named}")
+    return 0
+
+
+def larger(arguments):
+    powers = []
+    for folder in (arguments.named, arguments.other):
+        folder = pathlib.Path(folder)
+        _, figures = read_run(folder)
+        if "power_mw" not in figures:
+            raise Failure(f"{folder}: no power_mw figure")
+        powers.append(float(figures["power_mw"]))
+    print(f"named instance {powers[0]:.3f} mW, the other 32-bit field {powers[1]:.3f} mW")
+    if powers[1] > powers[0] + arguments.tolerance:
+        print("FAIL: the other field draws more; the design must name it, so that every instance takes the larger")
+        return 1
+    print("the named instance draws the larger power")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -205,9 +238,17 @@ def main():
     both.add_argument("--group", action="append", default=[], help="LABEL=REGEX of pin names")
     both.add_argument("--netlist", help="netlist for --cone")
     both.add_argument("--cone", action="append", default=[], help="LABEL=REGEX of registers whose D cone counts")
+    other = commands.add_parser("other-design", help="copy of a partition's design naming the other 32-bit field")
+    other.add_argument("--design", required=True)
+    other.add_argument("--out", required=True)
+    pair = commands.add_parser("larger", help="the named field's power run draws at least the other's")
+    pair.add_argument("--named", required=True, help="sign-off folder of the partition as configured")
+    pair.add_argument("--other", required=True, help="sign-off folder of the run on the other field")
+    pair.add_argument("--tolerance", type=float, default=0.005, help="mW")
     arguments = parser.parse_args()
+    commands = {"check": check, "compare": compare, "other-design": other_design, "larger": larger}
     try:
-        return check(arguments) if arguments.command == "check" else compare(arguments)
+        return commands[arguments.command](arguments)
     except Failure as failure:
         print(f"FAIL: {failure}")
         return 1
