@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. That review gave R1 to R12. The write and reset handling of the specification was reviewed again after it changed, which gave R13 to R15. The reset sweeps that followed RTL freeze gave R16. The plan of the 2,048-interval derivative was reviewed for all three kinds of fault together, which gave R17 to R19. The plan of the clock and power recovery of release 1.3 was read against the released layouts and their run records, which gave R20 to R23. Each fix is now part of Plan or Interface.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. That review gave R1 to R12. The write and reset handling of the specification was reviewed again after it changed, which gave R13 to R15. The reset sweeps that followed RTL freeze gave R16. The plan of the 2,048-interval derivative was reviewed for all three kinds of fault together, which gave R17 to R19. The plan of the clock and power recovery of release 1.3 was read against the released layouts and their run records, which gave R20 to R23. Release 1.3's run records and documents were then read against the requirements, and the plan of the peak power window was read once more, which gave R24 to R30. Each fix is now part of Plan or Interface.
 
 .. list-table::
    :header-rows: 1
@@ -128,5 +128,40 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - The derivative keeps its release 1.2 margins (setup +50.4, +30.1 and +32.4 ps, hold +13.3, +10.5 and +10.6 ps) and ends no worse on tree levels, top hold buffers, block skew and power.
      - runs ft2k-02 and top2k-03 with ``--record``, and the own flat timing and clock checks
+   * - R24
+     - No level's power check had a window, so every power figure was a mean over the whole workload run, in which keys fill under 1% of the time after the ring loads the tables. A partition's 9,740 logic cells drew 0.03 mW and the top's 12,392 drew 0.22 mW on a workload that compares every key at every level each cycle, and the drop at 1.25 times the peak rested on the same means.
+     - high
+     - The bench marks its 4,000 cycles of back-to-back keys with no write pending, each level's power check reads that window, and power and IR are signed off again at every level of both builds (Plan, section Peak power window).
+     - every level's power run with the window and ``--record``; ``own_window`` on each, and its self-test; the drop at each partition instance
+   * - R25
+     - The 4,096 block's flops spread over 29.9 ps at FF on sign-off's extraction (26.5 ps at SS), against the 30 ps budget, while the flow's own extraction of the same layout read 22.3 ps at FF. A change judged on the flow's parasitics could pass where sign-off's fail.
+     - medium
+     - The block's flops lie within 27.0 ps at SS and at FF on sign-off's extraction, and the clock check of the 4,096 build holds them to it. A metal-only change is judged on its own sign-off extraction.
+     - the clock check at SS and FF on sign-off's parasitics of top-so6 (``clock_tree``, ``clock_extremes``); the spare-flop change repeated on it (top-eco3)
+   * - R26
+     - The derivative's hold buffers and power were listed as open after one swept setting and after no attempt at all.
+     - medium
+     - Each stands open only after three different attempts at its cause, each recorded with its figures. Power is judged in the window on both layouts.
+     - the derivative top's sign-off run with ``--record`` and the attempts' run records
+   * - R27
+     - Release 1.3's power target (108.07 mW) and figure (107.48 mW) are whole-run means. A window figure held against the old target would read as a miss with no change to the design, and a release 1.2 top measured after the new partition would read the new partition's power.
+     - high
+     - The layouts of releases 1.0, 1.2 and 1.3 are measured in the window, each top reading its own partition's report. A figure that is not restated is named as a whole-run mean.
+     - run win-01 (both levels of each release, split by part)
+   * - R28
+     - The bench held its window as a cycle count. Printed as a marker, cycle 185,000 would be read as 185,000 ns, and the whole window would fall after the keys while a check of its length still passed.
+     - medium
+     - The markers are simulation times in ns of the window's first and last clock edge, and the window check requires ``key_in_valid`` high in every cycle of the window.
+     - ``own_window`` on every level's power run; its self-test with markers in cycles and with a window over the table load; the window over the table load in win-00
+   * - R29
+     - The plan held each level's sign-off drop to its 0.4% and 2.0% at 1.25 times the power. Those shares are already 3% at 1.25 times divided by 1.25, so the factor was counted twice, and a top at 1.8% that meets the requirement would have been called a miss. The plan also offered the bumps as a fix, which the package fixes.
+     - medium
+     - Sign-off's IR check runs at the window's own power. Only the check at each partition instance scales by 1.25, against 21.0 mV per rail. A miss is fixed in the grid or in the pads' connections.
+     - sign-off's IR check at each level and the drop at each partition instance, in both builds
+   * - R30
+     - Every partition instance was given ``u_field_0``'s power as the busiest, but fields 0 and 1 are both 32-bit addresses with full trees, and ``u_field_1`` has the worst drop in both builds.
+     - medium
+     - The partition's power is measured in the window for ``u_field_0`` and for ``u_field_1``, and the design names the larger, which every instance takes at the top and in the drop at each instance.
+     - ``own_partition_power`` in both builds (``u_field_0`` 22.94 mW against 22.92 mW in the 4,096 build, 16.50 mW against 16.45 mW in the derivative)
 
 The first review also left four points to the specification, as open choices and not as faults: the ring packet format, the hash functions, the reset lengths and the order of BIST against writes. Interface now defines all four.

@@ -24,6 +24,95 @@ proc slew_violators {} {
   return $pins
 }
 
+# lone clock leaves
+# The tree builder can hang a leaf buffer with one or two flops far out from its driver. In top-so5 one flop's
+# leaf sat 101 um from its driver, which sat 70 um back from its own, and by sign-off's parasitics the two wires
+# put that flop 6 ps after every other flop of the block at FF. A leaf with one or two flops whose buffer lies
+# over 80 um from its driver (ECO_LONE_LEAF_DISTANCE) takes its clock from the nearest buffer that drives leaves
+# of the same branch, where that one is at most 70% of the distance away, and that driver becomes its SLVT
+# twin. Only the two clock nets are routed again, and the hold repair below sees the new arrivals.
+set lone_leaf_distance 80.0
+if {[info exists ::env(ECO_LONE_LEAF_DISTANCE)]} {
+  set lone_leaf_distance $::env(ECO_LONE_LEAF_DISTANCE)
+}
+if {$lone_leaf_distance > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set parents {}
+  set lone_leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> branch]} continue
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
+    }
+    set parent [[$input getNet] getFirstOutput]
+    if {$parent eq "NULL"} continue
+    dict set parents $branch [[$parent getInst] getName] [$input getNet]
+    set flops 0
+    set others 0
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[regexp {^(DFF|SDF|ASYNC_DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      } else {
+        incr others
+      }
+    }
+    lassign [$inst getLocation] x y
+    lassign [[$parent getInst] getLocation] px py
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$others == 0 && $flops > 0 && $flops <= 2 && $distance > $lone_leaf_distance * $dbu} {
+      lappend lone_leaves [list $inst $input $branch $distance]
+    }
+  }
+
+  set changed {}
+  foreach leaf $lone_leaves {
+    lassign $leaf inst input branch distance
+    lassign [$inst getLocation] x y
+    set best ""
+    dict for {name net} [dict get $parents $branch] {
+      lassign [[$block findInst $name] getLocation] px py
+      set reach [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $reach < [lindex $best 2]} {
+        set best [list $name $net $reach]
+      }
+    }
+    lassign $best name net reach
+    if {$reach > 0.7 * $distance} {
+      puts [format "eco: %s kept, %.1f um from its driver and %.1f um from the nearest driver of its branch's leaves" \
+        [$inst getName] [expr {$distance / double($dbu)}] [expr {$reach / double($dbu)}]]
+      continue
+    }
+    if {![llength $changed]} {
+      global_route -start_incremental
+    }
+    lappend changed [[$input getNet] getName] [$net getName]
+    $input disconnect
+    $input connect $net
+    puts [format "eco: %s from a driver %.1f um away to %s, %.1f um away" [$inst getName] \
+      [expr {$distance / double($dbu)}] $name [expr {$reach / double($dbu)}]]
+    # the new driver's own leaves came 5 ps later at SS under the added wire (sign-off's parasitics of a first
+    # layout with this change): its SLVT twin, of the same footprint, takes that back
+    set driver [$block findInst $name]
+    if {[regsub {_ASAP7_75t_[LR]$} [[$driver getMaster] getName] _ASAP7_75t_SL twin]} {
+      $driver swapMaster [[ord::get_db] findMaster $twin]
+      puts "eco: $name to $twin"
+    }
+  }
+  if {[llength $changed]} {
+    foreach name [lsort -unique $changed] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_leaves_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  puts "eco: [llength $lone_leaves] lone clock leaves, [llength [lsort -unique $changed]] clock nets routed again"
+}
+
 # slew misses on the routed wires
 # The limit holds in this session only. It is tighter than the library's 320 ps because sign-off's extraction
 # reads long resistive wires slower than this one (config.mk).
