@@ -101,6 +101,7 @@ clock_top_libs = $(BUILD)/views/fakeram7_256x256.lib $(FIELD_VIEWS)/field_tree_$
 
 # $(1) level, $(2) corner, $(3) database, $(4) parasitics, $(5) views, $(6) figures, $(7) partition figures, $(8) log
 clock_tree_run = READ_CORNERS=$(call clock_role,$(2)) CLOCK_CORNER=$(2) CLOCK_LEVEL=$(1) CLOCK_ODB=$(3) \
+	CLOCK_BLOCK_SKEW_BUDGET=$(CLOCK_BLOCK_SKEW_BUDGET) \
 	CLOCK_SPEF=$(4) CLOCK_SDC=constraints/$(1)/func.sdc CLOCK_FIGURES=$(strip $(6)) CLOCK_PARTITION_FIGURES=$(7) \
 	CLOCK_PARTITIONS="$(if $(filter classifier,$(1)),u_field_0 u_field_1 u_field_2 u_field_3)" \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MACRO_LIBS="$(5)" \
@@ -256,3 +257,18 @@ cts_tree_selftest = mkdir -p $(2) && $(call cts_tree_table,$(1),$(2)/good.tsv) &
 		echo "selftest failed: a missing log passed"; exit 1; fi && \
 	{ grep -q "no tree builder log" $(2)/absent.err || { cat $(2)/absent.err; exit 1; }; } && \
 	echo "selftest passed: $$(cat $(2)/absent.err)"
+
+# the top's flops at both ends of the FF spread on sign-off's parasitics, and their clock paths stage by stage at
+# FF and at SS
+CLOCK_EXTREMES := $(OWN)/clock_extremes
+clock_extremes_run = READ_CORNERS=$(call clock_role,$(1)) CLOCK_ODB=$(CLOCK_TOP_ODB) \
+	CLOCK_SPEF=$(CLOCK_PARASITICS)/$(TOP_LEVEL)/parasitics/$(1).spef CLOCK_SDC=constraints/classifier/func.sdc \
+	CLOCK_NAME=clk CLOCK_DUMP=$(CLOCK_EXTREMES)/$(1).tsv CLOCK_TRACE="$(2)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	MACRO_LIBS="$(call clock_top_libs,$(1))" $(LAYPNR) -threads $(OWN_THREADS) -exit \
+	$(PROJECT_ROOT)/scripts/clock_extremes.tcl > $(CLOCK_EXTREMES)/$(1).log 2>&1 || { tail -5 $(CLOCK_EXTREMES)/$(1).log; exit 1; }
+
+clock_extremes:
+	@mkdir -p $(CLOCK_EXTREMES)
+	@$(call clock_extremes_run,FF,)
+	@$(call clock_extremes_run,SS,$$( (head -5 $(CLOCK_EXTREMES)/FF.tsv; tail -5 $(CLOCK_EXTREMES)/FF.tsv) | cut -f1 | tr '\n' ' '))
+	@for corner in FF SS; do echo "== $$corner"; sed -n '/ flops, /,$$p' $(CLOCK_EXTREMES)/$$corner.log; done
