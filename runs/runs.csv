@@ -68,3 +68,13 @@ rel-1.3,field_tree,2026-12-26,95fc92b,release,78.6,0,17.4,,0,10587,53.3,"release
 rel-1.3,classifier,2026-12-26,95fc92b,release,59.9,0,16.9,,0,4621,76.4,"release 1.3: signoff --release SIGNOFF PASS (31 passed, record 18/18); own checks and hand-off pass; DEF equal top-so5"
 rel-1.3,field_tree_2k,2026-12-26,95fc92b,release,76.2,0,17.8,30,0,7519,53.3,"release 1.3: signoff --release SIGNOFF PASS (30 passed, record 16/16); DEF equal ft2k-02"
 rel-1.3,classifier_2k,2026-12-26,95fc92b,release,58.5,0,15.9,,0,4733,,"release 1.3: signoff --release SIGNOFF PASS (31 passed, record 18/18); own checks and hand-off (44 files a build) pass; DEF equal top2k-03; 72 minutes for both builds"
+win-00,field_tree,2026-12-26,95fc92b,power,,,,,,,,"release 1.3's layout in the peak window (3,772 ns): 22.94 mW against the whole-run mean 17.41, IR 0.165%; window check pass"
+win-00,classifier,2026-12-26,95fc92b,power,,,,,,,,"block 134.94 mW at the peak against 107.48, IR 1.067%; the top's own run counts the PARTIAL partitions at nothing (43.19 mW), block from a copy stating the partition's window power"
+win-00,field_tree_2k,2026-12-26,95fc92b,power,,,,,,,,"16.50 mW at the peak against 11.72, IR 0.173%; window check fails on key_in_valid for a window in the table load"
+win-00,classifier_2k,2026-12-26,95fc92b,power,,,,,,,,"block 109.21 mW at the peak against 84.90, IR 0.974%"
+win-01,field_tree,2026-12-26,e813560,power,,,,,,,,"release 1.0 in the peak window with its own testbench and the two markers: 22.77 mW (whole-run mean 17.37), IR 0.213%"
+win-01,classifier,2026-12-26,e813560,power,,,,,,,,"release 1.0 block 135.10 mW at the peak (108.07), IR 1.043%; releases 1.2 and 1.3 136.77 and 134.94 mW"
+win-01,field_tree,2026-12-26,81c3886,power,,,,,,,,"release 1.2: 22.84 mW at the peak (17.41), IR 0.169%"
+win-01,classifier,2026-12-26,81c3886,power,,,,,,,,"release 1.2 block 136.77 mW at the peak (109.60), IR 1.061%"
+win-01,field_tree_2k,2026-12-26,81c3886,power,,,,,,,,"release 1.2: 16.52 mW at the peak (11.68), IR 0.155%"
+win-01,classifier_2k,2026-12-26,81c3886,power,,,,,,,,"release 1.2 block 109.27 mW at the peak (84.68), IR 0.925%; release 1.3 109.21, whole-run order reversed"
