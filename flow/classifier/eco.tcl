@@ -29,8 +29,24 @@ proc slew_violators {} {
 # leaf sat 101 um from its driver, which sat 70 um back from its own, and by sign-off's parasitics the two wires
 # put that flop 6 ps after every other flop of the block at FF. A leaf with one or two flops whose buffer lies
 # over 80 um from its driver (ECO_LONE_LEAF_DISTANCE) takes its clock from the nearest buffer that drives leaves
-# of the same branch, where that one is at most 70% of the distance away, and that driver becomes its SLVT
-# twin. Only the two clock nets are routed again, and the hold repair below sees the new arrivals.
+# of the same branch, where that one is at most 70% of the distance away, and the two clock nets are routed
+# again. The added wire makes the new driver's other leaves later (4 ps at FF by sign-off's parasitics), so each
+# of them whose flops then arrive after the latest flop of their clock before the change becomes its SLVT twin,
+# which needs no new routing. The hold repair below sees the new arrivals.
+proc latest_flop {clock skip} {
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    if {[string map {\\ {}} [get_full_name $inst]] in $skip || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+    if {$clock ni [lmap each [get_property $pin clocks] {get_full_name $each}]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
 set lone_leaf_distance 80.0
 if {[info exists ::env(ECO_LONE_LEAF_DISTANCE)]} {
   set lone_leaf_distance $::env(ECO_LONE_LEAF_DISTANCE)
@@ -48,12 +64,12 @@ if {$lone_leaf_distance > 0} {
     set parent [[$input getNet] getFirstOutput]
     if {$parent eq "NULL"} continue
     dict set parents $branch [[$parent getInst] getName] [$input getNet]
-    set flops 0
+    set flops {}
     set others 0
     foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
       if {[$iterm isOutputSignal]} continue
       if {[regexp {^(DFF|SDF|ASYNC_DFF)} [[[$iterm getInst] getMaster] getName]]} {
-        incr flops
+        lappend flops [$iterm getInst]
       } else {
         incr others
       }
@@ -61,14 +77,14 @@ if {$lone_leaf_distance > 0} {
     lassign [$inst getLocation] x y
     lassign [[$parent getInst] getLocation] px py
     set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$others == 0 && $flops > 0 && $flops <= 2 && $distance > $lone_leaf_distance * $dbu} {
-      lappend lone_leaves [list $inst $input $branch $distance]
+    if {$others == 0 && [llength $flops] > 0 && [llength $flops] <= 2 && $distance > $lone_leaf_distance * $dbu} {
+      lappend lone_leaves [list $inst $input $branch $distance $flops]
     }
   }
 
-  set changed {}
+  set moves {}
   foreach leaf $lone_leaves {
-    lassign $leaf inst input branch distance
+    lassign $leaf inst input branch distance flops
     lassign [$inst getLocation] x y
     set best ""
     dict for {name net} [dict get $parents $branch] {
@@ -84,23 +100,33 @@ if {$lone_leaf_distance > 0} {
         [$inst getName] [expr {$distance / double($dbu)}] [expr {$reach / double($dbu)}]]
       continue
     }
-    if {![llength $changed]} {
-      global_route -start_incremental
-    }
-    lappend changed [[$input getNet] getName] [$net getName]
-    $input disconnect
-    $input connect $net
-    puts [format "eco: %s from a driver %.1f um away to %s, %.1f um away" [$inst getName] \
-      [expr {$distance / double($dbu)}] $name [expr {$reach / double($dbu)}]]
-    # the new driver's own leaves came 5 ps later at SS under the added wire (sign-off's parasitics of a first
-    # layout with this change): its SLVT twin, of the same footprint, takes that back
-    set driver [$block findInst $name]
-    if {[regsub {_ASAP7_75t_[LR]$} [[$driver getMaster] getName] _ASAP7_75t_SL twin]} {
-      $driver swapMaster [[ord::get_db] findMaster $twin]
-      puts "eco: $name to $twin"
-    }
+    lappend moves [list $inst $input $name $net $distance $reach $flops]
   }
-  if {[llength $changed]} {
+
+  if {[llength $moves]} {
+    extract_routed 5_4_eco_leaves_before
+    set skip {}
+    foreach move $moves {
+      foreach flop [lindex $move 6] { lappend skip [string map {\\ {}} [$flop getName]] }
+    }
+    set clocks {}
+    foreach move $moves {
+      set clock [get_full_name [get_property [get_pins "[[lindex [lindex $move 6] 0] getName]/CLK"] clocks]]
+      if {![dict exists $clocks $clock]} {
+        dict set clocks $clock [latest_flop $clock $skip]
+      }
+    }
+
+    global_route -start_incremental
+    set changed {}
+    foreach move $moves {
+      lassign $move inst input name net distance reach flops
+      lappend changed [[$input getNet] getName] [$net getName]
+      $input disconnect
+      $input connect $net
+      puts [format "eco: %s from a driver %.1f um away to %s, %.1f um away" [$inst getName] \
+        [expr {$distance / double($dbu)}] $name [expr {$reach / double($dbu)}]]
+    }
     foreach name [lsort -unique $changed] {
       set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
@@ -109,8 +135,34 @@ if {$lone_leaf_distance > 0} {
     }
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_leaves_drc.rpt -droute_end_iter 64 -verbose 1
+    extract_routed 5_4_eco_leaves_after
+
+    # the new drivers' other leaves
+    foreach move $moves {
+      lassign $move inst input name net
+      set clock [get_full_name [get_property [get_pins "[[lindex [lindex $move 6] 0] getName]/CLK"] clocks]]
+      set limit [dict get $clocks $clock]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set leaf [$iterm getInst]
+        if {$leaf eq $inst || ![string match clkbuf_leaf_* [$leaf getName]]} continue
+        set latest 0.0
+        foreach sink [[[$leaf getFirstOutput] getNet] getITerms] {
+          if {[$sink isOutputSignal]} continue
+          set arrival [get_property [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] arrival_max_rise]
+          if {[string is double -strict $arrival] && $arrival > $latest} {
+            set latest $arrival
+          }
+        }
+        if {$latest > $limit && [regsub {_ASAP7_75t_[LR]$} [[$leaf getMaster] getName] _ASAP7_75t_SL twin]} {
+          $leaf swapMaster [[ord::get_db] findMaster $twin]
+          puts [format "eco: %s to %s, its flops at %.1f ps against %.1f ps before" [$leaf getName] $twin \
+            $latest $limit]
+        }
+      }
+    }
   }
-  puts "eco: [llength $lone_leaves] lone clock leaves, [llength [lsort -unique $changed]] clock nets routed again"
+  puts "eco: [llength $lone_leaves] lone clock leaves, [llength $moves] taken onto another driver"
 }
 
 # slew misses on the routed wires
