@@ -20,7 +20,17 @@ set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get
 # Shift mode times every input from the mean arrival of either clock, and the ring tree's mean arrival is 12 to
 # 17 ps ahead of the core tree's in this layout. The flow therefore repairs input hold from 20 ps ahead of the
 # mean arrival, on the scan inputs and resets too, whose hold func.sdc leaves out.
-set_input_delay {*}$core -min -20 [get_ports {key_in_valid key_in_data[*] pay_in_data[*] scan_in[*] rst_n}]
+# Shift mode has since cut hold between the two clocks (shift.sdc), so the key and payload inputs reach the core
+# flops with the core clock's reference alone, as in func. A level can lower their lead with KEY_PAYLOAD_HOLD_LEAD
+# once the tree is built, where hold repair starts. Before the tree the lead stays, because the floorplan's and the
+# placement's sizing read it too. The 4,096 top keeps 20 ps: without it, its repair moved to global route and took
+# 7,946 buffers.
+set key_payload_lead 20
+if {[info exists ::env(KEY_PAYLOAD_HOLD_LEAD)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set key_payload_lead $::env(KEY_PAYLOAD_HOLD_LEAD)
+}
+set_input_delay {*}$core -min [expr {-$key_payload_lead}] [get_ports {key_in_valid key_in_data[*] pay_in_data[*]}]
+set_input_delay {*}$core -min -20 [get_ports {scan_in[*] rst_n}]
 set_input_delay {*}$ring -min -20 [get_ports ring_rst_n]
 # a scan input may start a chain of either domain
 set_input_delay {*}$ring -min -20 [get_ports scan_in[*]] -add_delay

@@ -111,6 +111,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # endpoints still under 12 ps on the extracted wires. The count hardly follows the first margin: 6,529 at 7 ps
 # and 6,531 at 10 ps, since most of the repaired ends miss by far more.
 export HOLD_SLACK_MARGIN = 7
+# The key and payload inputs are repaired from the core clock's mean arrival itself, which is all that func and
+# shift check. With the 20 ps lead they took 3,931 hold buffers and sign-off read the payload inputs' hold at
+# +41 to +79 ps.
+export KEY_PAYLOAD_HOLD_LEAD = 0
 export ECO_HOLD_MARGIN = 12
 # With the SLVT drivers of the 4,096 top's ECO the derivative's partitions' flops landed 10 to 12 ps ahead of the
 # top's at SS and the block's flops spread over 29.1 ps, against release 1.2's 27.5 ps
