@@ -108,14 +108,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off read the worst hold, scan hops in the key buffer and the delay line, at 9.5 ps with the flow's own
 # margin of 10 ps, under release 1.2's +10.5 ps, and a margin of 12 ps before routing took 6,406 hold buffers,
 # over release 1.2's 6,362. The repair before routing aims at 7 ps, and the routed layout's ECO takes the
-# endpoints still under 12 ps on the extracted wires. The count hardly follows the first margin: 6,529 at 7 ps
+# endpoints still under 16 ps on the extracted wires. The count hardly follows the first margin: 6,529 at 7 ps
 # and 6,531 at 10 ps, since most of the repaired ends miss by far more.
 export HOLD_SLACK_MARGIN = 7
 # The key and payload inputs are repaired from the core clock's mean arrival itself, which is all that func and
 # shift check. With the 20 ps lead they took 3,931 hold buffers and sign-off read the payload inputs' hold at
 # +41 to +79 ps.
 export KEY_PAYLOAD_HOLD_LEAD = 0
-export ECO_HOLD_MARGIN = 12
+# The ECO's extraction reads hold 1.5 to 4 ps under sign-off's, and at 12 ps a payload scan hop ended at +13.4 ps
+# in sign-off, under release 1.3's +15.9 ps. At 16 ps sign-off reads no endpoint under that.
+export ECO_HOLD_MARGIN = 16
 # With the SLVT drivers of the 4,096 top's ECO the derivative's partitions' flops landed 10 to 12 ps ahead of the
 # top's at SS and the block's flops spread over 29.1 ps, against release 1.2's 27.5 ps
 export ECO_PARTITION_CLOCK_KEEP = 1
