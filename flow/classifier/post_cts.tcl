@@ -223,6 +223,15 @@ set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# hold delay cells
+# DONT_USE_CELLS bars every *xp* cell, the kit's delay cells among them. A level that names cells in
+# HOLD_DELAY_CELLS lets this repair use them. At FF, HB4xp67 gives about 40 ps against the 22 ps of the BUFx4 that
+# hold repair takes otherwise, for under a third of its internal energy a transition, which counts on the payload
+# inputs that switch every cycle at the peak workload.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+
 # repair against propagated clocks
 estimate_parasitics -placement
 repair_timing_helper

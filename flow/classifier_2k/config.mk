@@ -115,6 +115,9 @@ export HOLD_SLACK_MARGIN = 7
 # shift check. With the 20 ps lead they took 3,931 hold buffers and sign-off read the payload inputs' hold at
 # +41 to +79 ps.
 export KEY_PAYLOAD_HOLD_LEAD = 0
+# the kit's largest delay cell for hold repair before routing (flow/classifier/post_cts.tcl): the key and payload
+# inputs took 2,849 buffers without it
+export HOLD_DELAY_CELLS = HB4xp67_ASAP7_75t_R
 # The ECO's extraction reads hold 1.5 to 4 ps under sign-off's, and at 12 ps a payload scan hop ended at +13.4 ps
 # in sign-off, under release 1.3's +15.9 ps. At 16 ps sign-off reads no endpoint under that.
 export ECO_HOLD_MARGIN = 16
