@@ -1,38 +1,44 @@
 name,figure,value
 classifier,bench_latency_cycles,17
 classifier,bench_lookups_per_cycle,1
-classifier,cell_area_um2,4620.85
+classifier,bench_peak_from_ns,497832
+classifier,bench_peak_to_ns,501604
+classifier,cell_area_um2,4620.61
 classifier,core_area_um2,126633
 classifier,die_area_um2,126633
 classifier,excepted_endpoints,4706
 classifier,exceptions,27
-classifier,hold_slack_ns,0.016912
+classifier,hold_slack_ns,0.016947
 classifier,lookup_rate_gps,1.06045
 classifier,max_delays_ns,0.943
 classifier,period_ns,0.943
-classifier,power_mw,107.485
-classifier,setup_slack_ns,0.059865
+classifier,power_mw,134.931
+classifier,setup_slack_ns,0.060596
 classifier,synth_cells,16914
 classifier,timed_endpoints,36152
-classifier,wire_length_um,775163
+classifier,wire_length_um,775077
 classifier_2k,bench_latency_cycles,17
 classifier_2k,bench_lookups_per_cycle,1
-classifier_2k,cell_area_um2,4732.78
+classifier_2k,bench_peak_from_ns,328937
+classifier_2k,bench_peak_to_ns,332709
+classifier_2k,cell_area_um2,4544.79
 classifier_2k,core_area_um2,96593.8
 classifier_2k,die_area_um2,96593.8
 classifier_2k,excepted_endpoints,4706
 classifier_2k,exceptions,27
-classifier_2k,hold_slack_ns,0.015901
+classifier_2k,hold_slack_ns,0.016045
 classifier_2k,lookup_rate_gps,1.06045
 classifier_2k,max_delays_ns,0.943
 classifier_2k,period_ns,0.943
-classifier_2k,power_mw,84.8992
-classifier_2k,setup_slack_ns,0.058537
+classifier_2k,power_mw,107.79
+classifier_2k,setup_slack_ns,0.063892
 classifier_2k,synth_cells,16324
 classifier_2k,timed_endpoints,36140
-classifier_2k,wire_length_um,725968
+classifier_2k,wire_length_um,713118
 field_tree,bench_latency_cycles,17
 field_tree,bench_lookups_per_cycle,1
+field_tree,bench_peak_from_ns,497832
+field_tree,bench_peak_to_ns,501604
 field_tree,cell_area_um2,3328.13
 field_tree,core_area_um2,19864.1
 field_tree,die_area_um2,20169.7
@@ -40,13 +46,15 @@ field_tree,excepted_endpoints,0
 field_tree,exceptions,5
 field_tree,hold_slack_ns,0.017397
 field_tree,period_ns,0.943
-field_tree,power_mw,17.4132
+field_tree,power_mw,22.9377
 field_tree,setup_slack_ns,0.078571
 field_tree,synth_cells,14292
 field_tree,timed_endpoints,29302
 field_tree,wire_length_um,190836
 field_tree_2k,bench_latency_cycles,17
 field_tree_2k,bench_lookups_per_cycle,1
+field_tree_2k,bench_peak_from_ns,328937
+field_tree_2k,bench_peak_to_ns,332709
 field_tree_2k,cell_area_um2,3095.61
 field_tree_2k,core_area_um2,14113.4
 field_tree_2k,die_area_um2,14371.2
@@ -54,7 +62,7 @@ field_tree_2k,excepted_endpoints,0
 field_tree_2k,exceptions,5
 field_tree_2k,hold_slack_ns,0.017845
 field_tree_2k,period_ns,0.943
-field_tree_2k,power_mw,11.722
+field_tree_2k,power_mw,16.5044
 field_tree_2k,setup_slack_ns,0.076171
 field_tree_2k,synth_cells,12664
 field_tree_2k,timed_endpoints,27475
