@@ -131,7 +131,7 @@ The plan was reviewed against the requirements before design work, by working co
    * - R24
      - No level's power check had a window, so every power figure was a mean over the whole workload run, in which keys fill under 1% of the time after the ring loads the tables. A partition's 9,740 logic cells drew 0.03 mW and the top's 12,392 drew 0.22 mW on a workload that compares every key at every level each cycle, and the drop at 1.25 times the peak rested on the same means.
      - high
-     - The bench marks its 4,000 cycles of back-to-back keys with no write pending, each level's power check reads that window, and power and IR are signed off again at every level of both builds (Plan, section Peak power window).
+     - The bench marks its 4,000 cycles of back-to-back keys with no write pending, each level's power check reads that window, and power and IR are signed off again at every level of both builds (Plan, section Power).
      - every level's power run with the window and ``--record``; ``own_window`` on each, and its self-test; the drop at each partition instance
    * - R25
      - The 4,096 block's flops spread over 29.9 ps at FF on sign-off's extraction (26.5 ps at SS), against the 30 ps budget, while the flow's own extraction of the same layout read 22.3 ps at FF. A change judged on the flow's parasitics could pass where sign-off's fail.

@@ -3,7 +3,7 @@ Integration
 
 The classifier is handed over as one hardened block, ``classifier``, which contains four placed instances of the hardened partition ``field_tree``. The chip sees only the top's ports, outline and bumps. Its ports, registers and reset behaviour are specified in Interface, and its structure and budgets in Plan.
 
-This is release 1.3 of the block, at commit 95fc92b. It holds two builds of the same RTL, that of release 1.2: the 4,096-interval build and the 2,048-interval derivative, whose levels are signed off as ``classifier_2k`` and ``field_tree_2k`` (Interface and Plan, sections Derivative at 2,048 leaf intervals). Release 1.3 lays out both builds again with recovered clock trees and hold repair (Plan, section Clock and power recovery). The ports, pin sides, outlines and bumps are those of release 1.2, while the partitions' timing views changed: their clock-tree paths are shorter, which a top built on release 1.2's views must take again. Both builds keep the module names ``classifier`` and ``field_tree``, their ports and their pin sides, so a chip takes the views of one build only. Their views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.3, whose hand-off packages' ``MANIFEST`` files name the same commit; the layouts are those that sign-off passed in runs ft-10 and top-so5 (4,096 build) and ft2k-02 and top2k-03 (derivative). Release 1.2 stays at commit 81c3886, release 1.1 at 8056632 and release 1.0 at e813560. The release notes give the figures.
+This is release 1.4 of the block, at commit f302c5f. It holds two builds of the same RTL, that of release 1.2: the 4,096-interval build and the 2,048-interval derivative, whose levels are signed off as ``classifier_2k`` and ``field_tree_2k`` (Interface and Plan, sections Derivative at 2,048 leaf intervals). Release 1.4 gives every power and IR figure at the peak workload, the window of the bench's back-to-back keys (Plan, section Power), where releases 1.0 to 1.3 gave means over the whole workload run. The 4,096 top's routed layout changed in its clock ECO only, and the derivative top was laid out again with a new hold repair. The ports, pin sides, outlines, bumps and the partitions' layouts and views are those of release 1.3. Both builds keep the module names ``classifier`` and ``field_tree``, their ports and their pin sides, so a chip takes the views of one build only. Their views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.4, whose hand-off packages' ``MANIFEST`` files name the same commit; the layouts are those that sign-off passed in runs ft-11 and top-so6 (4,096 build) and ft2k-03 and top2k-04 (derivative). Release 1.3 stays at commit 95fc92b, release 1.2 at 81c3886, release 1.1 at 8056632 and release 1.0 at e813560. The release notes give the figures.
 
 The derivative's top is 379.782 x 254.340 um against 424.062 x 298.62 um, with 35 bumps on the same 50 um pattern from its lower-left corner, and its register map adds the build register at 0x018. Software that serves both builds reads ``ID`` and the build register, and masks ``BIST_DONE`` and ``BIST_FAIL`` with the present mask (0 at 0x018 means all 24 macros).
 
@@ -21,7 +21,7 @@ SPEF     top, partition   SS, TT, FF         extracted parasitics (one file a co
 SDC      top, partition   func, shift, bist  constraints by mode
 =======  ===============  =================  ===================================================
 
-``make signoff`` writes one package for each build, ``build/handoff/leaf_4096`` and ``build/handoff/leaf_2048``, each with one folder a level (``field_tree`` and ``classifier``, or ``field_tree_2k`` and ``classifier_2k``) and a ``MANIFEST`` that lists each file with its size and sha256, the commit, the run and that build's sign-off verdicts. Beside the views, the top's folder holds the bump plan (``bump_plan.txt``, ``bump_plan.csv``, ``bump_pads.csv``), the grid plan (``power_grid.rst`` and the strap and via tables), the IR report at 1.25 times the peak (``instances.rpt``), the power report at the peak workload (``power.rpt``), the scan chain list (``scan_chains.csv``) and a summary of the sign-off timing reports for each mode and corner (``timing_summary.csv``). The partition's LEF and Liberty and the top's LEF are also committed in ``views/`` (the derivative's in ``views/field_tree_2k`` and ``views/classifier_2k``), and sign-off holds them equal to a rebuild. The top's Liberty (4.2 MB a corner) is built only.
+``make signoff`` writes one package for each build, ``build/handoff/leaf_4096`` and ``build/handoff/leaf_2048``, each with one folder a level (``field_tree`` and ``classifier``, or ``field_tree_2k`` and ``classifier_2k``) and a ``MANIFEST`` that lists each file with its size and sha256, the commit, the run and that build's sign-off verdicts. Beside the views, the top's folder holds the bump plan (``bump_plan.txt``, ``bump_plan.csv``, ``bump_pads.csv``), the grid plan (``power_grid.rst`` and the strap and via tables), the IR report at 1.25 times the peak window's power (``instances.rpt``), the power report of the peak window (``power.rpt``), the scan chain list (``scan_chains.csv``) and a summary of the sign-off timing reports for each mode and corner (``timing_summary.csv``). The partition's LEF and Liberty and the top's LEF are also committed in ``views/`` (the derivative's in ``views/field_tree_2k`` and ``views/classifier_2k``), and sign-off holds them equal to a rebuild. The top's Liberty (4.2 MB a corner) is built only.
 
 Timing views by use:
 
@@ -122,7 +122,7 @@ The block has one supply, VDD at 0.70 V, and ground VSS. Bump centres are at (25
 
 Each pad is a 16 um square on M9, centred on its bump and slotted into five vertical stripes of 2.0 um at a 3.5 um pitch, joined by bars along its top and bottom edges, because the deck allows no M9 shape wider than 2.0 um. The stripes meet the block's M8 straps under them through V8 arrays. The package's bump lands on the whole footprint and joins every stripe. ``bump_plan.txt`` gives the geometry, and ``bump_pads.csv`` every shape.
 
-The specification limits static IR drop to 3% of 0.70 V per rail at 1.25 times the peak workload's power, measured from the bumps to the cells of every partition instance. The share of each level is given in Plan, section IR budget, and ``instances.rpt`` gives the top's drop at each instance's pins, the partition's own drop and their sum (at most 8.62 mV, 1.23%, in top-so5, and 8.13 mV in the derivative, top2k-03). Drop in the package and in the chip ahead of the bumps is outside that limit. The block draws 107.5 mW at the peak workload at TT (top-so5), and the derivative 84.9 mW (top2k-03), of which the SRAM macros draw 69.6 mW and 48.8 mW by the specification's per-instance figures.
+The specification limits static IR drop to 3% of 0.70 V per rail at 1.25 times the peak workload's power, measured from the bumps to the cells of every partition instance. The share of each level is given in Plan, section IR budget, and ``instances.rpt`` gives the top's drop at each instance's pins, the partition's own drop and their sum, at 1.25 times the power of the peak window (at most 9.52 mV, 1.36%, in top-so6, and 8.95 mV in the derivative, top2k-04). Drop in the package and in the chip ahead of the bumps is outside that limit. In the peak window at TT the block draws 134.9 mW (top-so6) and the derivative 107.8 mW (top2k-04), of which the SRAM macros draw 69.6 mW and 48.8 mW by the specification's per-instance figures and about 2.3 mW more in each build from their pins' switching. The figures of releases 1.0 to 1.3 (107.5 and 84.9 mW in release 1.3) were means over the whole workload run, most of it start-up and table loading, and do not describe the peak.
 
 Memory BIST
 -----------
@@ -183,6 +183,8 @@ The ECO stage reroutes the leaf net whole, because its pins changed. Only the up
 
 The project's spare check (``make own_spares``) does not yet know a spare that has been put into use. On the ECO layout it fails at that spare with three findings: its clock input is on the leaf net, its data input is on a logic net, and its output drives a load.
 
+A change's clock is judged by the clock check (``make clock_tree``) on its own sign-off extraction, from ``signoff run --only parasitics`` with a copy of the level's configuration that names the ECO's DEF and GDS, not on the flow's extraction, which read the 4,096 block's spread at FF 7 ps under sign-off's (Plan, section Clock and power recovery, and top-eco3).
+
 The following rehearsals were run on copies of a routed layout. Nothing of them ships. The derivative's top has no rehearsal.
 
 .. list-table::
@@ -207,6 +209,10 @@ The following rehearsals were run on copies of a routed layout. Nothing of them 
    * - top-eco2
      - 4,096 top
      - final top of release 1.3
+     - one flop
+   * - top-eco3
+     - 4,096 top
+     - final top of release 1.4, judged on its own sign-off extraction
      - one flop
 
 Known weaknesses

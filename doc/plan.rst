@@ -423,7 +423,7 @@ The derivative is checked in the same way, with the derivative partition's own f
 Clock and power recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 put spare cells into both levels, placed after global placement and legalized ahead of the tree. The partition's tree then came out two levels deeper (9 against 7), and the late clock-tree path of its timing view grew by about 34 ps at the pin's slew (233.5 to 267.0 ps at 20 ps). The top's tree builder balances each partition pin by that path and padded the top's register tree to match, and on top-so4's placement the registers alone needed 14 levels against 12. The 4,096 top grew from 14 to 17 levels, its flops sat 440 to 470 ps after the clock port at SS, hold repair took 8,044 buffers, setup at the top fell from +33.8 to +27.2 ps, the block's flops spread over 30.4 ps and the block drew 109.6 mW at the peak workload against release 1.0's 108.07 mW. Release 1.3 recovers these at their causes in both builds. The figures before are those of release 1.2's layouts (rec-00), measured by the same scripts as the figures after (``make recovery_figures``).
+Release 1.1 put spare cells into both levels, placed after global placement and legalized ahead of the tree. The partition's tree then came out two levels deeper (9 against 7), and the late clock-tree path of its timing view grew by about 34 ps at the pin's slew (233.5 to 267.0 ps at 20 ps). The top's tree builder balances each partition pin by that path and padded the top's register tree to match, and on top-so4's placement the registers alone needed 14 levels against 12. The 4,096 top grew from 14 to 17 levels, its flops sat 440 to 470 ps after the clock port at SS, hold repair took 8,044 buffers, setup at the top fell from +33.8 to +27.2 ps, the block's flops spread over 30.4 ps and the block drew 109.6 mW against release 1.0's 108.07 mW, both means over the whole workload run. Release 1.3 recovers these at their causes in both builds. The figures before are those of release 1.2's layouts (rec-00), measured by the same scripts as the figures after (``make recovery_figures``). Its power and drop figures are means over the whole workload run, as every power figure up to release 1.3 was. Section Power gives them again at the peak.
 
 The partition's tree. The partition's latest registers sit behind its nine clock gates, which stand near the clock port on the west edge and fan out over the whole die, so the way from the port to the gates sets the tree's depth, and the builder pads every other branch to it. Whether the builder put a root buffer at the port, one stage more for the whole tree, changed with small shifts of the placement: the spare cells alone took the tree from 7 to 9 levels, and taking them out of the same placement gave 8. The spare cells are now placed once the tree is built, with every other cell held, and a BUFx16f stands at the clock port before the tree is built, which makes the root stage the same in every layout (7 levels on release 1.0's placement and on this one, 6 or 7 on the derivative's, where the same settings without it gave 6 to 9). The trunk to the gates may use BUFx16f at up to 100 um. The memories are the partition's latest clock pins, and the view's late path follows them, so each memory's clock buffer is a BUFx12f on the tapped net whose driver stands nearest its pin. Spare flops, whose clocks are tied, are never tree sinks. The view's clock-tree path now lies under release 1.0's at every entry, early and late, rise and fall, at SS and at FF (``make tree_path``, which fails on any entry over):
 
@@ -514,6 +514,28 @@ The partition's tree. The partition's latest registers sit behind its nine clock
 
 The top's tree. The top's latest registers sit behind the east strip's clock gates, 340 um of die from the clock port, and the builder pads the rest to them. In BUFx12f at no more than 80 um the trunk took ten to twelve stages and wandered along the channel between the partitions, and the registers alone needed 12 to 16 levels from one placement to the next (rec-01). The trunk is now built of BUFx16f at up to 150 um and takes three stages. On the placement of top-so5 the registers alone need 8 levels (343 to 358 ps by the builder's estimate at SS), and the whole tree, partitions on it, 12 (release 1.0 14, release 1.2 17). Each partition's delay buffer is set by the mean of its flops, as the derivative's was, and only where the hook's estimate puts them more than 10 ps ahead; none was needed in the 4,096 top. The routed top's ECO gives each partition clock pin's own leaf buffer its SLVT twin, since by sign-off's parasitics the partitions' flops landed 6 to 16 ps after the top's at SS and took the block to 31.7 ps. These four cells are the only threshold changes of the recovery, and they are made for the clock's arrival, not for leakage. The derivative's partitions land 2 to 3 ps ahead of the mean of its top's flops at SS without them, and its ECO leaves those drivers as built (``ECO_PARTITION_CLOCK_KEEP``).
 
+Release 1.4 holds the 4,096 block's flops on ``clk`` within 27 ps at SS and FF on sign-off's extraction, 3 ps inside the levels' budget, because the flow's own extraction reads the spread up to 7 ps apart from sign-off's (22.3 against 29.9 ps at FF on top-so5). On top-so5 one flop made the FF end: ``u_delay.data[8][20]`` sat at 259.3 ps, the next flop at 253.2 ps (``make clock_extremes``). Its leaf buffer, with that flop alone, hung 101 um from its driver, which stood 70 um from its own, and the two wires took 14 ps each at FF. The routed top's ECO now takes such a leaf (one or two flops, over 80 um from its driver) onto the nearest driver of its branch's leaves, if that one is at most 70% as far, and gives that driver's other leaves whose flops then arrive after the clock's latest flop before the change their SLVT twins, since the added wire made them 4 ps later at FF. One leaf was taken over and four leaf buffers swapped in the 4,096 top. Its three such leaves on ``ring_clk``, and the derivative top's two, have no nearer driver and are kept. The block's flops lie within 26.5 ps at SS and 26.3 ps at FF (top-so6), and the spare-flop change of top-eco2, repeated on this layout and judged on its own sign-off extraction, leaves them there (top-eco3). The ways tried and not kept are in the run record of top-so6.
+
+.. list-table:: The 4,096 block's flops on ``clk`` by sign-off's parasitics (ps)
+   :header-rows: 1
+
+   * - Layout
+     - SS
+     - FF
+     - setup / hold
+   * - top-so5 (release 1.3)
+     - 374.8 to 401.3, 26.5
+     - 229.4 to 259.3, 29.9
+     - +59.9 / +16.9
+   * - top-so6
+     - 374.8 to 401.3, 26.5
+     - 229.4 to 255.6, 26.3
+     - +60.6 / +16.9
+   * - top-eco3 (a spare flop in use, on a copy)
+     - 374.8 to 401.3, 26.5
+     - 229.4 to 255.6, 26.3
+     - +59.9 / +16.9
+
 Hold repair. The repair before routing works on estimates, and sign-off read its worst hold, scan hops between two leaves, at the repair's own margin. The top repairs hold to 13 ps after the tree and at global route, and the routed layout's ECO takes the endpoints still under 15 ps on the extracted wires (12 ps over a 7 ps repair in the derivative, whose count hardly moved between a first margin of 7 and of 10 ps). The key and payload inputs, the largest class, came down with the shallower tree and with no partition delay buffer: the payload inputs took 2,649 buffers against 3,833. Before the routed ECO the payload stages' class fell from 819 to none and the scan shift class from 414 to 282; the ECO's 1,005 buffers, on the endpoints that flat timing and sign-off read closest, went back mostly to scan hops (661) and to the payload stage-2 column (311). The other register paths, almost all of them into the rule memories, which are clocked one buffer after the flops for the setup of the partition-to-memory paths, fell from 2,066 to 1,579. Two attempts were not kept. Taking the -20 ps of the flow's constraints off the key and payload inputs left their repair to global route, whose estimates read those inputs 40 to 60 ps short, and the top took 7,946 buffers before routing. Leaving hold to global route alone took 8,227. The flow's constraints are unchanged.
 
 Power. The block's power at the peak workload is that of sign-off's power check, with the bench's workload activity, split by ``scripts/power_breakdown.py``. The memories' 69.6 mW are fixed by the per-instance figures, so the recovery comes from the top's clock network, hold buffers and repair buffers. No cell's threshold is changed for leakage: the block's leakage at TT is under 0.2 mW, and a slower threshold would spend setup that a metal-only fix cannot buy back.
@@ -561,18 +583,18 @@ Power. The block's power at the peak workload is that of sign-off's power check,
      - +14.5 / +10.0 / +10.0 ps
      - +14.7 / +11.4 / +11.4 ps
      - +17.4 / +16.9 / +16.9 ps
-   * - block power at the peak workload
+   * - block power, mean over the whole workload run
      - at most 108.07 mW
      - 108.07 mW
      - 109.60 mW
      - 107.48 mW
-   * - worst drop at a partition instance, 1.25 times the peak
+   * - worst drop at a partition instance, 1.25 times the whole-run mean
      - at most 21.0 mV
      - 8.70 mV
      - 8.95 mV
      - 8.62 mV
 
-.. list-table:: Power of the 4,096 block by part at the peak workload (mW, TT)
+.. list-table:: Power of the 4,096 block by part, means over the whole workload run (mW, TT)
    :header-rows: 1
 
    * - Part
@@ -658,7 +680,7 @@ Power. The block's power at the peak workload is that of sign-off's power check,
      - 8,044
      - 6,307
 
-The derivative takes every change that lies in a hook or setting it shares with the 4,096 build, and its own settings follow it where they serve (the BUFx16f trunks at both levels, the hold repair's margins). Where the 4,096 build's choice hurt the derivative, the derivative keeps its own: its memories' clock buffers are BUFx4f, since BUFx12f clocked them up to 3.3 ps ahead of its flops' mean, and its partition clock drivers stay as built, since the SLVT twins put its partitions 10 to 12 ps ahead of its top's flops and its block at 29.1 ps. Two of its figures end worse than release 1.2 and stand open in ``signoff/pending``: the top's hold buffers and the block's power.
+The derivative takes every change that lies in a hook or setting it shares with the 4,096 build, and its own settings follow it where they serve (the BUFx16f trunks at both levels, the hold repair's margins). Where the 4,096 build's choice hurt the derivative, the derivative keeps its own: its memories' clock buffers are BUFx4f, since BUFx12f clocked them up to 3.3 ps ahead of its flops' mean, and its partition clock drivers stay as built, since the SLVT twins put its partitions 10 to 12 ps ahead of its top's flops and its block at 29.1 ps. Release 1.3 left two of its figures worse than release 1.2, the top's hold buffers and the block's whole-run power. Release 1.4 closes both (top2k-04). Sign-off read the derivative's 576 payload inputs' hold at +41 to +79 ps, on about six hold buffers a bit, because the flow repaired the key and payload inputs from 20 ps ahead of the mean arrival for a check between the two clocks that shift mode no longer makes. Its top now repairs them from the core clock's mean arrival once the tree is built (``KEY_PAYLOAD_HOLD_LEAD``), may use the kit's HB4xp67 delay cell for that repair, about 40 ps at FF for under a third of a BUFx4's internal energy (``HOLD_DELAY_CELLS``), and repairs hold to 16 ps on the routed layout. It holds 4,328 hold buffers, and the block draws 107.79 mW at the peak against release 1.2's 109.27 mW. The 4,096 top keeps the 20 ps lead, without which its repair moved to global route and took 7,946 buffers.
 
 .. list-table:: The derivative, release 1.2 and release 1.3
    :header-rows: 1
@@ -682,7 +704,7 @@ The derivative takes every change that lies in a hook or setting it shares with 
    * - top hold buffers
      - at most 6,362
      - 6,362
-     - 6,529 (open)
+     - 6,529 (4,328 in release 1.4, top2k-04)
    * - top hold buffers by class: key and payload inputs, other inputs, partition outputs, scan shift, other register paths, shared
      -
      - 3,757, 300, 91, 319, 1,704, 191
@@ -695,10 +717,10 @@ The derivative takes every change that lies in a hook or setting it shares with 
      - at least +13.3 / +10.5 / +10.6 ps
      - +13.3 / +10.5 / +10.6 ps
      - +17.8 / +15.9 / +15.9 ps
-   * - block power at the peak workload
+   * - block power, mean over the whole workload run
      - at most 84.7 mW
      - 84.68 mW
-     - 84.90 mW (open)
+     - 84.90 mW (107.79 mW at the peak in release 1.4, against release 1.2's 109.27 mW)
    * - top's power by part: clock network, registers, hold buffers, repair buffers, port buffers, other logic, leakage
      -
      - 2.61, 5.59, 1.70, 7.59, 0.91, 0.28, 0.07 mW
@@ -707,7 +729,7 @@ The derivative takes every change that lies in a hook or setting it shares with 
      -
      - 11.68 mW
      - 11.72 mW
-   * - worst drop at a partition instance, 1.25 times the peak
+   * - worst drop at a partition instance, 1.25 times the whole-run mean
      - at most 21.0 mV
      - 8.62 mV
      - 8.13 mV
@@ -885,9 +907,9 @@ The derivative top is derived in the same way from the derivative partition's ab
 
 .. image:: images/classifier_2k.png
    :width: 600
-   :alt: routed derivative top of run top2k-03, drawn up to M7
+   :alt: routed derivative top of run top2k-04, drawn up to M7
 
-The derivative top of run top2k-03 (rebuilt unchanged in rel-1.3), drawn up to M7 by ``flow/classifier/picture.py``: the four derivative partitions in the 2 x 2 grid with 10.008 um channels, the rule memories in the east strip.
+The derivative top of run top2k-04, drawn up to M7 by ``flow/classifier/picture.py``: the four derivative partitions in the 2 x 2 grid with 10.008 um channels, the rule memories in the east strip.
 
 .. list-table:: Derivative die, west to east and south to north (top2k-02)
    :header-rows: 1
@@ -1076,7 +1098,7 @@ Because the top's M6 straps cross the partition's M5 pins at right angles and no
 IR budget
 ~~~~~~~~~
 
-The specification limits static drop to 3% of 0.70 V (21.0 mV) per rail at every partition instance, at 1.25 times the peak workload's power. The drops of the two levels add at every cell of a partition, so the limit is shared out as below. Sign-off runs each level's analysis at the workload's own power, and a static drop scales linearly with the current.
+The specification limits static drop to 3% of 0.70 V (21.0 mV) per rail at every partition instance, at 1.25 times the peak workload's power. The drops of the two levels add at every cell of a partition, so the limit is shared out as below. Sign-off runs each level's analysis at the peak window's own power, and its shares are already those of 3% at 1.25 times the power, since a static drop scales linearly with the current. Only the project's check at each partition instance scales the power by 1.25. A miss is fixed in the grid or in the pads' connections, since the package fixes the bumps.
 
 .. list-table::
    :header-rows: 1
@@ -1084,67 +1106,77 @@ The specification limits static drop to 3% of 0.70 V (21.0 mV) per rail at every
    * - Budget
      - Share of 0.70 V
      - Drop (mV)
-     - Measured
+     - Measured, peak window
      - Run
-   * - partition, own grid, at the workload's power
+   * - partition, own grid, at the window's power
      - 0.4%
      - 2.8
-     - 0.149%
-     - ft-10
-   * - top, whole die, at the workload's power
+     - 0.165% (0.149% over the whole run)
+     - ft-11
+   * - top, whole die, at the window's power
      - 2.0%
      - 14.0
-     - 0.995%
-     - top-so5
-   * - sum at each instance, at 1.25 times the peak power
+     - 1.067% (0.995% over the whole run)
+     - top-so6
+   * - sum at each instance, at 1.25 times the window's power
      - 3.0%
      - 21.0
-     - at most 8.62 mV (1.23%), table below
-     - own IR check on top-so5
+     - at most 9.52 mV (1.36%), table below
+     - own IR check on top-so6
 
-The sum at each instance is the project's own IR check (``classifier_ir``). It solves the top's grid on the routed top, fed at the 48 bump pads, with every top cell at 1.25 times its power in the workload run of top-so5 (23.28 mW in all), each rule memory at 1.25 x 4.8 mW, and each partition at 1.25 times its own run's 17.41 mW (ft-10). It reads the top's worst drop on that instance's M5 pins, cut into segments of about 12 um, and adds the partition's own worst drop of ft-10 multiplied by 1.25. M8 and M9, which the platform leaves without resistance, take M7's resistance per length. The check fails where any sum is over 3%.
+The sum at each instance is the project's own IR check (``classifier_ir``). It solves the top's grid on the routed top, fed at the 48 bump pads, with every top cell at 1.25 times its power in the window of top-so6, each rule memory at 1.25 x 4.8 mW, and each partition at 1.25 times its own run's 22.94 mW (ft-11, ``u_field_0``, which draws more than ``u_field_1``). It reads the top's worst drop on that instance's M5 pins, cut into segments of about 12 um, and adds the partition's own worst drop of ft-11 multiplied by 1.25. M8 and M9, which the platform leaves without resistance, take M7's resistance per length. The check fails where any sum is over 3%.
 
-.. list-table:: Drop at each instance at 1.25 times the peak power (own IR check on top-so5)
+.. list-table:: Drop at each instance at 1.25 times the power, whole-run mean (top-so5, ft-10) / peak window (top-so6, ft-11)
    :header-rows: 1
 
    * - Instance
-     - VDD top / own / sum (mV)
-     - VSS top / own / sum (mV)
+     - VDD sum (mV)
+     - VSS sum (mV)
+     - VDD top / own in the window (mV)
+     - VSS top / own in the window (mV)
    * - ``u_field_0``
-     - 3.85 / 1.30 / 5.15
-     - 5.88 / 1.25 / 7.13
+     - 5.15 / 5.96
+     - 7.13 / 7.82
+     - 4.51 / 1.45
+     - 6.44 / 1.39
    * - ``u_field_1``
-     - 7.32 / 1.30 / 8.62
-     - 3.62 / 1.25 / 4.87
+     - 8.62 / 9.52
+     - 4.87 / 5.59
+     - 8.07 / 1.45
+     - 4.21 / 1.39
    * - ``u_field_2``
-     - 3.64 / 1.30 / 4.94
-     - 3.26 / 1.25 / 4.51
+     - 4.94 / 5.74
+     - 4.51 / 5.26
+     - 4.29 / 1.45
+     - 3.87 / 1.39
    * - ``u_field_3``
-     - 3.32 / 1.30 / 4.62
-     - 3.43 / 1.25 / 4.68
+     - 4.62 / 5.29
+     - 4.68 / 5.39
+     - 3.84 / 1.45
+     - 4.00 / 1.39
 
 The top takes most of the budget because it carries the whole block's current from 24 bumps of each net down through four layers. A cell in a partition is at most about 2.4 um along an M5 strap from the nearest M6 strap of the top, so the partition's own drop is small. The worst sum lies at the north-west corner of ``u_field_1``, where the nearest bump is a VSS one.
 
-The derivative top is checked in the same way, with its cells at 1.25 times their power in the workload run of top2k-03 (23.50 mW in all), the rule memories as above, and each partition at 1.25 times its own run's 11.72 mW with its own worst drop, both of ft2k-02. The derivative block draws less current, so its 35 bumps keep the drop close to the 4,096 top's, and the worst sum, 8.13 mV (1.16%), lies at the north-west corner of ``u_field_1`` on VSS. Sign-off's own analysis of the whole derivative die reads 0.900% at the workload's power, against the top's 2.0%.
+The derivative top is checked in the same way, with its cells at 1.25 times their power in the window of top2k-04, the rule memories as above, and each partition at 1.25 times its own run's 16.50 mW with its own worst drop, both of ft2k-03. The derivative block draws less current, so its 35 bumps keep the drop close to the 4,096 top's. The worst sum, 8.95 mV (1.28%), lies at the north-west corner of ``u_field_1`` on VSS. Sign-off's own analysis of the whole derivative die reads 0.938% at the window's power (0.900% over the whole run of top2k-03), and of its partition 0.173% (ft2k-03).
 
-.. list-table:: Drop at each derivative instance at 1.25 times the peak power (own IR check on top2k-03)
+.. list-table:: Drop at each derivative instance at 1.25 times the power, whole-run mean (top2k-03, ft2k-02) / peak window (top2k-04, ft2k-03)
    :header-rows: 1
 
    * - Instance
-     - VDD top / own / sum (mV)
-     - VSS top / own / sum (mV)
+     - VDD sum (mV)
+     - VSS sum (mV)
    * - ``u_field_0``
-     - 2.99 / 1.14 / 4.13
-     - 5.73 / 1.31 / 7.04
+     - 4.13 / 4.94
+     - 7.04 / 7.25
    * - ``u_field_1``
-     - 3.30 / 1.14 / 4.44
-     - 6.81 / 1.31 / 8.13
+     - 4.44 / 5.32
+     - 8.13 / 8.95
    * - ``u_field_2``
-     - 4.10 / 1.14 / 5.24
-     - 3.32 / 1.31 / 4.64
+     - 5.24 / 6.20
+     - 4.64 / 5.51
    * - ``u_field_3``
-     - 3.89 / 1.14 / 5.03
-     - 3.17 / 1.31 / 4.48
+     - 5.03 / 5.88
+     - 4.48 / 5.26
 
 Timing budgets
 --------------
@@ -1180,7 +1212,74 @@ A key passes 17 registers (E0 to E16) from ``key_in_data`` to ``act_out_action``
 Power
 -----
 
-The peak workload is back-to-back random keys, every tree level and both rule ways read each cycle, and the payload bus at half toggle. It is the testbench's workload run. Its activity feeds the power and IR analysis, and its figures ``lookups_per_cycle`` and ``latency_cycles`` (the largest latency seen with no write pending) feed the throughput and latency goals. The run gives 1.000 lookups a cycle and a largest latency of 17 cycles (bench workload), and 17.37 mW for one partition at TT (ft-07).
+The peak workload is back-to-back random keys with no write pending, every tree level and both rule ways read each cycle, and the payload bus at half toggle (fresh random data every cycle). It is a stretch of the testbench's workload run, which first starts the block and loads every table over the ring at 200 MHz, and then sends a key every cycle. After 200 cycles of keys, once the pipeline is full and the bench has seen no write pending, the bench measures 4,000 cycles, and it prints the simulation time in ns of their first and last clock edge (``FIGURE peak_from_ns``, ``FIGURE peak_to_ns``). Every level's power check reads only that window, in both builds. The window runs from 497,832 to 501,604 ns of a 501,634 ns run, which is 0.75% of it. The run's figures ``lookups_per_cycle`` (1.000) and ``latency_cycles`` (17, the largest latency with no write pending) feed the throughput and latency goals.
+
+Up to release 1.3 no level's power check had a window, so every power and IR figure of releases 1.0 to 1.3 was a mean over the whole run, in which the logic is nearly idle. Those figures stand only as whole-run means. The table shows what the window holds, from the power runs of the 4,096 partition and top on release 1.3's layouts (run win-00). A pin's toggles a cycle count both edges, so random data gives 0.5.
+
+.. list-table:: Activity over the whole run and in the window, release 1.3's layouts (run win-00), toggles a cycle / share of time high
+   :header-rows: 1
+
+   * - Pins
+     - 4,096, whole run
+     - 4,096, window
+     - Derivative, whole run
+     - Derivative, window
+   * - ``key_in_valid``
+     - 0.000 / 0.008
+     - 0.000 / 1.000
+     - 0.000 / 0.012
+     - 0.000 / 1.000
+   * - ``key_in_data`` (128)
+     - 0.004 / 0.004
+     - 0.493 / 0.489
+     - 0.006 / 0.006
+     - 0.492 / 0.489
+   * - ``pay_in_data`` (576)
+     - 0.500 / 0.500
+     - 0.501 / 0.500
+     - 0.500 / 0.500
+     - 0.500 / 0.500
+   * - ``ring_in_valid``
+     - 0.037 / 0.628
+     - 0.000 / 0.000
+     - 0.037 / 0.625
+     - 0.000 / 0.000
+   * - rule memories' ``ce_in`` (4)
+     - 0.005 / 0.009
+     - 0.496 / 0.500
+     - 0.007 / 0.014
+     - 0.499 / 0.500
+   * - ``u_rule_ram0`` read data (256)
+     - 0.003 / 0.472
+     - 0.344 / 0.423
+     - 0.005 / 0.471
+     - 0.339 / 0.415
+   * - partition's level-0 compare cone (371, derivative 168)
+     - 0.002 / 0.100
+     - 0.295 / 0.425
+     - 0.004 / 0.069
+     - 0.330 / 0.407
+   * - partition's level-1 word registers' clock pins (1,864)
+     - 0.000 / 0.000
+     - 0.000 / 0.000
+     - 0.000 / 0.000
+     - 0.000 / 0.000
+   * - partition memories' ``ce_in`` (5, derivative 3)
+     - 0.004 / 0.009
+     - 0.395 / 0.600
+     - 0.001 / 0.018
+     - 0.000 / 1.000
+   * - level-2 memory read data (256)
+     - 0.004 / 0.503
+     - 0.446 / 0.454
+     - 0.005 / 0.503
+     - 0.446 / 0.454
+
+In the window a key arrives in every cycle, the level-2 memory is read in every cycle and one of the two level-3 banks (a pair of macros) in every cycle, which gives the 4,096 partition's five chip enables a mean of 0.6 high, and each of the four rule memories is enabled half the time, two of them, one for each way, in every cycle. The ring is idle and no word register is clocked. The payload bus toggles at half rate over the whole run as well, which is why the top's repair buffers already drew 7.9 mW in the whole-run means.
+
+Fields 0 and 1 are both 32-bit addresses with full trees, so the partition's power is measured in the window with the bench naming ``u_field_0`` and again naming ``u_field_1`` (``own_partition_power``). ``u_field_0`` draws the larger in both builds (22.94 against 22.92 mW in the 4,096 build, 16.50 against 16.45 mW in the derivative), so the partition's design names it, and every instance takes its power at the top and in the drop at each instance.
+
+The window check (``own_window``) runs on every level's power run. It fails unless the power run's workload length equals the marked window within one period and ``key_in_valid`` is high in every cycle of it, read from the activity that the power check used. It failed on a real power run whose window was laid over the table load (run win-00), and its self-test in CI gives it a window over the table load, markers in cycles, another length, a cycle without a key, a failed power check and missing markers.
 
 .. table:: SRAM power for IR, at one access per cycle
 
@@ -1194,6 +1293,98 @@ The peak workload is back-to-back random keys, every tree level and both rule wa
    ====================  ============  =========  =======
 
 A partition carries 12.6 mW of SRAM power and the top 19.2 mW of its own. The fakeram Liberty views charge about 2.85 mW of clock-pin internal power and 0.13 mW of leakage to every macro at 1.06 GHz. Added to the figures above, the clock-pin power alone would raise the SRAM power from 69.6 mW to about 138 mW. Sign-off therefore reads run-time copies of the three views with internal power and leakage set to zero, made by ``scripts/zero_macro_power.py``, and the per-instance figures alone carry the SRAM power.
+
+Each level's power by part, over the whole run and in the window, is in the table below. The clock network draws the same in both, since the clock runs throughout. The registers' data, the logic and the repair buffers switch only while keys arrive, so the whole run had them at about a hundredth of their peak, while the payload bus, which the bench toggles throughout, already gave the top's repair and hold buffers most of their power. The memories gain about 0.3 mW a partition and 1.0 mW at the top from their pins' switching, on top of the per-instance figures.
+
+.. list-table:: Power by part, whole-run mean / peak window (mW, TT)
+   :header-rows: 1
+
+   * - Part
+     - 4,096 partition, ft-10 / ft-11
+     - 4,096 top, top-so5 / top-so6
+     - derivative partition, ft2k-02 / ft2k-03
+     - derivative top, top2k-03 / top2k-04
+   * - clock network
+     - 1.67 / 1.67
+     - 2.72 / 2.71
+     - 1.43 / 1.43
+     - 2.77 / 2.74
+   * - registers
+     - 3.07 / 5.13
+     - 5.60 / 7.02
+     - 2.83 / 4.69
+     - 5.57 / 6.83
+   * - hold buffers
+     - 0.00 / 0.20
+     - 1.47 / 1.73
+     - 0.00 / 0.19
+     - 1.66 / 0.81
+   * - repair buffers
+     - 0.01 / 0.53
+     - 7.93 / 8.99
+     - 0.01 / 0.28
+     - 7.57 / 8.73
+   * - port buffers
+     - 0.00 / 0.04
+     - 0.58 / 0.74
+     - 0.00 / 0.03
+     - 0.91 / 0.94
+   * - other logic
+     - 0.03 / 2.41
+     - 0.24 / 1.66
+     - 0.03 / 2.13
+     - 0.26 / 1.40
+   * - memories
+     - 12.60 / 12.93
+     - 19.21 / 20.21
+     - 7.40 / 7.73
+     - 19.21 / 20.23
+   * - four partitions
+     -
+     - 69.65 / 91.75
+     -
+     - 46.89 / 66.02
+   * - leakage, every instance
+     - 0.03 / 0.03
+     - 0.08 / 0.10
+     - 0.01 / 0.01
+     - 0.05 / 0.08
+   * - total
+     - 17.41 / 22.94
+     - 107.48 / 134.93
+     - 11.72 / 16.50
+     - 84.90 / 107.79
+
+Releases 1.0, 1.2 and 1.3 were measured again in the window with the current bench (release 1.0 with its own bench and the two markers, since its RTL lacks the build register that the current bench reads), each top counting its own release's partition (win-01). The release targets that rested on whole-run means (108.07 mW for the 4,096 block, release 1.0, and 84.7 mW for the derivative, release 1.2) stand only as such.
+
+.. list-table:: Block power at the peak, by release (mW, TT; whole-run mean in brackets)
+   :header-rows: 1
+
+   * - Release
+     - 4,096 partition
+     - 4,096 block
+     - derivative partition
+     - derivative block
+   * - 1.0 (e813560)
+     - 22.77 (17.37)
+     - 135.10 (108.07)
+     -
+     -
+   * - 1.2 (81c3886)
+     - 22.84 (17.41)
+     - 136.77 (109.60)
+     - 16.52 (11.68)
+     - 109.27 (84.68)
+   * - 1.3 (95fc92b)
+     - 22.94 (17.41)
+     - 134.94 (107.48)
+     - 16.50 (11.72)
+     - 109.21 (84.90)
+   * - 1.4
+     - 22.94 (ft-11)
+     - 134.93 (top-so6)
+     - 16.50 (ft2k-03)
+     - 107.79 (top2k-04)
 
 Size
 ----

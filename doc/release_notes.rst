@@ -1,6 +1,95 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 gives the power and drop figures at the peak workload, which no earlier release did. Every power and IR figure of releases 1.0 to 1.3 was a mean over the whole workload run, most of which starts the block and loads its tables over the ring, with keys in 0.75% of it, and those figures stand only as whole-run means. Each level's power check now reads the workload's 4,000 back-to-back key cycles, which the bench marks. The release also holds the 4,096 block's flops within 27 ps on sign-off's extraction, and closes the derivative's two figures that release 1.3 left open. The RTL is that of release 1.2, and the bench differs only by the two markers. Both builds come from the release commit f302c5f, with the figures of the sign-off runs ft-11 and top-so6 (4,096 build) and ft2k-03 and top2k-04 (derivative).
+
+Changes from 1.3
+~~~~~~~~~~~~~~~~
+
+* The bench prints the first and last clock edge of its measured key cycles in ns (``peak_from_ns``, ``peak_to_ns``), and every level's ``[power]`` names them as its window. The project's own window check fails a power run unless its length is the window's and a key is taken in every cycle of it (review findings R24, R28).
+* The partition's power is measured in the window for ``u_field_0`` and ``u_field_1``. ``u_field_0`` draws the larger in both builds, and every instance takes its power at the top and in the drop at each instance (R30). The drop at each instance scales the window's power by 1.25, and sign-off's own drop runs at the window's power (R29).
+* The top's ECO takes a lone clock leaf far from its driver onto the nearest driver of its branch's leaves, with SLVT twins for that driver's leaves that end latest. The 4,096 block's flops lie within 26.5 ps at SS and 26.3 ps at FF, and the clock check holds the 4,096 block to 27 ps (R25).
+* The derivative top repairs its key and payload inputs' hold from the core clock's mean arrival once the tree is built, may use the kit's HB4xp67 delay cell for hold before routing, and repairs hold to 16 ps on the routed layout. It holds 4,328 hold buffers against release 1.3's 6,529, and its block draws 107.79 mW at the peak against release 1.2's 109.27 mW (R26).
+* Releases 1.0, 1.2 and 1.3 were measured again in the window (win-00, win-01).
+
+Figures at the peak
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: 4,096 build
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (ft-10, top-so5)
+     - Release 1.4 (ft-11, top-so6)
+   * - sign-off verdict, whole run with ``--record``
+     - SIGNOFF PASS (29 and 30 passed)
+     - SIGNOFF PASS (29 and 30 passed), power in the window
+   * - block power at the peak window, TT
+     - 134.94 mW, measured again (107.48 mW whole-run mean)
+     - 134.93 mW
+   * - partition power at the peak window
+     - 22.94 mW (17.41 mW whole-run mean)
+     - 22.94 mW (``u_field_1`` 22.92 mW)
+   * - sign-off's drop at the window's power, partition and top
+     - 0.165% and 1.067% (0.149% and 0.995% whole run)
+     - 0.165% and 1.067%
+   * - worst drop at a partition instance, 1.25 times the power
+     - 8.62 mV at the whole-run mean
+     - 9.52 mV in the window
+   * - every flop of the block on ``clk``, SS and FF
+     - 26.5 and 29.9 ps
+     - 26.5 and 26.3 ps
+   * - top hold buffers
+     - 6,307
+     - 6,305
+   * - setup at SS, partition, top and flat
+     - +78.6, +59.9, +64.1 ps
+     - +78.6, +60.6, +62.0 ps
+   * - hold at FF, partition, top and flat
+     - +17.4, +16.9, +16.9 ps
+     - +17.4, +16.9, +17.0 ps
+
+.. list-table:: 2,048 derivative
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (ft2k-01, top2k-02)
+     - Release 1.3 (ft2k-02, top2k-03)
+     - Release 1.4 (ft2k-03, top2k-04)
+   * - block power at the peak window, TT
+     - 109.27 mW (84.68 mW whole-run mean)
+     - 109.21 mW (84.90 mW whole-run mean)
+     - 107.79 mW
+   * - top hold buffers
+     - 6,362
+     - 6,529
+     - 4,328
+   * - worst drop at a partition instance, 1.25 times the power
+     - 8.62 mV at the whole-run mean
+     - 8.13 mV at the whole-run mean
+     - 8.95 mV in the window
+   * - every flop of the block on ``clk``, SS and FF
+     - 27.5 and 22.1 ps
+     - 24.3 and 23.2 ps
+     - 22.9 and 20.7 ps
+   * - setup at SS, partition, top and flat
+     - +50.4, +30.1, +32.4 ps
+     - +76.2, +58.5, +64.6 ps
+     - +76.2, +63.9, +68.6 ps
+   * - hold at FF, partition, top and flat
+     - +13.3, +10.5, +10.6 ps
+     - +17.8, +15.9, +15.9 ps
+     - +17.8, +16.0, +16.1 ps
+   * - placed cells in the block, spares apart
+     - 106,726
+     - 108,163
+     - 105,879
+
+The 4,096 block's peak power is about 135 mW in releases 1.0, 1.2 and 1.3 alike (135.10, 136.77 and 134.94 mW, win-01), against whole-run means of 108.07 to 109.60 mW. Open: flat setup of the 4,096 top with its partitions, +62.0 ps against release 1.3's +64.1 ps, in ``signoff/pending`` (README, section Status). Unchanged: the RTL, the outlines, the bumps, the ports and their sides, and the 4,096 build's partition layout.
+
 Release 1.3
 -----------
 
@@ -45,10 +134,10 @@ Figures before and after
    * - hold at FF, partition, top and flat
      - +14.7, +11.4, +11.4 ps
      - +17.4, +16.9, +16.9 ps
-   * - block power at the peak workload, TT
+   * - block power, mean over the whole workload run, TT
      - 109.60 mW
      - 107.48 mW
-   * - worst drop at a partition instance, 1.25 times the peak
+   * - worst drop at a partition instance, 1.25 times the whole-run mean
      - 8.95 mV
      - 8.62 mV
    * - placed cells in the block, spares apart
@@ -79,10 +168,10 @@ Figures before and after
    * - hold at FF, partition, top and flat
      - +13.3, +10.5, +10.6 ps
      - +17.8, +15.9, +15.9 ps
-   * - block power at the peak workload, TT
+   * - block power, mean over the whole workload run, TT
      - 84.68 mW
      - 84.90 mW (open)
-   * - worst drop at a partition instance, 1.25 times the peak
+   * - worst drop at a partition instance, 1.25 times the whole-run mean
      - 8.62 mV
      - 8.13 mV
    * - partition global-route overflow

@@ -599,4 +599,15 @@ Clock and hold checks of release 1.3
 * The partitions' own hold is repaired on the flow's estimates, and the top's hold is repaired once more on the routed, extracted layout. Most of the top's hold buffers sit on paths that sign-off reads well over their margin (the payload inputs at 40 to 70 ps in release 1.2's layout), and no step removes a hold buffer that extraction shows to be unneeded, except on endpoints within 20 ps of setup.
 * The clock hook's placement estimates put the top's flops 15 to 30 ps later than sign-off on the BUFx16f trunk, so the partitions' delay buffers and the ECO's SLVT drivers rest on measured layouts, not on the hook's estimate. The block's skew is checked on every layout, and a change of placement can move it.
 * The project's spare check does not know a spare that a metal-only ECO has put into use, and fails on such a layout at that spare (ft2k-eco1, top-eco2).
-* The derivative top holds 6,529 hold buffers, over release 1.2's 6,362, and stands open in ``signoff/pending`` under ``derivative_hold_buffers``.
+* The derivative top held 6,529 hold buffers, over release 1.2's 6,362, and stood open in ``signoff/pending`` under ``derivative_hold_buffers``. Release 1.4 repairs its key and payload inputs from the mean arrival with the kit's delay cell, and it holds 4,328 (top2k-04).
+
+Peak power window checks of release 1.4
+---------------------------------------
+
+The bench's workload run prints the first and last clock edge of its 4,000 measured cycles in ns (``FIGURE peak_from_ns``, ``FIGURE peak_to_ns``), and every level's power check reads that window. Nothing else in the bench changed, and every run keeps its checks and results (``lookups_per_cycle`` 1.000, ``latency_cycles`` 17). ``own_window`` (``scripts/power_window.py check``) reads each level's sign-off folder and fails unless the power check passed, the workload's length equals the marked window within one period, and ``key_in_valid``, from the activity that the power check used, is high in every cycle of the window. It failed on a real power run of the derivative partition whose window was laid over the table load (win-00), and ``make power_window_selftest``, a CI step, shows it failing on a window over the table load, markers in cycles read as ns, a power run of another length, one cycle without a key, a failed power check and missing markers, and passing on the marked window. ``own_partition_power`` runs the partition's power check again on a copy of its design whose bench names the other 32-bit field, and fails if that field draws more than the named one (``u_field_0``, in both builds). ``make clock_extremes`` traces the top's earliest and latest flops at FF, and the same flops at SS, stage by stage on sign-off's parasitics. The weaknesses of this release:
+
+* Power is at TT with activity from a run without cell delays, so glitch power is left out, and the memories' power is the specification's per-instance figure plus what their pins switch. The window is one stretch of 4,000 cycles of random keys and random payload, not a search for the worst one.
+* A top's power check takes a partition's power only from a partition run that says PASS. A partition run with ``--only`` gives PARTIAL, and a top measured after it counts its partitions at their Liberty views' power (about 0.3 mW each). The old releases' blocks in win-00 and win-01 were therefore measured on scratch copies of their tops' configurations that state the partition's window power, and the released levels were signed off whole, partition first.
+* Release 1.0's RTL lacks the build register that the current bench reads, so release 1.0 was measured with its own bench and the two markers added. Its workload is the same task with the same seed.
+* The top's ECO judges the lone clock leaf's new siblings by the flow's own extraction, which reads the block's spread differently from sign-off's. The SLVT twins it chose were checked on sign-off's parasitics (top-so6), and the clock check of every layout would show a later one that misses.
+* The window check reads the activity that sign-off wrote. It checks the window's length and its keys, not the tree levels' reads or the rule ways, which the activity table of win-00 shows for release 1.3's layouts only.

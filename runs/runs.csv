@@ -78,3 +78,10 @@ win-01,field_tree,2026-12-26,81c3886,power,,,,,,,,"release 1.2: 22.84 mW at the 
 win-01,classifier,2026-12-26,81c3886,power,,,,,,,,"release 1.2 block 136.77 mW at the peak (109.60), IR 1.061%"
 win-01,field_tree_2k,2026-12-26,81c3886,power,,,,,,,,"release 1.2: 16.52 mW at the peak (11.68), IR 0.155%"
 win-01,classifier_2k,2026-12-26,81c3886,power,,,,,,,,"release 1.2 block 109.27 mW at the peak (84.68), IR 0.925%; release 1.3 109.21, whole-run order reversed"
+ft-11,field_tree,2026-12-26,f302c5f,signoff,78.6,0,17.4,,0,3328,53.3,"ft-10's layout signed off whole in the peak window with --record: SIGNOFF PASS (29 passed), 22.94 mW (u_field_1 22.92), IR 0.165%"
+top-so6,classifier,2026-12-26,f302c5f,signoff,60.6,0,16.9,,0,4621,76.4,"lone clock leaf onto the nearest driver of its branch's leaves, four late sibling leaves SLVT; SIGNOFF PASS (30 passed) in the peak window, 134.93 mW, IR 1.067%; block flops 26.5/26.3 ps; flat setup +62.0 ps (guard +64.1, open)"
+top-eco3,classifier,2026-12-26,f302c5f,eco,59.9,0,16.9,,,,,"rehearsal on a copy of top-so6: top-eco2's spare flop; metal-only check pass; block 26.5/26.3 ps on its own sign-off extraction"
+ft2k-03,field_tree_2k,2026-12-26,f302c5f,signoff,76.2,0,17.8,,0,3096,53.3,"ft2k-02's layout signed off whole in the peak window with --record: SIGNOFF PASS (29 passed), 16.50 mW (u_field_1 16.45), IR 0.173%"
+top2k-04a,classifier_2k,2026-12-26,728cab2,signoff,65.7,0,13.4,,,,,"key and payload inputs repaired from the core clock's mean after the tree, ECO hold 12 ps: 5,334 hold buffers; a payload scan hop at +13.4 ps, under top2k-03's +15.9; window power not measured (run out of memory); not kept"
+top2k-04b,classifier_2k,2026-12-26,3a3a441,signoff,60.7,0,16.9,,,,,"as top2k-04a with ECO hold 16 ps: 5,965 hold buffers, block 108.70 mW in the peak window; block skew 22.1/20.3 ps; flat setup +64.2 ps, under top2k-03's +64.6; not kept"
+top2k-04,classifier_2k,2026-12-26,f302c5f,signoff,63.9,0,16.0,,0,4545,,"as top2k-04b with HB4xp67 for hold before routing: 4,328 hold buffers (6,529), block 107.79 mW in the peak window (release 1.2 109.27); SIGNOFF PASS (30 passed); 11 levels, block 22.9/20.7 ps, flat +68.6/+16.1 ps, drop at each partition 8.95 mV"

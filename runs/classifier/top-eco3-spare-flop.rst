@@ -1,5 +1,5 @@
 top-eco3: the spare-flop change repeated on top-so6, judged on its own sign-off extraction
-=========================================================================================
+==========================================================================================
 
 This is a rehearsal on a copy. Nothing of it ships. It repeats top-eco2 on the layout of top-so6 (final DEF sha256 ``e1010e83``), whose ECO differs from top-so5's only by the lone clock leaf and four SLVT leaf buffers. The change file is top-eco2's, ``tests/eco/top_act_error_late.eco``, unchanged: the routed netlist ahead of the ECO is top-so5's, so the register, its QN net, the port buffer, the leaf ``clknet_leaf_233_clk`` and the cluster's tie net keep their names.
 
