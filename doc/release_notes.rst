@@ -4,7 +4,7 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 gives the power and drop figures at the peak workload, which no earlier release did. Every power and IR figure of releases 1.0 to 1.3 was a mean over the whole workload run, most of which starts the block and loads its tables over the ring, with keys in 0.75% of it, and those figures stand only as whole-run means. Each level's power check now reads the workload's 4,000 back-to-back key cycles, which the bench marks. The release also holds the 4,096 block's flops within 27 ps on sign-off's extraction, and closes the derivative's two figures that release 1.3 left open. The RTL is that of release 1.2, and the bench differs only by the two markers. Both builds come from the release commit f302c5f, with the figures of the sign-off runs ft-11 and top-so6 (4,096 build) and ft2k-03 and top2k-04 (derivative).
+Release 1.4 gives the power and drop figures at the peak workload, which no earlier release did. Every power and IR figure of releases 1.0 to 1.3 was a mean over the whole workload run, most of which starts the block and loads its tables over the ring, with keys in 0.75% of it, and those figures stand only as whole-run means. Each level's power check now reads the workload's 4,000 back-to-back key cycles, which the bench marks. The release also holds the 4,096 block's flops within 27 ps on sign-off's extraction, and closes the derivative's two figures that release 1.3 left open. The RTL is that of release 1.2, and the bench differs only by the two markers. Both builds come from the release commit f302c5f, with the figures of the sign-off runs ft-11 and top-so6 (4,096 build) and ft2k-03 and top2k-04 (derivative). The release run rel-1.4 rebuilt both builds from a fresh clone with ``make signoff`` and equalled every figure.
 
 Changes from 1.3
 ~~~~~~~~~~~~~~~~

@@ -85,3 +85,7 @@ ft2k-03,field_tree_2k,2026-12-26,f302c5f,signoff,76.2,0,17.8,,0,3096,53.3,"ft2k-
 top2k-04a,classifier_2k,2026-12-26,728cab2,signoff,65.7,0,13.4,,,,,"key and payload inputs repaired from the core clock's mean after the tree, ECO hold 12 ps: 5,334 hold buffers; a payload scan hop at +13.4 ps, under top2k-03's +15.9; window power not measured (run out of memory); not kept"
 top2k-04b,classifier_2k,2026-12-26,3a3a441,signoff,60.7,0,16.9,,,,,"as top2k-04a with ECO hold 16 ps: 5,965 hold buffers, block 108.70 mW in the peak window; block skew 22.1/20.3 ps; flat setup +64.2 ps, under top2k-03's +64.6; not kept"
 top2k-04,classifier_2k,2026-12-26,f302c5f,signoff,63.9,0,16.0,,0,4545,,"as top2k-04b with HB4xp67 for hold before routing: 4,328 hold buffers (6,529), block 107.79 mW in the peak window (release 1.2 109.27); SIGNOFF PASS (30 passed); 11 levels, block 22.9/20.7 ps, flat +68.6/+16.1 ps, drop at each partition 8.95 mV"
+rel-1.4,field_tree,2026-12-26,f302c5f,release,78.6,0,17.4,,0,3328,53.3,"release 1.4: signoff --release SIGNOFF PASS (30 passed, record 18/18); DEF equal ft-11"
+rel-1.4,classifier,2026-12-26,f302c5f,release,60.6,0,16.9,,0,4621,76.4,"release 1.4: signoff --release SIGNOFF PASS (31 passed, record 20/20); own checks and hand-off (44 files) pass; DEF equal top-so6; 4,096 build in 58 minutes"
+rel-1.4,field_tree_2k,2026-12-26,f302c5f,release,76.2,0,17.8,,0,3096,53.3,"release 1.4: signoff --release SIGNOFF PASS (30 passed, record 18/18); DEF equal ft2k-03"
+rel-1.4,classifier_2k,2026-12-26,f302c5f,release,63.9,0,16.0,,0,4545,,"release 1.4: signoff --release SIGNOFF PASS (31 passed, record 20/20); DEF equal top2k-04; derivative in a second make signoff in the same clone"
