@@ -60,7 +60,12 @@ set_design_rules -same_polarity
 # clock gates where they pay
 set_clock_gating -auto -cells ICGx1_ASAP7_75t_R
 
-read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
+# a level's own constraints may wrap those of another folder beside it (the speed grade's period)
+set sdc_dirs {}
+foreach dir [lsort [glob -type d [file join [file dirname [file dirname $sdc]] *]]] {
+  lappend sdc_dirs -read_dir $dir
+}
+read_sdc -read_dir /opt/signoff {*}$sdc_dirs $sdc
 synthesize -stages $output/stages
 write_hints $output/hints
 
