@@ -1,21 +1,30 @@
 PROJECT_ROOT := $(abspath .)
+export PROJECT_ROOT
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(PROJECT_ROOT)/build
 
-# The build: LEAF=4096 is the released product, LEAF=2048 the derivative without level-3 bank 1. Each has its own
-# levels, configurations and build folders; the RTL is the same, with the derivative chosen by a define.
+# The build: LEAF=4096 is the released product, LEAF=2048 the derivative without level-3 bank 1, and GRADE=1g2
+# the 4,096 build's speed grade at 1.20 GHz. Each has its own levels, configurations and build folders; the RTL is
+# the same, with the derivative chosen by a define.
 LEAF ?= 4096
-ifeq ($(LEAF),4096)
+GRADE ?= 1g06
+ifeq ($(LEAF)-$(GRADE),4096-1g06)
 LEVEL_SUFFIX :=
 RTL_DEFINES :=
-else ifeq ($(LEAF),2048)
+else ifeq ($(LEAF)-$(GRADE),2048-1g06)
 LEVEL_SUFFIX := _2k
 RTL_DEFINES := LEAF_INTERVALS_2048
+else ifeq ($(LEAF)-$(GRADE),4096-1g2)
+LEVEL_SUFFIX := _1g2
+RTL_DEFINES :=
 else
-$(error LEAF is 4096 or 2048)
+$(error LEAF is 4096 or 2048, and GRADE is 1g06, or 1g2 with LEAF=4096)
 endif
 FIELD_LEVEL := field_tree$(LEVEL_SUFFIX)
 TOP_LEVEL := classifier$(LEVEL_SUFFIX)
+# a level with constraints of its own (the speed grade's period) wraps the shared ones, which read PROJECT_ROOT
+FIELD_SDC_DIR := constraints/$(if $(wildcard constraints/$(FIELD_LEVEL)),$(FIELD_LEVEL),field_tree)
+TOP_SDC_DIR := constraints/$(if $(wildcard constraints/$(TOP_LEVEL)),$(TOP_LEVEL),classifier)
 # the derivative's make settings (spare clusters and the like); the 4,096 build's stand in this file and the top's
 -include flow/$(FIELD_LEVEL)/settings.mk flow/$(TOP_LEVEL)/settings.mk
 
@@ -51,7 +60,8 @@ views:
 
 # field partition
 FIELD := $(BUILD)/$(FIELD_LEVEL)
-FIELD_SDC := constraints/field_tree/field_tree.sdc
+FIELD_SDC := $(FIELD_SDC_DIR)/field_tree.sdc
+FIELD_SDC_FILES := $(sort $(wildcard constraints/field_tree/*.sdc $(FIELD_SDC_DIR)/*.sdc))
 FIELD_CONFIG := flow/$(FIELD_LEVEL)/config.mk
 # the derivative's own hooks and settings, beside the shared ones of flow/field_tree
 FIELD_OWN_HOOKS := $(if $(LEVEL_SUFFIX),$(sort $(wildcard flow/$(FIELD_LEVEL)/*.tcl flow/$(FIELD_LEVEL)/*.py flow/$(FIELD_LEVEL)/*.mk)))
@@ -62,15 +72,15 @@ FIELD_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/$(FIELD_CONFIG) WORK_HOME=$(FIELD)/orfs FLOW_HOME=$(FLOW_HOME) \
 	SYNTH_NETLIST_FILES=$(FIELD_NETLIST) $(PNR_TOOL_VARS) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*"
-FIELD_FLOW_INPUTS := $(FIELD_CONFIG) flow/field_tree/rc.tcl $(wildcard constraints/field_tree/*.sdc) $(MAKE_INPUTS) \
-	$(FIELD_OWN_HOOKS)
+FIELD_FLOW_INPUTS := $(FIELD_CONFIG) flow/field_tree/rc.tcl $(FIELD_SDC_FILES) $(MAKE_INPUTS) \
+	$(FIELD_OWN_HOOKS) $(if $(LEVEL_SUFFIX),flow/field_tree/config.mk)
 FIELD_FINAL := $(FIELD)/final
 FIELD_VIEWS := $(FIELD)/views
 
 field_tree: field_tree_final field_tree_views field_tree_picture
 
 field_tree_synth:
-	$(call staged,$(FIELD)/synth/synth.sha256,$(RTL_FILES) $(wildcard constraints/field_tree/*.sdc) \
+	$(call staged,$(FIELD)/synth/synth.sha256,$(RTL_FILES) $(FIELD_SDC_FILES) \
 		tools/synth.tcl $(MAKE_INPUTS), \
 		$(call synthesize,field_tree,$(FIELD)/synth,$(PROJECT_ROOT)/$(FIELD_SDC),$(RTL_FILES)) \
 		> $(FIELD)/synth/synth.log 2>&1 || (tail -30 $(FIELD)/synth/synth.log; exit 1))
@@ -127,12 +137,23 @@ field_tree_final: field_tree_route
 
 # abstract and timing views for the top, one corner a session
 FIELD_VIEW_CORNERS := slow typical fast
+FIELD_VIEW_SDC := $(FIELD_SDC_DIR)/views.sdc
+# $(1) database, $(2) folder
+field_views = mkdir -p $(2) && \
+	$(foreach corner,$(FIELD_VIEW_CORNERS),VIEW_SDC=$(PROJECT_ROOT)/$(FIELD_VIEW_SDC) \
+		$(call write_views,$(1),$(corner),$(2),$(PROJECT_ROOT)/flow/field_tree/views.tcl) > $(2)/$(corner).log 2>&1 &&) true
 field_tree_views: field_tree_final
 	$(call staged,$(FIELD)/stamps/views.sha256,$(FIELD_RESULTS)/6_final.odb flow/field_tree/views.tcl \
-		constraints/field_tree/views.sdc $(FIELD_FLOW_INPUTS), \
-		mkdir -p $(FIELD_VIEWS) && \
-		$(foreach corner,$(FIELD_VIEW_CORNERS),$(call write_views,$(FIELD_RESULTS)/6_final.odb,$(corner),$(FIELD_VIEWS),$(PROJECT_ROOT)/flow/field_tree/views.tcl) \
-			> $(FIELD_VIEWS)/$(corner).log 2>&1 &&) true)
+		$(FIELD_VIEW_SDC) $(FIELD_FLOW_INPUTS), \
+		$(call field_views,$(FIELD_RESULTS)/6_final.odb,$(FIELD_VIEWS)))
+
+# views of the partition after its clock tree, with parasitics estimated from placement, for a trial of the top
+# before the partition is routed (make classifier_place FIELD_VIEWS=build/LEVEL/trial_views)
+.PHONY: field_tree_trial_views
+field_tree_trial_views: field_tree_cts
+	$(call staged,$(FIELD)/stamps/trial_views.sha256,$(FIELD_RESULTS)/4_cts.odb flow/field_tree/views.tcl \
+		$(FIELD_VIEW_SDC) $(FIELD_FLOW_INPUTS), \
+		$(call field_views,$(FIELD_RESULTS)/4_cts.odb,$(FIELD)/trial_views))
 
 field_tree_picture: field_tree_final
 	$(call staged,$(FIELD)/stamps/picture.sha256,$(FIELD_FINAL)/field_tree.def $(FIELD_PICTURE) \

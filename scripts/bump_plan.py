@@ -9,10 +9,22 @@ import re
 FIRST = 25.0
 
 
+def config_text(path):
+    """A flow configuration's text, after the other levels' configurations that it includes from flow/."""
+    root = pathlib.Path(__file__).resolve().parents[1]
+    text = pathlib.Path(path).read_text()
+    parts = []
+    for name in re.findall(r"^include (.+?)\s*$", text, re.M):
+        included = pathlib.Path(name.replace("$(PROJECT_ROOT)", str(root))).resolve()
+        if included.parent.parent == root / "flow" and included.is_file():
+            parts.append(config_text(included))
+    return "\n".join(parts + [text])
+
+
 def settings(config, outline):
     values = {}
     for path in (config, outline):
-        text = pathlib.Path(path).read_text()
+        text = config_text(path) if path == config else pathlib.Path(path).read_text()
         values.update(re.findall(r"^export (\w+)\s*\??=\s*(.*?)\s*$", text, re.M))
     needed = ["DIE_AREA", "BUMP_PITCH", "BUMP_PAD_SIZE", "BUMP_PAD_STRIPES", "BUMP_PAD_STRIPE_WIDTH",
               "M8_STRAP_WIDTH", "M8_STRAP_SPACING", "M8_PAIR_PITCH", "M8_PAIR_OFFSET"]

@@ -335,7 +335,7 @@ def grid_command(args):
 def config_values(path):
     if not Path(path).is_file():
         raise SystemExit(f"missing {path}")
-    return dict(re.findall(r"^export (\w+)\s*\??=\s*(.*?)\s*$", Path(path).read_text(), re.M))
+    return dict(re.findall(r"^export (\w+)\s*\??=\s*(.*?)\s*$", bump_plan.config_text(path), re.M))
 
 
 def check_settings(args, layout, straps):

@@ -6,13 +6,15 @@ import math
 import pathlib
 import re
 
+import bump_plan
+
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 CHANNEL_LIMIT = 12.0
 
 
 def settings(config, names):
-    text = pathlib.Path(config).read_text()
+    text = bump_plan.config_text(config)
     values = dict(re.findall(r"^export (\w+)\s*\??=\s*(.*?)\s*$", text, re.M))
     missing = [name for name in names if name not in values]
     if missing:

@@ -1,5 +1,9 @@
 # clocks
-create_clock -name clk -period 943 [get_ports clk]
+# a speed grade sets its own core period before this file
+if {![info exists ::core_period]} {
+  set ::core_period 943
+}
+create_clock -name clk -period $::core_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -54,21 +58,21 @@ set_output_delay {*}$ring -min 0 $ring_out
 # scan ports
 # The chains stand still outside shift, so the scan ports get a bound of one core period here and no hold check.
 # The shift mode holds them to their budget.
-set_max_delay 943 -from [get_ports scan_in[*]]
-set_max_delay 943 -to [get_ports scan_out[*]]
+set_max_delay $::core_period -from [get_ports scan_in[*]]
+set_max_delay $::core_period -to [get_ports scan_out[*]]
 set_false_path -hold -to [get_ports scan_out[*]]
 set_false_path -hold -from [get_ports scan_in[*]]
 
 # asynchronous resets
 # Each reset enters its own two-flop synchronizer and needs no hold check. The bound of one core period keeps
 # its arrival at the synchronizer short.
-set_max_delay 943 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $::core_period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ring and core crossings
 # The command, its staging data and the snapshot cross by a four-phase request and acknowledge, held stable
 # for at least two cycles of the receiving clock, so only a bound of one core period applies and no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

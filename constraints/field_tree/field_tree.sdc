@@ -6,10 +6,14 @@ if {![info exists ::sdc_mode]} {
 }
 
 # core clock
+# a speed grade sets its own core period before this file
+if {![info exists ::core_period]} {
+  set ::core_period 943
+}
 if {$::sdc_mode eq "shift"} {
   set period 10000
 } else {
-  set period 943
+  set period $::core_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
@@ -63,7 +67,8 @@ set_load 4 [all_outputs]
 
 # port budgets
 # every port is registered inside and the top keeps 60% of the period on its side of each port:
-# 0.6 x 943 = 565.8 ps at speed and 0.6 x 10000 = 6000 ps in shift, counted from the mean clock arrival at the registers
+# 0.6 x 943 = 565.8 ps at speed (499.8 ps at the speed grade's 833 ps) and 0.6 x 10000 = 6000 ps in shift, counted
+# from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set top_share [expr {0.6 * $period}]

@@ -4,8 +4,8 @@
 
 # top level
 TOP := $(BUILD)/$(TOP_LEVEL)
-TOP_SDC := constraints/classifier/func.sdc
-TOP_FLOW_SDC := constraints/classifier/flow.sdc
+TOP_SDC := $(TOP_SDC_DIR)/func.sdc
+TOP_FLOW_SDC := $(TOP_SDC_DIR)/flow.sdc
 TOP_CONFIG := flow/$(TOP_LEVEL)/config.mk
 # the derivative's own hooks and settings, beside the shared ones of flow/classifier
 TOP_OWN_HOOKS := $(if $(LEVEL_SUFFIX),$(sort $(wildcard flow/$(TOP_LEVEL)/*.tcl flow/$(TOP_LEVEL)/*.py flow/$(TOP_LEVEL)/*.mk)))
@@ -14,7 +14,7 @@ TOP_NETLIST := $(TOP)/synth/classifier.v
 TOP_RESULTS := $(TOP)/orfs/results/asap7/classifier/base
 TOP_ECO := $(TOP)/orfs/results/asap7/classifier/eco
 TOP_FINAL := $(TOP)/final
-TOP_SDC_FILES := $(filter-out constraints/classifier/views.sdc,$(wildcard constraints/classifier/*.sdc))
+TOP_SDC_FILES := $(filter-out %/views.sdc,$(sort $(wildcard constraints/classifier/*.sdc $(TOP_SDC_DIR)/*.sdc)))
 
 # partition views, from the partition's own build; FIELD is set after this file is read, so these and the
 # flow command expand when used
@@ -28,7 +28,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*"
 TOP_FLOW_INPUTS := $(TOP_CONFIG) flow/classifier/rc.tcl $(TOP_SDC_FILES) \
 	flow/classifier/classifier.mk $(MAKE_INPUTS)
-TOP_FLOW_INPUTS += $(TOP_OWN_HOOKS)
+TOP_FLOW_INPUTS += $(TOP_OWN_HOOKS) $(if $(LEVEL_SUFFIX),flow/classifier/config.mk)
 TOP_FLOORPLAN_HOOKS := flow/classifier/macro_place.tcl flow/classifier/pins.tcl flow/classifier/tapcell.tcl \
 	flow/classifier/pdn.tcl flow/classifier/bumps.tcl flow/classifier/scan_replace.tcl \
 	flow/classifier/regions.tcl flow/classifier/floorplan.tcl
@@ -112,10 +112,10 @@ TOP_VIEWS := $(TOP)/views
 TOP_VIEW_CORNERS := slow typical fast
 classifier_views: classifier_final
 	$(call staged,$(TOP)/stamps/views.sha256,$(TOP_ECO)/6_final.odb flow/classifier/views.tcl \
-		constraints/classifier/views.sdc $(wildcard $(FIELD_VIEWS)/*.lib) $(TOP_FLOW_INPUTS), \
+		$(sort constraints/classifier/views.sdc $(TOP_SDC_DIR)/views.sdc) $(wildcard $(FIELD_VIEWS)/*.lib) $(TOP_FLOW_INPUTS), \
 		mkdir -p $(TOP_VIEWS) && \
 		$(foreach corner,$(TOP_VIEW_CORNERS),FLOW_HOME=$(FLOW_HOME) FIELD_TREE_VIEWS=$(FIELD_VIEWS) \
-			VIEW_THREADS=$(TOOL_THREADS) \
+			VIEW_THREADS=$(TOOL_THREADS) VIEW_SDC=$(PROJECT_ROOT)/$(TOP_SDC_DIR)/views.sdc \
 			$(call write_views,$(TOP_ECO)/6_final.odb,$(corner),$(TOP_VIEWS),$(PROJECT_ROOT)/flow/classifier/views.tcl) \
 			> $(TOP_VIEWS)/$(corner).log 2>&1 &&) true)
 

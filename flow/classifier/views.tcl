@@ -21,7 +21,11 @@ read_spef [file rootname $::env(STAGE_ODB)].spef
 
 # functional mode, no port drivers
 set ::clock_tree_built 1
-read_sdc $project/constraints/classifier/views.sdc
+if {[info exists ::env(VIEW_SDC)]} {
+  read_sdc $::env(VIEW_SDC)
+} else {
+  read_sdc $project/constraints/classifier/views.sdc
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

@@ -28,7 +28,11 @@ if {[file exists $spef]} {
 
 # functional mode, no port drivers
 set ::clock_tree_built 1
-read_sdc $project/constraints/field_tree/views.sdc
+if {[info exists ::env(VIEW_SDC)]} {
+  read_sdc $::env(VIEW_SDC)
+} else {
+  read_sdc $project/constraints/field_tree/views.sdc
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
