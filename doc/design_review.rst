@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. That review gave R1 to R12. The write and reset handling of the specification was reviewed again after it changed, which gave R13 to R15. The reset sweeps that followed RTL freeze gave R16. The plan of the 2,048-interval derivative was reviewed for all three kinds of fault together, which gave R17 to R19. The plan of the clock and power recovery of release 1.3 was read against the released layouts and their run records, which gave R20 to R23. Release 1.3's run records and documents were then read against the requirements, and the plan of the peak power window was read once more, which gave R24 to R30. Each fix is now part of Plan or Interface.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. That review gave R1 to R12. The write and reset handling of the specification was reviewed again after it changed, which gave R13 to R15. The reset sweeps that followed RTL freeze gave R16. The plan of the 2,048-interval derivative was reviewed for all three kinds of fault together, which gave R17 to R19. The plan of the clock and power recovery of release 1.3 was read against the released layouts and their run records, which gave R20 to R23. Release 1.3's run records and documents were then read against the requirements, and the plan of the peak power window was read once more, which gave R24 to R30. Release 1.4 and the plan of the 1.20 GHz speed grade were read for faults in operation, at limits and mode changes, and against the budgets, which gave R31 to R35. Each fix is now part of Plan or Interface.
 
 .. list-table::
    :header-rows: 1
@@ -163,5 +163,30 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - The partition's power is measured in the window for ``u_field_0`` and for ``u_field_1``, and the design names the larger, which every instance takes at the top and in the drop at each instance.
      - ``own_partition_power`` in both builds (``u_field_0`` 22.94 mW against 22.92 mW in the 4,096 build, 16.50 mW against 16.45 mW in the derivative)
+   * - R31
+     - The 4,096 top repairs the key and payload inputs from 20 ps ahead of the mean arrival, for a shift-mode check between the clocks that no longer exists, where the derivative top has dropped that lead (6,305 hold buffers against 4,328). The routed repair's delay cell on ``key_in_valid`` to ``u_key.buffer[2][116]`` left the 4,096 flat setup at +62.0 ps, under release 1.3's +64.1 ps.
+     - low
+     - The speed grade's top repairs those inputs from the mean arrival once the tree is built, with the kit's delay cell, and holds at most 6,809 hold buffers. The 1.06 GHz top stays as released, with its open row.
+     - the speed grade top's sign-off run, with hold buffers by endpoint class and flat timing
+   * - R32
+     - The bench counted its crossing spans in core edges at 5.302 core cycles a ring cycle (26, 37, 47, 84) and found each quarter of the core period by waiting at most 40 ring cycles for the phase to drift. At 0.833 ns the snapshot handshake ends 29 or 30 core edges in and the phase drifts 2 ps a ring cycle, so the reset and snapshot runs fail at both levels, and with them the speed grade's netlist runs and mutants.
+     - high
+     - The bench derives its spans and ring edges from the periods it measures and sets the ring clock's phase for each swept request. It keeps every result at 0.943 ns and passes at 0.833 ns, and is held fixed for the speed grade from then on.
+     - every bench run of both levels at 0.943 ns against release 1.4's bench, every run at 0.833, 0.890 and 1.000 ns, and a handshake fault caught at 0.833 ns
+   * - R33
+     - The plan counted a memory's useful skew inside the block's 27 ps spread of flops. The rule memories sit 46 to 61 ps after the top's flops' mean by design, so the released top would fail that rule, and the partition would lose the memory-clock room that its compare-into-address paths need.
+     - high
+     - Flops alone are held to 27 ps. Each memory stays 0 to 70 ps after the mean of its level's flops, as in the released clock check, and may move within that window.
+     - the clock check of both speed grade levels at SS and FF on sign-off's parasitics
+   * - R34
+     - At the top a rule memory sits between the path into its address (+60.6 ps or less at 0.943 ns) and the path out of its read data (about +80 ps). Both lose 110 ps at 0.833 ns, and their sum, about -80 to -106 ps, is the same wherever the memory is clocked, so moving the memory's clock cannot close it.
+     - high
+     - The pair is budgeted as one summed figure and closed by placement and sizing. A trial at placement comes first, and the grade's period is set from it if a level is more than 5% short.
+     - the trial's run record, with the pair's summed slack and each level's worst placed slack and fastest period
+   * - R35
+     - The outline is fixed and the floorplan check holds the routed partition to 52.0 to 54.0% utilization. ft-11 is at 53.3%, which leaves the speed grade about 139 um2 (4% of the partition's cell area) for sizing and repair, while a repair margin of 45 ps would chase about 76 ps on every endpoint within 45 ps of failing.
+     - medium
+     - Threshold swaps come before upsizing, and the repair's margin is set by what the paths need.
+     - the trial's utilization and SLVT share, and the floorplan check on the speed grade's routed partition
 
 The first review also left four points to the specification, as open choices and not as faults: the ring packet format, the hash functions, the reset lengths and the order of BIST against writes. Interface now defines all four.
