@@ -1,6 +1,6 @@
 # project checks beside sign-off: reset X, scan shift, SLVT share and clock tree, flat timing
 .PHONY: reset_x_sim reset_x_sim_selftest scan_cells scan_netlist scan_shift_sim scan_shift_sim_selftest slvt_share slvt_share_selftest \
-	clock_tree clock_tree_selftest clock_spare_selftest flat_inputs flat_timing flat_timing_selftest flat_timing_trial
+	clock_tree clock_tree_selftest clock_spare_selftest flat_inputs flat_timing flat_timing_selftest flat_timing_trial trial_timing
 
 OWN := $(BUILD)/own$(LEVEL_SUFFIX)
 OWN_THREADS ?= 2
@@ -102,7 +102,7 @@ clock_top_libs = $(BUILD)/views/fakeram7_256x256.lib $(FIELD_VIEWS)/field_tree_$
 # $(1) level, $(2) corner, $(3) database, $(4) parasitics, $(5) views, $(6) figures, $(7) partition figures, $(8) log
 clock_tree_run = READ_CORNERS=$(call clock_role,$(2)) CLOCK_CORNER=$(2) CLOCK_LEVEL=$(1) CLOCK_ODB=$(3) \
 	CLOCK_BLOCK_SKEW_BUDGET=$(CLOCK_BLOCK_SKEW_BUDGET) \
-	CLOCK_SPEF=$(4) CLOCK_SDC=constraints/$(1)/func.sdc CLOCK_FIGURES=$(strip $(6)) CLOCK_PARTITION_FIGURES=$(7) \
+	CLOCK_SPEF=$(4) CLOCK_SDC=$(if $(filter classifier,$(1)),$(TOP_SDC_DIR),$(FIELD_SDC_DIR))/func.sdc CLOCK_FIGURES=$(strip $(6)) CLOCK_PARTITION_FIGURES=$(7) \
 	CLOCK_PARTITIONS="$(if $(filter classifier,$(1)),u_field_0 u_field_1 u_field_2 u_field_3)" \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MACRO_LIBS="$(5)" \
 	$(LAYPNR) -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/clock_tree.tcl > $(8) 2>&1
@@ -149,7 +149,7 @@ FLAT_FIELD_NETLIST ?= $(FIELD)/final/field_tree.v
 FLAT_TOP_SPEF ?= $(BUILD)/signoff/$(TOP_LEVEL)/parasitics
 FLAT_FIELD_SPEF ?= $(BUILD)/signoff/$(FIELD_LEVEL)/parasitics
 FLAT_MODES ?= func shift bist
-FLAT_SDC_DIR ?= constraints/classifier
+FLAT_SDC_DIR ?= $(TOP_SDC_DIR)
 FLAT_MACRO_LIBS := $(BUILD)/views/fakeram7_64x256.lib $(BUILD)/views/fakeram_256x128.lib \
 	$(BUILD)/views/fakeram7_256x256.lib
 FLAT_SPEF_SLOW ?= slow
@@ -161,7 +161,8 @@ FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_FIELD_NETLIST) $(foreach corner,$(FLAT_
 flat_run = FLAT_TOP=classifier FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_FIELD_NETLIST)" \
 	FLAT_PARTITIONS="u_field_0 u_field_1 u_field_2 u_field_3" FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	FLAT_PARTITION_SPEF=$(FLAT_FIELD_SPEF) FLAT_SPEF_NAMES="slow $(FLAT_SPEF_SLOW) fast $(FLAT_SPEF_FAST)" FLAT_SDC=$(2) FLAT_MODE=$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	MACRO_LIBS="$(FLAT_MACRO_LIBS)" $(LAYPNR) -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl \
+	MACRO_LIBS="$(FLAT_MACRO_LIBS)" $(if $(FLAT_DUMP_DIR),FLAT_DUMP_DIR=$(FLAT_DUMP_DIR)) \
+	$(LAYPNR) -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl \
 	> $(3) 2>&1
 
 # $(1) inputs
@@ -193,7 +194,8 @@ flat_timing_selftest: flat_inputs
 
 # a trial on the placed databases with estimated parasitics, before routed views exist
 FLAT_TRIAL := $(OWN)/flat/trial
-TRIAL_TOP_ODB := $(TOP_RESULTS)/3_place.odb
+TRIAL_TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
+TRIAL_FIELD_ODB ?= $(FIELD_RESULTS)/3_place.odb
 flat_estimate = mkdir -p $(FLAT_TRIAL)/$(1) && STAGE_ODB=$(2) STAGE_SDC=$(3) STAGE_RC=$(4) \
 	STAGE_NETLIST=$(FLAT_TRIAL)/$(1)/$(1).v STAGE_SPEF_DIR=$(FLAT_TRIAL)/$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	MACRO_LIBS="$(FLAT_MACRO_LIBS)" $(LAYPNR) -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/estimate_parasitics.tcl \
@@ -205,8 +207,8 @@ flat_timing_trial: FLAT_FIELD_NETLIST = $(FLAT_TRIAL)/field_tree/field_tree.v
 flat_timing_trial: FLAT_TOP_SPEF = $(FLAT_TRIAL)/classifier
 flat_timing_trial: FLAT_FIELD_SPEF = $(FLAT_TRIAL)/field_tree
 flat_timing_trial:
-	@$(call flat_estimate,field_tree,$(FIELD_RESULTS)/3_place.odb,constraints/field_tree/func.sdc,flow/field_tree/rc.tcl)
-	@$(call flat_estimate,classifier,$(TRIAL_TOP_ODB),constraints/classifier/func.sdc,$(FLOW_HOME)/platforms/asap7/setRC.tcl)
+	@$(call flat_estimate,field_tree,$(TRIAL_FIELD_ODB),$(FIELD_SDC_DIR)/func.sdc,flow/field_tree/rc.tcl)
+	@$(call flat_estimate,classifier,$(TRIAL_TOP_ODB),$(TOP_SDC_DIR)/func.sdc,$(FLOW_HOME)/platforms/asap7/setRC.tcl)
 	@$(call flat_check_inputs,$(FLAT_INPUTS))
 	@$(flat_modes)
 
@@ -262,7 +264,7 @@ cts_tree_selftest = mkdir -p $(2) && $(call cts_tree_table,$(1),$(2)/good.tsv) &
 # FF and at SS
 CLOCK_EXTREMES := $(OWN)/clock_extremes
 clock_extremes_run = READ_CORNERS=$(call clock_role,$(1)) CLOCK_ODB=$(CLOCK_TOP_ODB) \
-	CLOCK_SPEF=$(CLOCK_PARASITICS)/$(TOP_LEVEL)/parasitics/$(1).spef CLOCK_SDC=constraints/classifier/func.sdc \
+	CLOCK_SPEF=$(CLOCK_PARASITICS)/$(TOP_LEVEL)/parasitics/$(1).spef CLOCK_SDC=$(TOP_SDC_DIR)/func.sdc \
 	CLOCK_NAME=clk CLOCK_DUMP=$(CLOCK_EXTREMES)/$(1).tsv CLOCK_TRACE="$(2)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	MACRO_LIBS="$(call clock_top_libs,$(1))" $(LAYPNR) -threads $(OWN_THREADS) -exit \
 	$(PROJECT_ROOT)/scripts/clock_extremes.tcl > $(CLOCK_EXTREMES)/$(1).log 2>&1 || { tail -5 $(CLOCK_EXTREMES)/$(1).log; exit 1; }
@@ -272,3 +274,33 @@ clock_extremes:
 	@$(call clock_extremes_run,FF,)
 	@$(call clock_extremes_run,SS,$$( (head -5 $(CLOCK_EXTREMES)/FF.tsv; tail -5 $(CLOCK_EXTREMES)/FF.tsv) | cut -f1 | tr '\n' ' '))
 	@for corner in FF SS; do echo "== $$corner"; sed -n '/ flops, /,$$p' $(CLOCK_EXTREMES)/$$corner.log; done
+
+# a level at placement, after its tree, with parasitics estimated from placement: setup and hold in func and bist,
+# the worst setup paths grouped by cause, and each memory's pair of paths; TRIAL_PERIODS retimes func at SS at
+# other core periods (make trial_timing GRADE=1g2 FIELD_VIEWS=build/field_tree_1g2/trial_views)
+TRIAL := $(OWN)/trial
+TRIAL_FIELD_STAGE ?= $(FIELD_RESULTS)/4_cts.odb
+TRIAL_TOP_STAGE ?= $(TOP_RESULTS)/4_cts.odb
+TRIAL_PERIODS ?=
+TRIAL_CASES := func:slow bist:slow func:fast
+trial_libs = $(if $(filter field_tree,$(1)),$(CLOCK_FIELD_LIBS),$(FIELD_VIEWS)/field_tree_$(2).lib $(BUILD)/views/fakeram7_256x256.lib)
+trial_memories = $(if $(filter field_tree,$(1)),*u_ram,u_rule.u_rule_ram*.u_ram)
+trial_sdc_dir = $(if $(filter field_tree,$(1)),$(FIELD_SDC_DIR),$(TOP_SDC_DIR))
+trial_stage = $(if $(filter field_tree,$(1)),$(TRIAL_FIELD_STAGE),$(TRIAL_TOP_STAGE))
+
+# $(1) level, $(2) mode, $(3) corner, $(4) constraints, $(5) name of the run, $(6) period or nothing
+trial_run = READ_CORNERS=$(3) STAGE_MODE=$(2) STAGE_ODB=$(call trial_stage,$(1)) STAGE_SDC=$(4) \
+	STAGE_RC=flow/$(1)/rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MACRO_LIBS="$(call trial_libs,$(1),$(3))" \
+	STAGE_MEMORIES="$(call trial_memories,$(1))" STAGE_MEMORY_BIST="*u_bist*" $(if $(6),STAGE_PERIOD=$(6)) \
+	STAGE_DUMP=$(TRIAL)/$(1)/$(5).tsv STAGE_DUMP_COUNT=4000 \
+	$(LAYPNR) -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/trial_timing.tcl > $(TRIAL)/$(1)/$(5).log 2>&1 \
+	&& grep "^trial\|^memory" $(TRIAL)/$(1)/$(5).log || { tail -5 $(TRIAL)/$(1)/$(5).log; exit 1; }
+
+trial_timing:
+	@for input in $(TRIAL_FIELD_STAGE) $(TRIAL_TOP_STAGE) $(CLOCK_FIELD_LIBS) $(call trial_libs,classifier,slow) \
+		$(call trial_libs,classifier,fast); do test -f $$input || { echo "trial_timing: missing input $$input"; exit 1; }; done
+	@$(foreach level,field_tree classifier,mkdir -p $(TRIAL)/$(level) && \
+		$(foreach case,$(TRIAL_CASES),$(call trial_run,$(level),$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(call trial_sdc_dir,$(level))/$(word 1,$(subst :, ,$(case))).sdc,$(subst :,_,$(case))) &&) \
+		python3 scripts/trial_groups.py $(level) $(TRIAL)/$(level)/func_slow.tsv > $(TRIAL)/$(level)/groups.txt && \
+		cat $(TRIAL)/$(level)/groups.txt && \
+		$(foreach period,$(TRIAL_PERIODS),$(call trial_run,$(level),func,slow,constraints/$(level)/func.sdc,func_slow_$(period),$(period)) &&) true;)
