@@ -26,13 +26,26 @@ proc result {ok text} {
   }
 }
 
-# flow settings
-set config [read [open $config_file]]
+# flow settings, after those of the other levels' configurations that this one includes from flow/
+proc config_text {file} {
+  set root [file dirname [file dirname [file dirname [file normalize $file]]]]
+  set text [read [open $file]]
+  set included {}
+  foreach {line name} [regexp -all -inline -line {^include (.+?)\s*$} $text] {
+    set path [file normalize [string map [list {$(PROJECT_ROOT)} $root] $name]]
+    if {[file dirname [file dirname $path]] eq "$root/flow" && [file isfile $path]} {
+      append included [config_text $path] "\n"
+    }
+  }
+  return "$included$text"
+}
+set config [config_text $config_file]
 proc setting {name} {
-  if {![regexp -line "^export $name\\s*\\??=\\s*(.*)$" $::config -> value]} {
+  set found [regexp -all -inline -line "^export $name\\s*\\??=\\s*(.*)$" $::config]
+  if {![llength $found]} {
     error "$::config_file sets no $name"
   }
-  string trim $value
+  string trim [lindex $found end]
 }
 set min_layer [setting MIN_ROUTING_LAYER]
 set max_layer [setting MAX_ROUTING_LAYER]

@@ -59,6 +59,16 @@ if {[info exists ::env(FLAT_PATHS_DIR)]} {
   }
 }
 
+# the worst setup path into each endpoint, for grouping by cause
+if {[info exists ::env(FLAT_DUMP_DIR)]} {
+  source [file join [file dirname [info script]] worst_paths.tcl]
+  file mkdir $::env(FLAT_DUMP_DIR)
+  foreach corner $corners {
+    dump_worst_paths [file join $::env(FLAT_DUMP_DIR) $::env(FLAT_MODE)_$corner.tsv] $corner 20000
+  }
+  report_memory_pairs [lindex $corners 0] u_rule.u_rule_ram*.u_ram *u_bist*
+}
+
 if {$negative} {
   error "negative slack in mode $::env(FLAT_MODE)"
 }
