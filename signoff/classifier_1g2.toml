@@ -13,7 +13,7 @@ sdc = ["constraints/classifier_1g2/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/classifier/shift.sdc"]
+sdc = ["constraints/classifier_1g2/shift.sdc"]
 
 [[mode]]
 name = "bist"

@@ -13,7 +13,7 @@ sdc = ["constraints/field_tree_1g2/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/field_tree/shift.sdc"]
+sdc = ["constraints/field_tree_1g2/shift.sdc"]
 
 [[mode]]
 name = "bist"

@@ -28,11 +28,22 @@ set_io_pin_constraint -region right:* -pin_names [ports_matching {act_out_* pay_
 set_io_pin_constraint -region top:1-[expr {$west_strip - 1}] -pin_names [ports_matching {ring_in_* ring_out_*}]
 
 # scan, south edge: chains of the west column in the west strip, the rest in the east strip
+# The top's own chains take their ports west to east in the order of their flops, so a level that sets
+# TOP_WEST_SCAN_CHAINS puts that many of them, the westmost, in the west strip with their flops.
+set top_first_chain $::env(TOP_SCAN_FIRST_CHAIN)
+set top_west_chains 0
+if {[info exists ::env(TOP_WEST_SCAN_CHAINS)]} {
+  set top_west_chains $::env(TOP_WEST_SCAN_CHAINS)
+}
 set west_chains {scan_en}
 set east_chains {}
 foreach name [ports_matching {scan_in* scan_out*}] {
   regexp {\[(\d+)\]} $name -> bit
-  if {$bit < 40} { lappend west_chains $name } else { lappend east_chains $name }
+  if {$bit < 40 || ($bit >= $top_first_chain && $bit < $top_first_chain + $top_west_chains)} {
+    lappend west_chains $name
+  } else {
+    lappend east_chains $name
+  }
 }
 set_io_pin_constraint -region bottom:1-[expr {$west_strip - 1}] -pin_names $west_chains
 set_io_pin_constraint -region bottom:[expr {$east_strip_x + 1}]-[expr {$die_width - 1}] -pin_names $east_chains

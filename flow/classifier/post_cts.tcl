@@ -235,6 +235,21 @@ if {[info exists ::env(HOLD_DELAY_CELLS)]} {
 # repair against propagated clocks
 estimate_parasitics -placement
 repair_timing_helper
+
+# A repair that starts far out of reach takes fewer steps and stops short of what it can close. A level that
+# sets TOP_REPAIR_PASSES repairs again from where the last pass ended.
+if {[info exists ::env(TOP_REPAIR_PASSES)]} {
+  for {set pass 1} {$pass < $::env(TOP_REPAIR_PASSES)} {incr pass} {
+    estimate_parasitics -placement
+    repair_timing_helper
+  }
+}
+
+# threshold swaps on the paths that still fail, then hold again
+if {[info exists ::env(SLVT_SWAP_ROUNDS)]} {
+  source $::env(PROJECT_ROOT)/scripts/slvt_swap.tcl
+  repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

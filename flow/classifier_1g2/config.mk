@@ -14,3 +14,23 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/classifier_1g2/flow.sdc
 # kit's delay cell, as in the derivative top.
 export KEY_PAYLOAD_HOLD_LEAD = 0
 export HOLD_DELAY_CELLS = HB4xp67_ASAP7_75t_R
+
+# repair after the tree
+# At 0.833 ns the first repair starts with the top's scan outputs 374 ps short, takes fewer steps and ends 86 ps
+# short with the write word, the partitions' configuration inputs and the key input still failing. A second pass
+# from there ended 21 ps short, on the scan outputs alone (tr-00).
+export TOP_REPAIR_PASSES = 2
+
+# scan ports
+# The top's own chains run in strips west to east, and about 1,180 of its 4,530 flops stand in the west strip
+# (the ring, the key input and the payload's first stage), so its first five chains end there. Their ports go
+# to the west strip's south edge, where the 4,096 top routes them across the die to the east strip: at 0.833 ns
+# chain 83's end missed the one-period bound on scan outputs by 3 ps (tr-01).
+export TOP_WEST_SCAN_CHAINS = 5
+
+# threshold swaps
+# The write word's check bits are a 14-stage XOR tree from the copy registers, which sit behind the command
+# core's clock gate and are clocked late. After two passes of repair, endpoints under 10 ps take SLVT cells on
+# their worst paths, which keep the footprint: 51 cells took the trial's -41.8 ps to +1.4 ps (tr-02).
+export SLVT_SWAP_ROUNDS = 5
+export SLVT_SWAP_SLACK = 10

@@ -1,0 +1,3 @@
+# the speed grade at 1.20 GHz
+set ::core_period 833
+source [file join [file dirname [info script]] ../field_tree/shift.sdc]
