@@ -64,7 +64,15 @@ def read_rows(path):
     return rows
 
 
+PARTITION_INSIDE = re.compile(r"^(u_field_\d)/(.*/.*)$")
+
+
 def classify(level, start, end):
+    # in the flat block, a path inside one partition takes the partition's own groups
+    if level == "classifier":
+        inside_start, inside_end = PARTITION_INSIDE.match(start), PARTITION_INSIDE.match(end)
+        if inside_start and inside_end and inside_start.group(1) == inside_end.group(1):
+            return "partition: " + classify("field_tree", inside_start.group(2), inside_end.group(2))
     for name, start_pattern, end_pattern in GROUPS[level]:
         if re.search(start_pattern, start) and re.search(end_pattern, end):
             return name
