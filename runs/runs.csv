@@ -89,3 +89,14 @@ rel-1.4,field_tree,2026-12-26,f302c5f,release,78.6,0,17.4,,0,3328,53.3,"release 
 rel-1.4,classifier,2026-12-26,f302c5f,release,60.6,0,16.9,,0,4621,76.4,"release 1.4: signoff --release SIGNOFF PASS (31 passed, record 20/20); own checks and hand-off (44 files) pass; DEF equal top-so6; 4,096 build in 58 minutes"
 rel-1.4,field_tree_2k,2026-12-26,f302c5f,release,76.2,0,17.8,,0,3096,53.3,"release 1.4: signoff --release SIGNOFF PASS (30 passed, record 18/18); DEF equal ft2k-03"
 rel-1.4,classifier_2k,2026-12-26,f302c5f,release,63.9,0,16.0,,0,4545,,"release 1.4: signoff --release SIGNOFF PASS (31 passed, record 20/20); DEF equal top2k-04; derivative in a second make signoff in the same clone"
+tr-00,field_tree_1g2,2026-12-26,7855892,cts,62.5,0,20.1,,,3317,53.6,"speed grade trial: the 4,096 partition's settings at 0.833 ns; func SS after the tree, estimated parasitics; SLVT 10.5%"
+tr-00,classifier_1g2,2026-12-26,7855892,cts,-85.7,-3847,5.9,,,4040,76.2,"speed grade trial on tr-00's partition views: the repair stopped 86 ps short (scan outputs, write word, configuration inputs, key input); flat -78.8 ps; 2,781 hold buffers, SLVT 11.6%"
+tr-01,field_tree_1g2,2026-12-26,7855892,cts,56.4,0,,,,3333,53.7,"working tree: scan outputs held 60 ps inside the top's share; routed 54.1%, over the floorplan check's 54.0%"
+tr-01,classifier_1g2,2026-12-26,7855892,cts,-3.2,-4,,,,4097,76.3,"working tree: two repair passes after the tree; chain 83 crosses the die to its port in the east strip; SLVT 15.5%"
+tr-02,classifier_1g2,2026-12-26,7855892,cts,-41.8,-64,,,,4170,76.3,"working tree: five westmost top chains' ports in the west strip; scan ports +4.4 ps, write word -41.8 ps"
+tr-03,classifier_1g2,2026-12-26,7855892,cts,4.4,0,,,,,76.3,"working tree: SLVT swaps on paths under 10 ps (68 cells); flat -30.4 ps on the rule memory address"
+tr-04,field_tree_1g2,2026-12-26,4062cbb,cts,37.3,0,22.0,,,3333,53.7,"setup repair to 25 ps: routed 53.8%; fastest period at placement 0.796 ns (level-1 word correction); SLVT 6.6% placed, 9.2% routed"
+tr-04,classifier_1g2,2026-12-26,4062cbb,cts,10.3,0,13.1,,,4262,76.4,"trial result: fastest period at placement 0.823 ns (configuration into the partitions); flat -8.1 ps (rule memory address); 2,699 hold buffers; SLVT 26.7%"
+tr-04a,field_tree_1g2,2026-12-26,4062cbb,cts,33.4,0,22.0,,,,53.7,"as tr-04 with a pass of threshold swaps alone first: flow figure +33.4 ps, routed 53.9%; dropped"
+tr-04b,classifier_1g2,2026-12-26,4062cbb,cts,-1.7,-2,13.1,,,,76.3,"as tr-04 with SKIP_LAST_GASP=1: SLVT 15.7% against 26.7%, 12 ps less setup"
+tr-05,field_tree_1g2,2026-12-26,4062cbb,cts,36.3,0,,,,,53.7,"as tr-04 with label outputs held 30 ps inside the top's share: routed 54.7%, flat -7.8 ps; dropped"
