@@ -4,9 +4,9 @@
 RECOVERY ?= $(BUILD)/recovery
 RECOVERY_SIGNOFF ?= $(BUILD)/signoff
 RECOVERY_CLOCK ?= $(CLOCK)
-# the block's flops on clk at SS and FF: 27 ps in the 4,096 build (Plan, section Clock and power recovery), the levels'
-# own 30 ps in the derivative
-CLOCK_BLOCK_SKEW_BUDGET ?= $(if $(LEVEL_SUFFIX),30.0,27.0)
+# the block's flops on clk at SS and FF: 27 ps in the 4,096 build and its speed grade (Plan, section Clock and power
+# recovery), the levels' own 30 ps in the derivative
+CLOCK_BLOCK_SKEW_BUDGET ?= $(if $(filter _2k,$(LEVEL_SUFFIX)),30.0,27.0)
 tree_log = $(BUILD)/$(1)/orfs/logs/asap7/$(2)/base/4_1_cts.log
 
 # $(1) level, $(2) design
