@@ -365,12 +365,13 @@ The grade's changes to shared files (the constraints' core period, the views' an
    * - ``classifier`` routed after its ECO, final database, DEF, abstract
      - 492446c1ff1d149e, a0fd470aa9bd11a1, e1010e8395ddc9ac, 0398b3d554fbfc08
 
-The derivative's layouts were not rebuilt. Its levels take the same shared files, and none of the grade's settings.
+The same clone built the derivative with ``make LEAF=2048 field_tree classifier_final classifier_views``, and its netlists, placed, tree, routed and final databases and DEFs of both levels came out byte-equal to release 1.4's as well (``field_tree_2k`` DEF 2fe08f62d55f7fe8, ``classifier_2k`` DEF e8570fdc42b54340).
 
 Not checked
 -----------
 
-* The top was not routed, so its clock spread, its hold buffers after routing and by endpoint class, its IR drop and its power were not measured, and neither were the flops' spread of either level (R33) or the block's power. The grade's power at the peak window needs the bench at 0.833 ns.
+* The own clock check refused the trial's estimated parasitics, which leave out 755 of the partition's nets and 968 of the top's, so neither level's spread of flops was measured (R33).
+* The top was not routed, so its clock spread, its hold buffers after routing and by endpoint class, its IR drop and its power were not measured, and neither was the block's power. The grade's power at the peak window needs the bench at 0.833 ns.
 * The flat block's estimate of the top's clock disagrees with the top's own estimate by about 200 ps, so its figures across the partitions' boundary are estimates only.
 * 1,024 of the 21,608 rows of each flat table came without their points, so their stages are not known. They are grouped by their start and end, and none of them is among the worst of its group.
 * The top's SLVT share after the tree is 26.7% in tr-04, against the limit of 28%. The repair's finishing phase took it there from 15.7% (tr-04b) for 12 ps of setup, so the grade's closure has to watch it, and leakage with it.
