@@ -1619,3 +1619,57 @@ The derivative partition's outline is frozen on its first routed run, which held
    * - derivative top die
      - 379.782 x 254.340 um
      - top2k-02
+
+Speed grade at 1.20 GHz
+-----------------------
+
+The speed grade is the 4,096 build signed off with a 0.833 ns core clock, 1.20 G lookups/s, beside the two 1.06 GHz builds and from the same commit. The RTL, the function and the latency are unchanged, and so are the partition's outline and the top's floorplan, grid and bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Sign-off name
+     - Instances
+   * - top
+     - ``classifier``
+     - ``classifier_1g2``
+     - one
+   * - partition
+     - ``field_tree``
+     - ``field_tree_1g2``
+     - ``u_field_0`` to ``u_field_3``
+
+``clk`` is 0.833 ns in func and bist. The ring clock, the shift clock, uncertainties, corners, OCV, the top's port budgets in ns, latency, layers, the IR split and the SLVT and chain limits are the 4,096 build's. The rule memories' per-instance power scales with the access rate to 5.44 mW, and the partition's memories to 2.50 mW and 2.95 mW. The partition's ports keep 60% of the period for the top, 499.8 ps in the flow and 0.500 ns at sign-off.
+
+Each grade level has its own design file, sign-off configuration, constraints and build folder (``make GRADE=1g2``). Its constraints set the core period and then read the 4,096 build's, which take 943 ps when nothing sets it. Its flow settings include the 4,096 level's and change the items below, each behind a setting that only the grade sets, so the 1.06 GHz layouts are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setting
+     - Reason
+   * - partition
+     - scan outputs held 60 ps inside the top's share in the flow
+     - the top's routes from the partitions' scan outputs to its south edge take about 165 ps at SS against a bound of one core period
+   * - partition
+     - setup repaired to 25 ps, not 45 ps
+     - at 45 ps the routed partition came to 54.1%, over the floorplan check's 54.0%; sign-off read the 4,096 partition about 20 ps above the flow
+   * - top
+     - key and payload inputs repaired for hold from the mean arrival once the tree is built, with ``HB4xp67``
+     - as in the derivative top (R31); the 20 ps lead served a shift-mode check that no longer exists
+   * - top
+     - a second repair pass after the tree
+     - the first pass starts over 360 ps short on the scan outputs and the partitions' configuration inputs and stops early
+   * - top
+     - the five westmost of the top's own chains take scan ports in the west strip
+     - their flops stand in the west strip, and their ports in the east strip put chain 83 across the die
+   * - top
+     - cells of paths under 10 ps after repair swapped to SLVT
+     - the write word's check bits, a 14-stage XOR tree from late-clocked copy registers; the swap keeps the footprint
+
+The trial at placement (runs tr-00 to tr-05) reads +37.3 ps in the partition and +10.3 ps at the top after the tree, at SS in func and bist, so the grade keeps 0.833 ns. The placed partition meets timing down to 0.796 ns, limited by the level-1 word correction, and the placed top down to 0.823 ns, limited by the partitions' configuration inputs. The flat block reads 8.1 ps short on the rule memories' address from the west column's labels, which the routed layouts must close. The top's SLVT share after the tree is 26.7%, under the limit of 28%, and the routed partition holds 53.8%.
+
+The testbench measures both clocks' periods and derives its crossing checks from them, so it runs at any core period (Verification).
