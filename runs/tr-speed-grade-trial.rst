@@ -265,7 +265,7 @@ In tr-00 the top's repair began 369 to 412 ps short on the scan outputs and the 
      - +185.3
      - ``u_command.copy_inject[13]`` to ``u_command.write_word[216]``, 9
 
-The key input into the key buffer, which held the 4,096 build's flat setup at +62.0 ps through a hold delay cell on ``key_in_valid`` to ``u_key.buffer[2][116]``, reads +68.6 ps, since the grade repairs the key inputs' hold from the mean arrival with the kit's delay cell. The flat block's one miss is the rule memory address. The labels of ``u_field_1`` leave its east side, cross the die to the east strip in three buffers (about 150 ps at SS) and pass five stages of the hash before the address pins. The top's own timing reads the same path 39 ps better through the partition's timing model, and on tr-03's databases the flat estimate put the rule memories' clock about 200 ps earlier than the top's own estimate did, so the two reads of paths across the partition's boundary disagree at placement. The flat read of the routed layouts on sign-off's parasitics decides it. A label budget of 30 ps inside the partition (tr-05) gained 0.2 ps in the flat block and took the routed partition to 54.7%.
+The key input into the key buffer, which held the 4,096 build's flat setup at +62.0 ps through a hold delay cell on ``key_in_valid`` to ``u_key.buffer[2][116]``, reads +68.6 ps, since the grade repairs the key inputs' hold from the mean arrival with the kit's delay cell. The flat block's one miss is the rule memory address. The labels of ``u_field_1`` leave its east side, cross the die to the east strip in three buffers (about 95 ps at SS in tr-04) and pass four stages of the hash, and the last stage before ``addr_in[0]`` is a hold cell, ``HB4xp67`` (156 ps at SS). Hold repair after the tree put it at the memory's pin, which the BIST engine's short address path reaches through the same pin in the flow's constraints, and it is one of 262 such delay cells on the rule memories' pins (257 on the write data, 2 on the address, 2 on the write enable and 1 on the chip enable). A hold cell on the BIST side of the address mux, or a smaller one where the address path has under 40 ps of setup, would return most of those 156 ps; neither was tried here. The top's own timing reads the same path 39 ps better through the partition's timing model, and on tr-03's databases the flat estimate put the rule memories' clock about 200 ps earlier than the top's own estimate did, so the two reads of paths across the partition's boundary disagree at placement. The flat read of the routed layouts on sign-off's parasitics decides it. A label budget of 30 ps inside the partition (tr-05) gained 0.2 ps in the flat block and took the routed partition to 54.7%.
 
 Rule memories
 -------------
