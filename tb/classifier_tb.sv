@@ -931,13 +931,17 @@ module classifier_tb;
 
   // the command has been acknowledged: snapshot as the core had it at completion
   function automatic void command_completed();
-    bit invalid = model.invalid;
+    bit invalid;
     bit invalid_known = 1;
     busy = 0;
     commands_completed++;
     if (verbose)
       $display("%0t cycle %0d: command %0d completed", $time, core_cycle, command_code);
+
+    // tables-invalid is read after the pending changes are applied, because a BIST start or a clear that no
+    // lookup has settled yet is already in the snapshot
     force_applied(pending.size());
+    invalid = model.invalid;
     if (optional_item >= 0)
       invalid_known = 0;
     foreach (pending[i]) begin
@@ -2929,7 +2933,9 @@ module classifier_tb;
       wait_keys_drained();
     end
 
-    // a ring reset leaves the default action as it is
+    // A ring reset leaves the default action as it is. The last default write may still be in flight, because
+    // wait_command returns at once until the write's response is back, and it must complete before the reset.
+    wait_command();
     key_density = 100;
     miss_action = model.default_action;
     ring_reset(4);
