@@ -100,10 +100,18 @@ module classifier_tb;
     end
   end
 
+  // A placed command stretches the next low half of ring_clk by ring_stretch_ps, which moves every later ring edge
+  // against the core clock. Every other cycle stays at 5.0 ns, because sign-off checks that some run applies each
+  // clock's stated period within 1%, and the runs that place no command keep ring_clk at exactly 5.0 ns.
+  longint ring_stretch_ps = 0;
+  longint ring_stretched_ps = 0;
+
   initial begin
     #1.377;
     forever begin
-      #(ring_period_ns / 2.0) ring_clk = 1'b1;
+      ring_stretched_ps = ring_stretch_ps;
+      ring_stretch_ps = 0;
+      #(ring_period_ns / 2.0 + ring_stretched_ps / 1000.0) ring_clk = 1'b1;
       #(ring_period_ns / 2.0) ring_clk = 1'b0;
     end
   end
@@ -137,8 +145,9 @@ module classifier_tb;
     clk_edges++;
   end
 
+  // the stretch is left out, so that ring_period_ps stays the clock's own period
   always @(posedge ring_clk) begin
-    ring_period_ps = now_ps() - ring_edge_ps;
+    ring_period_ps = now_ps() - ring_edge_ps - ring_stretched_ps;
     ring_edge_ps = now_ps();
   end
 
@@ -580,22 +589,8 @@ module classifier_tb;
   localparam int SNAPSHOT_ACKNOWLEDGE_EDGE = 4;
   localparam int WRITE_ACKNOWLEDGE_EDGE = 23;
 
-  // the ring side samples it at the next ring edge and takes the snapshot two edges later
-  localparam int SNAPSHOT_TAKEN_EDGE = 3;
-  localparam int WRITE_TAKEN_EDGE = 7;
-
-  // it sees the acknowledge fall two ring edges after that, at most 26 or 47 core edges after the first sample of
-  // the request, and check_span measures both spans again from STATUS
-  localparam int SNAPSHOT_CORE_SPAN = 26;
-  localparam int SNAPSHOT_RING_SPAN = 5;
-  localparam int WRITE_CORE_SPAN = 47;
-  localparam int WRITE_RING_SPAN = 9;
-
   // a BIST start is acknowledged once the engines have settled, seven core cycles after they start
   localparam int BIST_ACKNOWLEDGE_EDGE = 11;
-  localparam int BIST_TAKEN_EDGE = 5;
-  localparam int BIST_CORE_SPAN = 37;
-  localparam int BIST_RING_SPAN = 7;
 
   // a waiting write is issued behind three writes that fill the slip buffer, with a key in every cycle until
   // this many core edges after the first sample of its request; a pause of three cycles then lets its marker in
@@ -603,9 +598,10 @@ module classifier_tb;
   localparam int WAITING_KEY_EDGES = 40;
   localparam int WAITING_MARKER_EDGE = WAITING_KEY_EDGES + 3;
   localparam int WAITING_ACKNOWLEDGE_EDGE = WAITING_MARKER_EDGE + MARKER_TO_ACKNOWLEDGE;
-  localparam int WAITING_TAKEN_EDGE = 14;
-  localparam int WAITING_CORE_SPAN = 84;
-  localparam int WAITING_RING_SPAN = 16;
+
+  // synchronizer flops of the request in the core and of the acknowledge on the ring side
+  localparam int REQUEST_SYNC_STAGES = 2;
+  localparam int ACKNOWLEDGE_SYNC_STAGES = 2;
 
   // the request also rises in each quarter of the core clock period, since the phase between the clocks decides
   // whether a short acknowledge or request is sampled
@@ -649,28 +645,68 @@ module classifier_tb;
     endcase
   endfunction
 
-  function automatic int taken_edge_of(logic [3:0] code);
-    case (code)
-      CMD_WRITE: return write_waits ? WAITING_TAKEN_EDGE : WRITE_TAKEN_EDGE;
-      CMD_BIST_START: return BIST_TAKEN_EDGE;
-      default: return SNAPSHOT_TAKEN_EDGE;
-    endcase
+  // an undisturbed handshake, in ring edges from the rise of the request and core edges from its first sample
+  typedef struct {
+    int taken_edge;
+    int ring_span;
+    int core_span;
+    bit edges_meet;
+  } handshake_t;
+
+  // the first edge after a time, of a clock whose edge 0 is at zero_ps
+  function automatic int edge_after(longint zero_ps, longint period_ps, longint time_ps);
+    return int'((time_ps - zero_ps) / period_ps) + 1;
+  endfunction
+
+  // A change reaches a synchronizer's last flop at the receiving clock's second edge after it and is acted on at
+  // the third. The ring side thus takes the snapshot and drops the request at the third ring edge after the
+  // acknowledge rises, the core drops the acknowledge at the third core edge after the request falls, and STATUS
+  // shows the ring side idle from the second ring edge after that.
+  function automatic handshake_t handshake_at(int acknowledge_edge, longint rise_ps, longint sample_ps);
+    handshake_t handshake;
+    longint acknowledge_ps = sample_ps + acknowledge_edge * clk_period_ps;
+    longint request_fall_ps;
+    longint acknowledge_fall_ps;
+    handshake.taken_edge = edge_after(rise_ps, ring_period_ps, acknowledge_ps) + ACKNOWLEDGE_SYNC_STAGES;
+    request_fall_ps = rise_ps + handshake.taken_edge * ring_period_ps;
+    acknowledge_fall_ps = sample_ps +
+                          (edge_after(sample_ps, clk_period_ps, request_fall_ps) + REQUEST_SYNC_STAGES) * clk_period_ps;
+    handshake.ring_span = edge_after(rise_ps, ring_period_ps, acknowledge_fall_ps) + ACKNOWLEDGE_SYNC_STAGES - 1;
+    handshake.core_span = int'((rise_ps + handshake.ring_span * ring_period_ps - sample_ps) / clk_period_ps);
+    handshake.edges_meet = sample_ps - rise_ps == clk_period_ps || (acknowledge_ps - rise_ps) % ring_period_ps == 0 ||
+                           (request_fall_ps - sample_ps) % clk_period_ps == 0 ||
+                           (acknowledge_fall_ps - rise_ps) % ring_period_ps == 0;
+    return handshake;
+  endfunction
+
+  // the longest handshake over every delay from the rise of the request to its first sample, 1 ps apart, which
+  // sets how far the sweeps go; a delay at which a core edge meets a ring edge is left out, since no request is
+  // placed there
+  function automatic handshake_t longest_handshake(int acknowledge_edge);
+    handshake_t longest = '{default: 0};
+    handshake_t handshake;
+    for (longint delay_ps = 1; delay_ps <= clk_period_ps; delay_ps++) begin
+      handshake = handshake_at(acknowledge_edge, 0, delay_ps);
+      if (handshake.edges_meet)
+        continue;
+      if (handshake.taken_edge > longest.taken_edge)
+        longest.taken_edge = handshake.taken_edge;
+      if (handshake.ring_span > longest.ring_span)
+        longest.ring_span = handshake.ring_span;
+      if (handshake.core_span > longest.core_span)
+        longest.core_span = handshake.core_span;
+    end
+    return longest;
   endfunction
 
   function automatic int core_span_of(logic [3:0] code);
-    case (code)
-      CMD_WRITE: return write_waits ? WAITING_CORE_SPAN : WRITE_CORE_SPAN;
-      CMD_BIST_START: return BIST_CORE_SPAN;
-      default: return SNAPSHOT_CORE_SPAN;
-    endcase
+    handshake_t longest = longest_handshake(acknowledge_edge_of(code));
+    return longest.core_span;
   endfunction
 
   function automatic int ring_span_of(logic [3:0] code);
-    case (code)
-      CMD_WRITE: return write_waits ? WAITING_RING_SPAN : WRITE_RING_SPAN;
-      CMD_BIST_START: return BIST_RING_SPAN;
-      default: return SNAPSHOT_RING_SPAN;
-    endcase
+    handshake_t longest = longest_handshake(acknowledge_edge_of(code));
+    return longest.ring_span;
   endfunction
 
   function automatic int phase_of_rise(longint rise_ps);
@@ -694,26 +730,43 @@ module classifier_tb;
     ring_reset_edge = ring_reset_placed ? request_rise_edge + ring_reset_offset : -1;
     core_reset_edge = -1;
 
-    // with a ring reset, the core reset falls in the core cycle in which ring_rst_n falls
+    // with a ring reset, the core reset falls in the core cycle in which ring_rst_n falls, and only the next
+    // falling edge of ring_clk comes before the stretch
     if (core_reset_placed && ring_reset_placed) begin
-      fall_ps = ring_edge_ps + ring_high_ps + (ring_reset_edge - 1 - ring_cycle) * ring_period_ps;
+      fall_ps = rise_ps + (ring_reset_edge - 1 - request_rise_edge) * ring_period_ps + ring_high_ps;
+      if (ring_reset_edge - 1 == ring_cycle)
+        fall_ps -= ring_stretch_ps;
       core_reset_edge = core_edge_after(fall_ps);
     end else if (core_reset_placed)
       core_reset_edge = request_sample_edge + core_reset_offset;
   endfunction
 
-  task automatic place_command();
-    int waited = 0;
+  // The request is placed in the middle of its quarter of the core period by stretching the next low half of
+  // ring_clk, since the phase between the clocks drifts by only 2 ps a ring cycle at 0.833 ns and not at all at
+  // 1.000 ns. A handshake in which a core edge would meet a ring edge is moved by a picosecond, because the order
+  // of two such edges is not defined.
+  task automatic place_command(logic [3:0] code);
     longint rise_ps;
-    do begin
-      @(posedge ring_clk);
-      #0.001;
-      rise_ps = ring_edge_ps + 3 * ring_period_ps;
-      waited++;
-    end while (phase_of_rise(rise_ps) != request_phase && waited < 40);
-    if (waited >= 40)
+    longint offset_ps;
+    longint stretch_ps;
+    handshake_t handshake;
+    @(posedge ring_clk);
+    #0.001;
+    rise_ps = ring_edge_ps + 3 * ring_period_ps;
+    offset_ps = (rise_ps - clk_edge_ps) % clk_period_ps;
+    stretch_ps = ((2 * request_phase + 1) * clk_period_ps / (2 * REQUEST_PHASES) - offset_ps + clk_period_ps) %
+                 clk_period_ps;
+    for (int nudge = 0; nudge < 8; nudge++) begin
+      handshake = handshake_at(acknowledge_edge_of(code), rise_ps + stretch_ps,
+                               clk_edge_ps + (core_edge_after(rise_ps + stretch_ps) - clk_edges) * clk_period_ps);
+      if (!handshake.edges_meet)
+        break;
+      stretch_ps++;
+    end
+    if (handshake.edges_meet || phase_of_rise(rise_ps + stretch_ps) != request_phase)
       fail($sformatf("bench: no request rise in phase %0d", request_phase));
-    place_resets(rise_ps);
+    ring_stretch_ps = stretch_ps;
+    place_resets(rise_ps + stretch_ps);
     @(posedge ring_clk);
     #0.001;
   endtask
@@ -1369,7 +1422,7 @@ module classifier_tb;
     if (busy)
       wait_command();
     if (placement_armed)
-      place_command();
+      place_command(code);
     ring_write(REG_COMMAND, 32'(code));
     if (wait_done) begin
       ring_cycles(3);
@@ -1744,12 +1797,17 @@ module classifier_tb;
     wait_ring_drained();
   endtask
 
-  // an undisturbed handshake must end within the sweeps, its end taken from STATUS polled every ring cycle
+  // an undisturbed handshake, its end taken from STATUS polled every ring cycle, must end within the sweeps and
+  // exactly where the RTL's edges put it at the request's phase
   task automatic check_span(logic [3:0] code);
     int core_span;
     int ring_span;
-    int core_end = core_span_of(code);
-    int ring_end = ring_span_of(code);
+    handshake_t longest = longest_handshake(acknowledge_edge_of(code));
+    handshake_t expected;
+    int core_end = longest.core_span;
+    int ring_end = longest.ring_span;
+    $display("note: command %0d at %0d ps a core cycle and %0d ps a ring cycle: acknowledged at core edge %0d, taken by ring edge %0d, the handshake over by ring edge %0d and core edge %0d",
+             code, clk_period_ps, ring_period_ps, acknowledge_edge_of(code), longest.taken_edge, ring_end, core_end);
     key_density = 0;
     core_reset_placed = 0;
     ring_reset_placed = 0;
@@ -1768,6 +1826,11 @@ module classifier_tb;
       if (core_span > core_end || ring_span > ring_end)
         fail($sformatf("command %0d handshake ends %0d core and %0d ring edges in, past the sweeps (%0d and %0d)",
                        code, core_span, ring_span, core_end, ring_end));
+      expected = handshake_at(acknowledge_edge_of(code), request_rise_ps, request_sample_ps);
+      if (core_span != expected.core_span || ring_span != expected.ring_span)
+        fail($sformatf("command %0d handshake ends %0d core and %0d ring edges in, not %0d and %0d as the RTL's edges give %0d ps after the request's rise",
+                       code, core_span, ring_span, expected.core_span, expected.ring_span,
+                       request_sample_ps - request_rise_ps));
 
       // a write that keys hold back: its marker must take the slot at the end of the pause
       if (write_waits) begin
@@ -1805,7 +1868,7 @@ module classifier_tb;
   task automatic sweep_core_reset(logic [3:0] code);
     int last_offset = core_span_of(code) + 1;
     int acknowledge_edge = acknowledge_edge_of(code);
-    int taken_edge = taken_edge_of(code);
+    handshake_t handshake;
     logic [31:0] value;
     bit invalid_before;
     longint reset_ps;
@@ -1825,11 +1888,12 @@ module classifier_tb;
       // the snapshot is the rerun's when the reset acts by the acknowledge's edge, and the first run's when it
       // acts after the ring side has taken it
       reset_ps = request_sample_ps + (core_reset_offset + 2) * clk_period_ps;
+      handshake = handshake_at(acknowledge_edge, request_rise_ps, request_sample_ps);
       snap_flags.mask[0] = 1'b0;
       ring_read(REG_CORE_FLAGS, value);
       if (core_reset_offset + 2 <= acknowledge_edge && value[0] !== 1'b1)
         fail("the acknowledge came from the run before the reset");
-      if (reset_ps > request_rise_ps + taken_edge * ring_period_ps && value[0] !== invalid_before)
+      if (reset_ps > request_rise_ps + handshake.taken_edge * ring_period_ps && value[0] !== invalid_before)
         fail("the snapshot that the ring side took changed");
 
       // staging as written, tables invalid
@@ -1857,7 +1921,8 @@ module classifier_tb;
   // ring_rst_n from two ring edges before the request's rise (a request that never rises) to five past the end
   // of a write, or of the handshake where that is longer, no keys but those that hold back a waiting write
   task automatic sweep_ring_reset(logic [3:0] code);
-    int last_offset = (ring_span_of(code) > WRITE_RING_SPAN ? ring_span_of(code) : WRITE_RING_SPAN) + 5;
+    handshake_t plain_write = longest_handshake(WRITE_ACKNOWLEDGE_EDGE);
+    int last_offset = (ring_span_of(code) > plain_write.ring_span ? ring_span_of(code) : plain_write.ring_span) + 5;
     int followed = 0;
     check_span(code);
     cut_off_count = 0;
@@ -1918,7 +1983,7 @@ module classifier_tb;
   // one stops it where it is. A stopped BIST leaves part of every macro written, which Interface does not describe,
   // so the bench takes the macros as unknown until a whole BIST has run again.
   task automatic sweep_core_reset_bist();
-    int last_offset = BIST_CORE_SPAN + 1;
+    int last_offset = core_span_of(CMD_BIST_START) + 1;
     int reruns = 0;
     bit rerun;
     check_span(CMD_BIST_START);
@@ -1968,7 +2033,7 @@ module classifier_tb;
   // both resets at their minimum lengths, falling in the same core cycle, from two ring edges before the
   // request's rise to one past the end
   task automatic sweep_both_resets(logic [3:0] code);
-    int last_offset = (code == CMD_WRITE ? WRITE_RING_SPAN : SNAPSHOT_RING_SPAN) + 1;
+    int last_offset = ring_span_of(code) + 1;
     check_span(code);
     core_reset_placed = 1;
     ring_reset_placed = 1;
