@@ -7,8 +7,9 @@ CI_STEPS := ci_function_field_tree ci_function_classifier ci_function_field_tree
 	reset_x_sim reset_x_sim_selftest ci_scan_shift scan_shift_sim_selftest ci_slvt_share slvt_share_selftest \
 	ci_picture_spares ci_metal_only_selftest ci_spares ci_spares_selftest \
 	bench_core_reset_bist bench_core_reset_waiting_write bench_ring_reset_bist bench_ring_reset_waiting_write \
-	bench_sweeps_selftest ci_early_field_tree_2k ci_equiv_field_tree_2k ci_floorplan_field_tree_2k \
-	ci_early_classifier_2k power_window_selftest
+	bench_sweeps_selftest bench_crossing_selftest bench_core_reset_bist_1g2 bench_core_reset_waiting_write_1g2 \
+	bench_ring_reset_bist_1g2 bench_ring_reset_waiting_write_1g2 \
+	ci_early_field_tree_2k ci_equiv_field_tree_2k ci_floorplan_field_tree_2k ci_early_classifier_2k power_window_selftest
 
 .PHONY: ci ci_list ci_background_list $(CI_STEPS)
 ci_list:
@@ -111,24 +112,38 @@ field_tree_check_selftest: field_tree_place
 	@grep "FAIL.*level-3 pair" $(FIELD)/check/selftest.log && echo "selftest passed: the turned memory is reported"
 
 # reset sweeps that the design description's twelve runs have no room for, each a run of the bench in the simulator
+# with a core clock of BENCH_PERIOD ns
+BENCH_PERIOD ?= 0.943
 BENCH_RUNS := $(BUILD)/bench_runs
+BENCH_LOGS = $(BENCH_RUNS)/$(BENCH_PERIOD)
 BENCH_SWEEPS := core_reset_bist core_reset_waiting_write ring_reset_bist ring_reset_waiting_write
 
 .PHONY: $(addprefix bench_,$(BENCH_SWEEPS)) bench_sweeps_selftest
 $(addprefix bench_,$(BENCH_SWEEPS)): bench_%:
-	@mkdir -p $(BENCH_RUNS)
-	@$(call bench_run,tb/classifier_tb.f,+test=$* +period_ns=0.943,$(BENCH_RUNS)/$*.log) \
-		|| { grep -m 20 "ERROR\|BENCH" $(BENCH_RUNS)/$*.log; tail -5 $(BENCH_RUNS)/$*.log; exit 1; }
-	@grep "^note: .*sweep\|^note: the next command\|waiting write's marker" $(BENCH_RUNS)/$*.log | sort -u
-	@tail -2 $(BENCH_RUNS)/$*.log
+	@mkdir -p $(BENCH_LOGS)
+	@$(call bench_run,tb/classifier_tb.f,+test=$* +period_ns=$(BENCH_PERIOD),$(BENCH_LOGS)/$*.log) \
+		|| { grep -m 20 "ERROR\|BENCH" $(BENCH_LOGS)/$*.log; tail -5 $(BENCH_LOGS)/$*.log; exit 1; }
+	@grep "^note: .*sweep\|^note: the next command\|waiting write's marker\|^note: command .* ps a core cycle" \
+		$(BENCH_LOGS)/$*.log | sort -u
+	@tail -2 $(BENCH_LOGS)/$*.log
+
+# the same sweeps at the core clock of the 1.20 GHz grade, read from its design description
+BENCH_GRADE_PERIOD = $(shell python3 -c 'import json, sys; \
+	print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/classifier_1g2.json)
+bench_grade_period = test -n "$(BENCH_GRADE_PERIOD)" || { echo "no core clock period in designs/classifier_1g2.json"; exit 1; }
+
+.PHONY: $(addsuffix _1g2,$(addprefix bench_,$(BENCH_SWEEPS)))
+$(addsuffix _1g2,$(addprefix bench_,$(BENCH_SWEEPS))): bench_%_1g2:
+	@$(bench_grade_period)
+	@$(MAKE) --no-print-directory bench_$* BENCH_PERIOD=$(BENCH_GRADE_PERIOD)
 
 # one run of the bench with the plusargs given, as in make bench_one BENCH_ARGS="+test=lookup +seed=2"
 .PHONY: bench_one
 bench_one:
-	@mkdir -p $(BENCH_RUNS)
-	@$(call bench_run,tb/classifier_tb.f,$(BENCH_ARGS) +period_ns=0.943,$(BENCH_RUNS)/one.log) \
-		|| { grep -m 10 "ERROR" $(BENCH_RUNS)/one.log; tail -3 $(BENCH_RUNS)/one.log; exit 1; }
-	@tail -1 $(BENCH_RUNS)/one.log
+	@mkdir -p $(BENCH_LOGS)
+	@$(call bench_run,tb/classifier_tb.f,$(BENCH_ARGS) +period_ns=$(BENCH_PERIOD),$(BENCH_LOGS)/one.log) \
+		|| { grep -m 10 "ERROR" $(BENCH_LOGS)/one.log; tail -3 $(BENCH_LOGS)/one.log; exit 1; }
+	@tail -1 $(BENCH_LOGS)/one.log
 
 # the command core with its acknowledge cleared by a core reset, as it was before R16, which core_reset_bist must fail
 BENCH_SELFTEST := $(BENCH_RUNS)/selftest
@@ -139,7 +154,28 @@ bench_sweeps_selftest:
 	@! cmp -s rtl/command_core.sv $(BENCH_SELFTEST)/command_core.sv || { echo "selftest: the command core was not changed"; exit 1; }
 	@sed 's#^rtl/command_core.sv$$#$(BENCH_SELFTEST)/command_core.sv#' tb/classifier_tb.f > $(BENCH_SELFTEST)/classifier_tb.f
 	@grep -q "^$(BENCH_SELFTEST)/command_core.sv$$" $(BENCH_SELFTEST)/classifier_tb.f || { echo "selftest: no changed file list"; exit 1; }
-	@if $(call bench_run,$(BENCH_SELFTEST)/classifier_tb.f,+test=core_reset_bist +period_ns=0.943,$(BENCH_SELFTEST)/core_reset_bist.log); then \
+	@if $(call bench_run,$(BENCH_SELFTEST)/classifier_tb.f,+test=core_reset_bist +period_ns=$(BENCH_PERIOD),$(BENCH_SELFTEST)/core_reset_bist.log); then \
 		echo "selftest failed: core_reset_bist passed on the changed command core"; exit 1; fi
 	@grep -m 1 "ERROR" -A 1 $(BENCH_SELFTEST)/core_reset_bist.log
 	@grep -q "BENCH FAIL" $(BENCH_SELFTEST)/core_reset_bist.log && echo "selftest passed: the changed command core fails core_reset_bist"
+
+# a deliberate bug at the grade's period, an acknowledge raised one core cycle late from the state after FINISH,
+# which the handshake check of ring_reset_bist must report while the unchanged command core passes
+BENCH_CROSSING := $(BENCH_RUNS)/crossing_selftest
+BENCH_LATE_CORE := $(BENCH_CROSSING)/command_core_late_acknowledge.sv
+.PHONY: bench_crossing_selftest
+bench_crossing_selftest:
+	@$(bench_grade_period)
+	@mkdir -p $(BENCH_CROSSING)
+	@sed 's/|| (state == FINISH && bist_settle == 3.d0 && !request_dropped && request_sync);/|| (state == ACKNOWLEDGED \&\& request_sync);/' \
+		rtl/command_core.sv > $(BENCH_LATE_CORE)
+	@test "$$(diff rtl/command_core.sv $(BENCH_LATE_CORE) | grep -c '^>')" = 1 || { echo "selftest: the acknowledge was not delayed"; exit 1; }
+	@sed 's#^rtl/command_core.sv$$#$(BENCH_LATE_CORE)#' tb/classifier_tb.f > $(BENCH_CROSSING)/classifier_tb.f
+	@grep -q "^$(BENCH_LATE_CORE)$$" $(BENCH_CROSSING)/classifier_tb.f || { echo "selftest: no changed file list"; exit 1; }
+	@$(call bench_run,tb/classifier_tb.f,+test=ring_reset_bist +period_ns=$(BENCH_GRADE_PERIOD),$(BENCH_CROSSING)/unchanged.log) \
+		|| { echo "selftest failed: ring_reset_bist fails on the unchanged RTL at $(BENCH_GRADE_PERIOD) ns"; grep -m 5 "ERROR" -A 1 $(BENCH_CROSSING)/unchanged.log; exit 1; }
+	@if $(call bench_run,$(BENCH_CROSSING)/classifier_tb.f,+test=ring_reset_bist +period_ns=$(BENCH_GRADE_PERIOD),$(BENCH_CROSSING)/late_acknowledge.log); then \
+		echo "selftest failed: ring_reset_bist passed with the acknowledge a core cycle late"; exit 1; fi
+	@grep -m 1 "ERROR" -A 1 $(BENCH_CROSSING)/late_acknowledge.log
+	@grep -q "handshake ends .* ring edges in" $(BENCH_CROSSING)/late_acknowledge.log && \
+		echo "selftest passed: the late acknowledge fails the handshake check at $(BENCH_GRADE_PERIOD) ns"
