@@ -1670,6 +1670,6 @@ Each grade level has its own design file, sign-off configuration, constraints an
      - cells of paths under 10 ps after repair swapped to SLVT
      - the write word's check bits, a 14-stage XOR tree from late-clocked copy registers; the swap keeps the footprint
 
-The trial at placement (runs tr-00 to tr-05) reads +37.3 ps in the partition and +10.3 ps at the top after the tree, at SS in func and bist, so the grade keeps 0.833 ns. The placed partition meets timing down to 0.796 ns, limited by the level-1 word correction, and the placed top down to 0.823 ns, limited by the partitions' configuration inputs. The flat block reads 8.1 ps short on the rule memories' address from the west column's labels, which the routed layouts must close. The top's SLVT share after the tree is 26.7%, under the limit of 28%, and the routed partition holds 53.8%.
+The trial at placement (runs tr-00 to tr-05) reads +37.3 ps in the partition and +10.3 ps at the top after the tree, at SS in func and bist, so the grade keeps 0.833 ns. The placed partition meets timing down to 0.796 ns, limited by the level-1 word correction, and the placed top down to 0.823 ns, limited by the partitions' configuration inputs. The flat block reads 8.1 ps short on the rule memories' address from the west column's labels at placement. The top's SLVT share after the tree is 26.7%, under the limit of 28%, and the routed partition holds 53.8%. Routed on the same settings (run tr-06), both levels pass sign-off's slack check at 0.833 ns (partition +29.1 ps setup and +17.4 ps hold, top +5.0 ps and +15.5 ps) and the flat block reads +11.3 ps and +7.6 ps, while the block's flops spread over 37.7 ps at SS against 27 ps, the partitions' flops 10 to 20 ps ahead of the top's.
 
 The testbench measures both clocks' periods and derives its crossing checks from them, so it runs at any core period (Verification).

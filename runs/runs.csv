@@ -100,3 +100,5 @@ tr-04,classifier_1g2,2026-12-26,4062cbb,cts,10.3,0,13.1,,,4262,76.4,"trial resul
 tr-04a,field_tree_1g2,2026-12-26,4062cbb,cts,33.4,0,22.0,,,,53.7,"as tr-04 with a pass of threshold swaps alone first: flow figure +33.4 ps, routed 53.9%; dropped"
 tr-04b,classifier_1g2,2026-12-26,4062cbb,cts,-1.7,-2,13.1,,,,76.3,"as tr-04 with SKIP_LAST_GASP=1: SLVT 15.7% against 26.7%, 12 ps less setup"
 tr-05,field_tree_1g2,2026-12-26,4062cbb,cts,36.3,0,,,,,53.7,"as tr-04 with label outputs held 30 ps inside the top's share: routed 54.7%, flat -7.8 ps; dropped"
+tr-06,field_tree_1g2,2026-12-26,a9893b1,slack,29.1,0,17.4,,,,53.8,"tr-04's routed partition, sign-off's slack check alone at 0.833 ns: every mode and corner met; flops 18.2/19.2 ps; SLVT 9.2%"
+tr-06,classifier_1g2,2026-12-26,a9893b1,slack,5.0,0,15.5,,,,76.6,"top routed on tr-06's partition views, sign-off's slack check alone: met; flat +11.3/+7.6 ps on sign-off's extraction; block flops 37.7/35.3 ps over 27; 5,383 hold buffers; SLVT 17.6%"

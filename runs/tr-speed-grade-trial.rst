@@ -339,12 +339,55 @@ Each level's database from tr-04 was timed again at SS in func at shorter period
 
 Both levels meet 0.833 ns at placement with every fix in, so the grade keeps 0.833 ns. The flat block reads 8.1 ps short at placement on the rule memory address. No group needed an RTL change. Should that path still miss on the routed layouts after placement and the memories' remaining 7 ps of clock window, the change would register the hash at E12 and address the rule memories from E13, which costs one cycle of latency (18 with no write pending, at most 21 behind writes, within the limit of 21).
 
+Routed continuation, tr-06
+--------------------------
+
+To see what routing does to these figures, tr-04's routed partition was given its views (``make GRADE=1g2 field_tree_views``), the top was laid out on them to its final database (``classifier_final``), and sign-off's slack check alone was run on both levels (``signoff run signoff/LEVEL.toml --only slack``). The project's flat timing and clock check then read sign-off's parasitics of both levels, and the hold buffers were counted by class (``scripts/hold_classes.py``). No other check was run, and nothing of it is signed off.
+
+.. list-table:: tr-06 on sign-off's extraction at 0.833 ns, every mode and corner
+   :header-rows: 1
+
+   * - Figure
+     - ``field_tree_1g2``
+     - ``classifier_1g2``
+     - Flat block
+   * - setup, worst (ps)
+     - +29.1
+     - +5.0
+     - +11.3 (func), +20.8 (bist)
+   * - hold, worst (ps)
+     - +17.4
+     - +15.5
+     - +7.6
+   * - worst setup path
+     - ``scan_in[19]`` to ``u_bist_level2.done/SI``
+     - ``pay_in_data[200]`` to ``u_payload.stage1[200]``
+     - ``u_field_1/label_out_label[5]`` to ``u_rule.u_rule_ram0.u_ram/addr_in``
+   * - flops' spread on ``clk``, SS / FF (ps)
+     - 18.2 / 19.2 (30 budget)
+     - 23.5 / 24.7 the top's own; 37.7 / 35.3 the block's (27 budget)
+     -
+   * - memories after their level's flops' mean, SS / FF (ps)
+     - 1.7 to 7.6 / 7.9 to 10.0
+     - 44.4 to 60.0 / 21.7 to 26.3
+     -
+   * - hold buffers
+     - not counted
+     - 5,383 (6,809 limit): key and payload inputs 1,509, payload stages 654, scan 1,327, partition outputs 106, other register paths 1,486 (1,255 of them into memories), other inputs 81, 220 shared
+     -
+   * - SLVT share, routed
+     - 9.2%
+     - 17.6%
+     -
+
+Both levels and the flat block meet 0.833 ns on sign-off's extraction in their first routed layout. The block's flops spread over 37.7 ps at SS and 35.3 ps at FF against 27 ps, because each partition's flops arrive 10 to 20 ps ahead of the top's (385.2 to 413.7 ps against 399.4 to 422.9 ps at SS), so the block's spread (R33) is the first item of the grade's closure. The flat block's hold of +7.6 ps is under the 4,096 build's +17.0 ps.
+
 Layout
 ------
 
-.. image:: ../doc/images/tr-04-classifier-placed.png
+.. image:: ../doc/images/tr-06-classifier-routed.png
 
-The grade's top after its tree in tr-04, drawn by ``flow/classifier/picture.py`` from the DEF after the tree: the four partitions in the 2 x 2 grid with their 10 um channels between the west strip and the east strip, which holds the four rule memories.
+The grade's routed top of tr-06, drawn up to M7 by ``flow/classifier/picture.py``: the four partitions in the 2 x 2 grid with their 10 um channels between the west strip and the east strip, which holds the four rule memories.
 
 The 1.06 GHz builds
 -------------------
@@ -370,8 +413,8 @@ The same clone built the derivative with ``make LEAF=2048 field_tree classifier_
 Not checked
 -----------
 
-* The own clock check refused the trial's estimated parasitics, which leave out 755 of the partition's nets and 968 of the top's, so neither level's spread of flops was measured (R33).
-* The top was not routed, so its clock spread, its hold buffers after routing and by endpoint class, its IR drop and its power were not measured, and neither was the block's power. The grade's power at the peak window needs the bench at 0.833 ns.
+* The own clock check refused the trial's estimated parasitics, which leave out 755 of the partition's nets and 968 of the top's, so the spread of flops was read on tr-06 alone.
+* Only sign-off's slack check ran on tr-06. Its power, IR drop, electrical, clock and every other check were not run, and the grade's power at the peak window needs the bench at 0.833 ns.
 * The flat block's estimate of the top's clock disagrees with the top's own estimate by about 200 ps, so its figures across the partitions' boundary are estimates only.
 * 1,024 of the 21,608 rows of each flat table came without their points, so their stages are not known. They are grouped by their start and end, and none of them is among the worst of its group.
 * The top's SLVT share after the tree is 26.7% in tr-04, against the limit of 28%. The repair's finishing phase took it there from 15.7% (tr-04b) for 12 ps of setup, so the grade's closure has to watch it, and leakage with it.
