@@ -379,8 +379,12 @@ To see what routing does to these figures, tr-04's routed partition was given it
      - 9.2%
      - 17.6%
      -
+   * - power in the peak window at TT (mW)
+     - 26.29 (``u_field_0``)
+     - 48.86 without the partitions
+     - about 154.0 with four partitions at 26.29 mW
 
-Both levels and the flat block meet 0.833 ns on sign-off's extraction in their first routed layout. The block's flops spread over 37.7 ps at SS and 35.3 ps at FF against 27 ps, because each partition's flops arrive 10 to 20 ps ahead of the top's (385.2 to 413.7 ps against 399.4 to 422.9 ps at SS), so the block's spread (R33) is the first item of the grade's closure. The flat block's hold of +7.6 ps is under the 4,096 build's +17.0 ps.
+Both levels and the flat block meet 0.833 ns on sign-off's extraction in their first routed layout. Sign-off's power check alone was then run on both levels (``--only power``) with the bench at 0.833 ns, whose peak window ran from 481,645 to 484,977 ns. The partition's 26.29 mW is 1.15 times release 1.4's 22.94 mW. The top's run found no partition report in its folder and counted the partitions by their Liberty only, so the block's figure is the top's 48.86 mW plus four times the partition's, added here and not by sign-off, against the plan's estimate of about 153 mW. The block's flops spread over 37.7 ps at SS and 35.3 ps at FF against 27 ps, because each partition's flops arrive 10 to 20 ps ahead of the top's (385.2 to 413.7 ps against 399.4 to 422.9 ps at SS), so the block's spread (R33) is the first item of the grade's closure. The flat block's hold of +7.6 ps is under the 4,096 build's +17.0 ps.
 
 Layout
 ------
@@ -414,7 +418,7 @@ Not checked
 -----------
 
 * The own clock check refused the trial's estimated parasitics, which leave out 755 of the partition's nets and 968 of the top's, so the spread of flops was read on tr-06 alone.
-* Only sign-off's slack check ran on tr-06. Its power, IR drop, electrical, clock and every other check were not run, and the grade's power at the peak window needs the bench at 0.833 ns.
+* Only sign-off's slack and power checks ran on tr-06. Its IR drop, electrical, clock and every other check were not run, and the block's power was added by hand.
 * The flat block's estimate of the top's clock disagrees with the top's own estimate by about 200 ps, so its figures across the partitions' boundary are estimates only.
 * 1,024 of the 21,608 rows of each flat table came without their points, so their stages are not known. They are grouped by their start and end, and none of them is among the worst of its group.
 * The top's SLVT share after the tree is 26.7% in tr-04, against the limit of 28%. The repair's finishing phase took it there from 15.7% (tr-04b) for 12 ps of setup, so the grade's closure has to watch it, and leakage with it.
