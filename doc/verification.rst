@@ -117,9 +117,9 @@ The four runs that CI adds:
 Reset sweeps
 ~~~~~~~~~~~~
 
-A reset sweep places a reset of its minimum length, 8 ``clk`` cycles of ``rst_n`` or 4 ``ring_clk`` cycles of ``ring_rst_n``, at every edge of one command's handshake. Core offsets are counted from the first core edge after the request rises, where the core's synchronizer first samples it, and ring offsets from the ring edge at which the request rises. Every offset is run with the request rising in each quarter of the ``clk`` period, because whether a short acknowledge or request is sampled depends on that phase. Before each sweep the bench measures the undisturbed handshake in all four phases and fails if it ends past the sweep. The end is the ring edge at which ``STATUS``, read every ring cycle, first shows busy low.
+A reset sweep places a reset of its minimum length, 8 ``clk`` cycles of ``rst_n`` or 4 ``ring_clk`` cycles of ``ring_rst_n``, at every edge of one command's handshake. Core offsets are counted from the first core edge after the request rises, where the core's synchronizer first samples it, and ring offsets from the ring edge at which the request rises. Every offset is run with the request rising in each quarter of the ``clk`` period, because whether a short acknowledge or request is sampled depends on that phase. Before each sweep the bench measures the undisturbed handshake in all four phases. It fails if the handshake ends past the sweep, or anywhere but at the edges that the RTL gives for the request's phase (see Crossing spans and request placement below). The end is the ring edge at which ``STATUS``, read every ring cycle, first shows busy low.
 
-.. list-table:: Handshakes, counted from the request
+.. list-table:: Handshakes at 0.943 ns, counted from the request
    :header-rows: 1
 
    * - Handshake
@@ -145,7 +145,7 @@ A reset sweep places a reset of its minimum length, 8 ``clk`` cycles of ``rst_n`
 
 The write behind keys is issued after three writes among keys in every cycle have filled the slip buffer. Keys then come in every cycle until core edge 40 and pause for three cycles, which empties the buffer. The marker takes the slot of core edge 43, 39 cycles later than with an empty buffer, and the keys that follow the pause show that slot in the run's log. A ``BIST_START`` is acknowledged once its engines have run for seven cycles.
 
-.. list-table:: Sweeps
+.. list-table:: Sweeps at 0.943 ns
    :header-rows: 1
 
    * - Run
@@ -243,6 +243,191 @@ The four runs that CI adds took 24, 24, 9 and 10 s in the simulator, on four cor
    * - largest latency with no write pending
      - 17 cycles
      - bench workload
+
+Crossing spans and request placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench derives the span of every handshake from the periods of ``clk`` and ``ring_clk``, as it measures them at their edges, and from the core edge at which the RTL raises the acknowledge (the handshakes table above). Each direction of the crossing has a synchronizer of two flops that sample at the receiving clock's edges, so a change is acted on at the third edge of the receiving clock after it. An edge at the same time as the change is taken to miss it. For a request that rises at a known ring edge and is first sampled at a known core edge, the bench finds the following edges:
+
+.. list-table:: Derived edges of a handshake
+   :header-rows: 1
+
+   * - Edge
+     - Where it falls
+   * - snapshot taken and request low
+     - third ring edge after the acknowledge rises
+   * - acknowledge low
+     - third core edge after the request falls
+   * - end of the handshake
+     - second ring edge after the acknowledge falls, counted in ring edges from the rise of the request and in core edges from its first sample
+
+Before a sweep the bench computes these edges for every delay from the rise of the request to its first sample, 1 ps apart, and the sweep runs to the latest end that any delay gives. Delays at which a core edge meets a ring edge are left out, since no request is placed there. Each undisturbed handshake must end exactly at the edges computed for its own delay, and the core reset sweeps use the computed edge at which the snapshot was taken. At 0.943 ns the longest handshakes equal the constants that the bench held up to release 1.4.
+
+.. list-table:: Longest handshakes (snapshot taken, end in ring edges, end in core edges)
+   :header-rows: 1
+
+   * - Handshake
+     - 0.943 ns
+     - 0.890 ns
+     - 1.000 ns
+     - 0.833 ns
+   * - write, slip buffer empty
+     - 7, 9, 47
+     - 7, 9, 50
+     - 7, 9, 44
+     - 6, 8, 48
+   * - ``SNAPSHOT``
+     - 3, 5, 26
+     - 3, 5, 28
+     - 3, 5, 24
+     - 3, 5, 30
+   * - ``BIST_START``
+     - 5, 7, 37
+     - 5, 7, 39
+     - 5, 7, 34
+     - 4, 6, 36
+   * - write behind keys
+     - 14, 16, 84
+     - 14, 16, 89
+     - 15, 17, 84
+     - 13, 15, 90
+
+The bench places each swept request in the middle of its quarter of the ``clk`` period. At the ring edge three edges before the request is to rise, it computes the phase at which the request would rise and stretches the next low half of ``ring_clk`` by the difference, which is less than one ``clk`` period. Where an edge of the handshake would then meet an edge of the other clock, the stretch is lengthened 1 ps at a time. Waiting for the clocks to drift into the quarter, as the bench did up to release 1.4, does not work at every period. At 0.833 ns the phase moves by 2 ps a ring cycle, so a quarter takes about 104 ring cycles, and at 1.000 ns it does not move at all. Only runs that place commands stretch ``ring_clk``, once for each placed command (core_reset, core_reset_snapshot, ring_reset, both_resets and the four sweeps that CI adds), and the bench leaves the stretch out of the ring period that it measures. All other cycles of ``ring_clk`` are 5.0 ns, and the runs that place no command keep it at exactly 5.0 ns, because sign-off checks each clock's period in some run within 1%.
+
+CI runs the four sweeps at 0.943 ns and at the core period of the 1.20 GHz grade, which it reads from the grade's design description. ``make bench_core_reset_bist BENCH_PERIOD=0.890`` runs one at any other period. ``make bench_crossing_selftest`` raises the acknowledge one core cycle late in a copy of the command core and runs ring_reset_bist at the grade's period. The handshake check then reports the ``BIST_START`` handshake ending 41 core and 7 ring edges after the request, past the sweep's 36 and 6 and not at the 35 and 6 that the RTL gives, while the unchanged core passes.
+
+Runs at four core periods
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every bench run of both design descriptions and the four sweeps of CI were run at four core periods, in the simulator and in Verilator (sign-off's build of the bench, run outside sign-off). The partition's eleven runs are the top's twelve less core_reset_snapshot, on the same RTL, so 16 distinct runs cover both levels.
+
+.. list-table:: Bench runs (16 distinct runs)
+   :header-rows: 1
+
+   * - Core period
+     - Simulator
+     - Verilator
+     - Release 1.4's bench, simulator
+   * - 0.943 ns
+     - 16 pass
+     - 16 pass
+     - 16 pass
+   * - 0.890 ns
+     - 16 pass
+     - 16 pass
+     - 8 pass, 8 fail
+   * - 1.000 ns
+     - 16 pass
+     - 16 pass
+     - 8 pass, 8 fail
+   * - 0.833 ns
+     - 16 pass
+     - 16 pass
+     - 7 pass, 9 fail
+
+Release 1.4's bench fails every run that places a command at the three other periods. At 0.890 ns its handshakes end past its constant spans (``command 1 handshake ends 50 core and 9 ring edges in, past the sweeps``), and at 1.000 and 0.833 ns it finds no request rise in a quarter within 40 ring cycles. At 0.833 ns it also fails handshake (``default action changed by a ring reset``).
+
+.. list-table:: Sweep cases (core_reset_bist, core_reset_waiting_write, ring_reset_bist, ring_reset_waiting_write)
+   :header-rows: 1
+
+   * - Core period
+     - Cases
+     - BIST run again, stopped
+     - Cut off before the acknowledge was taken (BIST start, write behind keys)
+   * - 0.943 ns
+     - 164, 352, 68, 96
+     - 48, 116
+     - 36, 40
+   * - 0.890 ns
+     - 172, 372, 68, 96
+     - 48, 124
+     - 34, 36
+   * - 1.000 ns
+     - 152, 352, 68, 100
+     - 48, 104
+     - 36, 40
+   * - 0.833 ns
+     - 160, 376, 64, 92
+     - 48, 112
+     - 31, 32
+
+At 0.943 ns, lookup, writes, ecc, bist, edges, workload and lookup with seed 2 give the same log as release 1.4's bench in both simulators, apart from the source line that Verilator prints with ``$finish``. The workload's figures are unchanged: ``lookups_per_cycle`` 1.000, ``latency_cycles`` 17, ``peak_from_ns`` 497592.339 and ``peak_to_ns`` 501364.339 in the simulator, 497831.861 and 501603.861 in Verilator. The runs that place commands print the derived handshake once for each sweep. In Verilator the write behind keys now ends at core edge 83 in phase 0, where it ended at 84, because its request rises in the middle of the quarter and no longer where the drift brought it. Their key and result counts change, because a placement now takes one ring cycle where the old bench waited for the drift, up to seven ring cycles at 0.943 ns, and this also moves the random stream. With that stream, whether a ring reset at the edge at which the handshake ends lets a STATUS read through is drawn anew, so the count of BIST starts cut off in ring_reset_bist is 36 (35 before) and the count of writes cut off in ring_reset is 40 in Verilator (43 before). The cut-off words that no probe tells apart, which are written again, also move with the stream (ring_reset 2 and 2 in the simulator, 1 and 5 in Verilator, both_resets 1 and 0, 0 and 1). Handshake completes one command more, the default write that it now waits for.
+
+.. list-table:: Sign-off function checks at 0.943 ns, release 1.4's bench and this bench
+   :header-rows: 1
+
+   * - Check
+     - Partition, before
+     - Partition, after
+     - Top, before
+     - Top, after
+   * - bench
+     - 11 of 11
+     - 11 of 11
+     - 12 of 12
+     - 12 of 12
+   * - lines
+     - 91.589% (196 of 214)
+     - 91.589% (196 of 214)
+     - 99.623% (528 of 530)
+     - 99.623% (528 of 530)
+   * - branches
+     - 93.939% (62 of 66)
+     - 93.939% (62 of 66)
+     - 99.548% (220 of 221)
+     - 99.548% (220 of 221)
+   * - mutants, all logic
+     - 30 of 30
+     - 30 of 30
+     - 30 of 30
+     - 30 of 30
+   * - mutants, control logic
+     - 19 of 20, 1 set aside
+     - 19 of 20, 1 set aside
+     - 20 of 20, 1 proved equivalent
+     - 20 of 20, 1 proved equivalent
+
+Every mutant has the same verdict before and after, and the same lines and branches stay uncovered. Sign-off reads ``ring_clk`` at 5.0 ns in the runs that place no command and at 5.001 to 5.003 ns, averaged over the run, in those that do.
+
+Through sign-off at the grade's period (``signoff/field_tree_1g2.toml`` and ``signoff/classifier_1g2.toml`` with ``--only lock,design,bench``), both levels pass lock, design and bench at 0.833 ns, 11 of 11 and 12 of 12 runs. The workload gives ``lookups_per_cycle`` 1.000, ``latency_cycles`` 17, ``peak_from_ns`` 481645.182 and ``peak_to_ns`` 484977.182. The coverage and mutants checks of both levels at 0.833 ns give the figures and the verdict of every mutant of 0.943 ns. The derivative's function checks (``field_tree_2k``, ``classifier_2k``) pass with this bench with the figures and verdicts of release 1.4's records: 91.589% of lines, 93.939% of branches, 30 of 30 and 19 of 20 mutants at the partition, and 99.623% of lines (529 of 531), 99.55% of branches (221 of 222), 30 of 30 and 20 of 20 mutants at the top.
+
+.. list-table:: CI's bench steps, one after another on two simulator threads beside two sign-off runs
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - bench_core_reset_bist
+     - 26 s
+   * - bench_core_reset_waiting_write
+     - 19 s
+   * - bench_ring_reset_bist
+     - 8 s
+   * - bench_ring_reset_waiting_write
+     - 5 s
+   * - bench_sweeps_selftest
+     - 19 s
+   * - bench_crossing_selftest
+     - 15 s
+   * - bench_core_reset_bist_1g2
+     - 20 s
+   * - bench_core_reset_waiting_write_1g2
+     - 24 s
+   * - bench_ring_reset_bist_1g2
+     - 9 s
+   * - bench_ring_reset_waiting_write_1g2
+     - 7 s
+
+The five new steps add about 75 s to the steps that CI runs one after another, about 530 s in its last recorded run. The two chains of sign-off function runs beside them took about 700 s there, so CI's time should stay near 12 minutes of its 20.
+
+The weaknesses of the derived spans:
+
+* The handshake check sees a change of the RTL's edges only where the change moves an edge across an edge of the other clock. At the placed phases of 0.833 ns an acknowledge one core cycle late shows in the write and ``BIST_START`` handshakes but not in ``SNAPSHOT`` or in the write behind keys. A request synchronizer of one flop, which raises the acknowledge one core edge early, passed ring_reset_bist at 0.833 ns and was caught by core_reset_snapshot alone (``the acknowledge came from the run before the reset`` at core edge 2 in all four phases).
+* Requests are placed only in the middle of each quarter. The longest handshake, to which a sweep runs, can come from a delay that no placed request has (at 0.943 ns the ``BIST_START`` handshake ends at core edge 37 only for delays under 109 ps), and no handshake near the edge of a quarter is measured.
+* Edges that meet are kept out of the undisturbed handshake only. A reset in a sweep can still fall at the time of an edge of the other clock.
+* The loop of default writes in handshake calls ``wait_command`` before each write's response is back, so it does not wait for the write. Only the wait before its ring reset was added.
+* Whether a ring reset at the edge at which a handshake ends lets a STATUS read through depends on a random packet, so the count of commands cut off varies with the seed and the simulator. The write sweep of ring_reset at 0.943 ns counts 44 in the simulator, and 40, 44 and 43 in Verilator with seeds 1 to 3.
+* Verilator ran the four sweeps and the other periods from sign-off's build of the bench, outside sign-off. Sign-off itself runs the twelve runs of the design descriptions, at 0.943 and 0.833 ns.
+* The CI steps at 0.833 ns read the grade's design description and fail where it is missing.
 
 Sign-off checks that use the bench
 ----------------------------------
