@@ -384,7 +384,7 @@ To see what routing does to these figures, tr-04's routed partition was given it
      - 48.86 without the partitions
      - about 154.0 with four partitions at 26.29 mW
 
-Both levels and the flat block meet 0.833 ns on sign-off's extraction in their first routed layout. Sign-off's power check alone was then run on both levels (``--only power``) with the bench at 0.833 ns, whose peak window ran from 481,645 to 484,977 ns. The partition's 26.29 mW is 1.15 times release 1.4's 22.94 mW. The top's run found no partition report in its folder and counted the partitions by their Liberty only, so the block's figure is the top's 48.86 mW plus four times the partition's, added here and not by sign-off, against the plan's estimate of about 153 mW. The block's flops spread over 37.7 ps at SS and 35.3 ps at FF against 27 ps, because each partition's flops arrive 10 to 20 ps ahead of the top's (385.2 to 413.7 ps against 399.4 to 422.9 ps at SS), so the block's spread (R33) is the first item of the grade's closure. The flat block's hold of +7.6 ps is under the 4,096 build's +17.0 ps.
+Both levels and the flat block meet 0.833 ns on sign-off's extraction in their first routed layout. Sign-off's power check alone was then run on both levels (``--only power``) with the bench at 0.833 ns, whose peak window ran from 481,645 to 484,977 ns. The partition's 26.29 mW is 1.15 times release 1.4's 22.94 mW. The top's run found no partition report in its folder and counted the partitions by their Liberty only, so the block's figure is the top's 48.86 mW plus four times the partition's, added here and not by sign-off, against the plan's estimate of about 153 mW. The block's flops spread over 37.7 ps at SS and 35.3 ps at FF against 27 ps, because each partition's flops arrive 10 to 20 ps ahead of the top's (385.2 to 413.7 ps against 399.4 to 422.9 ps at SS), so the block's spread (R33) is the first item of the grade's closure. The top's clock step feeds a partition's clock pin through a delay buffer only where the flow's estimate puts its flops over 25 ps ahead of the top's, and the grade's four were 19.5 to 24.2 ps ahead, so none was delayed. The flat block's hold of +7.6 ps is under the 4,096 build's +17.0 ps.
 
 Layout
 ------
