@@ -8,7 +8,7 @@ Each level was read after its tree with parasitics estimated from placement, set
 Runs
 ----
 
-tr-00 is the grade with the 4,096 build's settings, and every later run adds the change named in its row.
+tr-00 is the grade with the 4,096 build's settings, and every later run adds the change named in its row. A figure without a TNS has no failing endpoint.
 
 .. list-table:: Worst setup slack at SS after the tree (func, ps), TNS in brackets
    :header-rows: 1
