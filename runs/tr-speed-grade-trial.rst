@@ -128,7 +128,7 @@ tr-04 is the trial's result. tr-04a and tr-05 were dropped because they cost are
      - not read
      - not read
 
-Cell area is the movable cells' after the tree's repair, utilization is the floorplan check's (cells, taps and macros over the core, 52.0 to 54.0% for the routed partition) or the legalizer's after the tree, and the hold buffers are those that the repair after the tree inserted. The 4,096 build's figures are those of its flow at the same stage.
+The floorplan check passes every item on tr-04's routed partition (``make GRADE=1g2 own_floorplan``). Cell area is the movable cells' after the tree's repair, utilization is the floorplan check's (cells, taps and macros over the core, 52.0 to 54.0% for the routed partition) or the legalizer's after the tree, and the hold buffers are those that the repair after the tree inserted. The 4,096 build's figures are those of its flow at the same stage.
 
 Groups of worst paths
 ---------------------
