@@ -294,6 +294,66 @@ if {[llength $left] > 0} {
   error "eco: [llength $left] pins still over $::env(ECO_SLEW_LIMIT) ps"
 }
 
+# partition clocks balanced to the top's registers
+# The tree builder balances each partition by its latest flop, so its flops as a whole arrive ahead of the top's.
+# ECO_PARTITION_CLOCK sets, for each partition, a delay buffer at its clock pin (+CELL) and then the threshold
+# (SL, L or R) of each buffer that clocks it alone, from the pin back: u_field_3:+BUFx2_ASAP7_75t_SL,R puts a
+# delay buffer at the pin and takes the buffer before it to RVT. A threshold twin keeps the footprint and needs no
+# new routing; a delay buffer is placed and routed with the hold buffers below. The entries come from sign-off's
+# clock figures of the layout before the change.
+proc partition_pin_arrivals {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "field_tree"} {
+      lappend arrivals [format "%s %.1f" [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]]
+    }
+  }
+  return [join $arrivals ", "]
+}
+
+proc balance_partition_clocks {} {
+  set block [ord::get_db_block]
+  if {![info exists ::env(ECO_HOLD_MARGIN)]} {
+    error "eco: ECO_PARTITION_CLOCK needs ECO_HOLD_MARGIN, whose step places and routes the delay buffers"
+  }
+  puts "eco: partition clock pins before, late arrival at the slow corner (ps): [partition_pin_arrivals]"
+  foreach entry $::env(ECO_PARTITION_CLOCK) {
+    lassign [split $entry :] name spec
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no partition $name"
+    }
+    set net [[$inst findITerm clk] getNet]
+    foreach step [split $spec ,] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+        error "eco: [$net getName] does not clock $name alone"
+      }
+      if {[string index $step 0] eq "+"} {
+        set buffer [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell [string range $step 1 end] \
+          -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+        set_dont_touch [get_cells [get_full_name $buffer]]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        set buffer [$block findInst [get_full_name $buffer]]
+        puts "eco: $name clock through [$buffer getName] ([string range $step 1 end])"
+      } else {
+        set buffer [$driver getInst]
+        set master [[$buffer getMaster] getName]
+        if {![regsub {_ASAP7_75t_(SL|L|R)$} $master _ASAP7_75t_$step twin] || [[ord::get_db] findMaster $twin] eq "NULL"} {
+          error "eco: no $step twin of $master"
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $twin]
+        puts "eco: $name clock buffer [$buffer getName] $master to $twin"
+      }
+      set net [[$buffer findITerm A] getNet]
+    }
+  }
+  puts "eco: partition clock pins after: [partition_pin_arrivals]"
+}
+
 # hold on the routed wires
 # Where ECO_HOLD_MARGIN is set, the endpoints still under it on the extracted wires get hold buffers here. The
 # repair before routing can then keep a lower margin, which pads every endpoint that its estimates read close.
@@ -309,12 +369,17 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   }
   remove_fillers
   global_route -start_incremental
+  if {[info exists ::env(ECO_PARTITION_CLOCK)]} {
+    balance_partition_clocks
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
   set added 0
   set locked {}
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
-      incr added
+      if {![string match *_clock_delay* [$inst getName]]} {
+        incr added
+      }
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

@@ -34,3 +34,12 @@ export TOP_WEST_SCAN_CHAINS = 5
 # their worst paths, which keep the footprint: 51 cells took the trial's -41.8 ps to +1.4 ps (tr-02).
 export SLVT_SWAP_ROUNDS = 5
 export SLVT_SWAP_SLACK = 10
+
+# partition clocks
+# In tr-06 the partitions' flops arrived 8 to 18 ps ahead of the top's at SS by sign-off's parasitics, and the
+# block's flops spread over 37.7 / 35.3 ps at SS / FF. The routed ECO keeps the tree builder's LVT leaf buffers
+# (the 4,096 top takes them to SLVT to clock its partitions earlier) and balances each partition to the top's
+# registers: the two western partitions on their LVT leaves, the two eastern ones, which the tree clocks about
+# 9 ps earlier, through an SLVT delay buffer at the clock pin, on an SLVT leaf.
+export ECO_PARTITION_CLOCK_KEEP = 1
+export ECO_PARTITION_CLOCK = u_field_0:L u_field_1:L u_field_2:+BUFx3_ASAP7_75t_SL,SL u_field_3:+BUFx3_ASAP7_75t_SL,SL
