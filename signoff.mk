@@ -10,16 +10,19 @@ OWN_FINAL_CHECKS := own_window own_partition_power own_scan_field own_scan_top r
 # run name for the hand-off manifest
 SIGNOFF_RUN ?= make-signoff-$(shell date -u +%Y%m%dT%H%M%SZ)
 
-# both builds, each step of each; make fails at the end if any failed
-SIGNOFF_BUILDS ?= 4096 2048
+# every build, each step of each; make fails at the end if any failed
+# A build is named by its leaf count, with the speed grade after an underscore: 4096_1g2 is LEAF=4096 GRADE=1g2.
+SIGNOFF_BUILDS ?= 4096 2048 4096_1g2
 SIGNOFF_STEPS := field_tree classifier_final classifier_views classifier_picture release_views \
 	signoff_field_tree signoff_classifier $(OWN_FINAL_CHECKS) handoff
 signoff:
 	@failed=""; \
-	for leaf in $(SIGNOFF_BUILDS); do \
+	for build in $(SIGNOFF_BUILDS); do \
+		leaf=$${build%%_*}; grade=1g06; case $$build in *_*) grade=$${build#*_};; esac; \
 		for step in $(SIGNOFF_STEPS); do \
-			echo "== LEAF=$$leaf $$step"; \
-			$(MAKE) --no-print-directory $$step LEAF=$$leaf HANDOFF_RUN=$(SIGNOFF_RUN) || failed="$$failed $$leaf:$$step"; \
+			echo "== LEAF=$$leaf GRADE=$$grade $$step"; \
+			$(MAKE) --no-print-directory $$step LEAF=$$leaf GRADE=$$grade HANDOFF_RUN=$(SIGNOFF_RUN) || \
+				failed="$$failed $$build:$$step"; \
 		done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: all passed"
@@ -44,7 +47,9 @@ release_views:
 		$(TOP)/views/classifier.lef
 
 # power runs in the peak window: the workload's length is the marked window and a key is taken in every cycle
-WINDOW_PERIOD_NS := 0.943
+# the core clock's period of the build's top, from its design file
+WINDOW_PERIOD_NS := $(shell python3 -c 'import json, sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] \
+	if c["port"] == "clk"][0])' designs/$(TOP_LEVEL).json)
 own_window:
 	python3 scripts/power_window.py check --run $(SIGNOFF_OUT)/$(FIELD_LEVEL) --period $(WINDOW_PERIOD_NS)
 	python3 scripts/power_window.py check --run $(SIGNOFF_OUT)/$(TOP_LEVEL) --period $(WINDOW_PERIOD_NS)
@@ -93,7 +98,7 @@ own_ir:
 # hand-off package for chip integration, one for each build
 # HANDOFF_RUN names the run in the manifest. make signoff passes its SIGNOFF_RUN, and a make handoff of its own
 # is recorded as manual.
-HANDOFF := $(BUILD)/handoff/leaf_$(LEAF)
+HANDOFF := $(BUILD)/handoff/leaf_$(LEAF)$(if $(filter-out 1g06,$(GRADE)),_$(GRADE))
 HANDOFF_RUN ?= manual
 HANDOFF_STAGE = $(HANDOFF).partial
 HANDOFF_CORNERS := SS TT FF
@@ -104,10 +109,15 @@ TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 handoff_views = $(BUILD)/$(1)/final/$(2).gds $(BUILD)/$(1)/views/$(2).lef \
 	$(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(2)_$(corner).lib) $(SIGNOFF_OUT)/$(1)/layout/final.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),constraints/$(2)/$(mode).sdc)
+	$(foreach mode,$(HANDOFF_MODES),constraints/$(2)/$(mode).sdc $(handoff_sdc_dir_$(2))/$(mode).sdc)
 handoff_timing = $(foreach mode,func shift bist,$(foreach corner,$(HANDOFF_CORNERS), \
 	$(SIGNOFF_OUT)/$(1)/timing/$(mode)/$(corner)/sta.tsv))
+# a level with constraints of its own (the speed grade) hands off its files, which set the period, with the
+# shared ones that they source in base/ (scripts/handoff_sdc.py)
+handoff_sdc_dir_field_tree := $(FIELD_SDC_DIR)
+handoff_sdc_dir_classifier := $(TOP_SDC_DIR)
 HANDOFF_INPUTS := $(call handoff_views,$(FIELD_LEVEL),field_tree) constraints/field_tree/field_tree.sdc \
+	$(FIELD_SDC_DIR)/field_tree.sdc \
 	$(call handoff_views,$(TOP_LEVEL),classifier) \
 	$(foreach level,$(FIELD_LEVEL) $(TOP_LEVEL),$(SIGNOFF_OUT)/$(level)/report.json $(call handoff_timing,$(level))) \
 	$(SIGNOFF_OUT)/$(TOP_LEVEL)/power/instances.tsv $(FIELD)/final/field_tree.def $(TOP)/final/classifier.def \
@@ -120,7 +130,10 @@ handoff_copy = mkdir -p $(3) && \
 		$(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(2)_$(corner).lib) $(3)/ && \
 	cp $(SIGNOFF_OUT)/$(1)/layout/final.v $(3)/$(2).v && \
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef $(3)/$(2)_$(corner).spef &&) \
-	cp $(foreach mode,$(HANDOFF_MODES),constraints/$(2)/$(mode).sdc) $(3)/
+	$(if $(filter constraints/$(2),$(handoff_sdc_dir_$(2))), \
+		cp $(foreach mode,$(HANDOFF_MODES),constraints/$(2)/$(mode).sdc) $(3)/, \
+		python3 scripts/handoff_sdc.py --level $(handoff_sdc_dir_$(2)) --shared constraints/$(2) --out $(3) \
+			$(foreach mode,$(HANDOFF_MODES),$(mode).sdc))
 
 # The package is put together beside $(HANDOFF) and moved in only when complete, so that a failed run leaves
 # the last good package in place.
@@ -131,7 +144,10 @@ handoff:
 	rm -rf $(HANDOFF_STAGE)
 
 	$(call handoff_copy,$(FIELD_LEVEL),field_tree,$(HANDOFF_STAGE)/$(FIELD_LEVEL))
-	cp constraints/field_tree/field_tree.sdc $(HANDOFF_STAGE)/$(FIELD_LEVEL)/
+	$(if $(filter constraints/field_tree,$(FIELD_SDC_DIR)), \
+		cp constraints/field_tree/field_tree.sdc $(HANDOFF_STAGE)/$(FIELD_LEVEL)/, \
+		python3 scripts/handoff_sdc.py --level $(FIELD_SDC_DIR) --shared constraints/field_tree \
+			--out $(HANDOFF_STAGE)/$(FIELD_LEVEL) field_tree.sdc)
 	$(call handoff_copy,$(TOP_LEVEL),classifier,$(HANDOFF_STAGE)/$(TOP_LEVEL))
 	cp $(TOP)/ir/instances.rpt doc/power_grid.rst $(HANDOFF_STAGE)/$(TOP_LEVEL)/
 	cp $(FIELD)/spares/list.csv $(HANDOFF_STAGE)/$(FIELD_LEVEL)/spare_cells.csv

@@ -23,6 +23,7 @@ sdc = ["constraints/classifier_1g2/bist.sdc"]
 name = "field_tree"
 lef = "build/field_tree_1g2/views/field_tree.lef"
 gds = "build/field_tree_1g2/final/field_tree.gds"
+report = "build/signoff/field_tree_1g2/report.json"
 lib = { slow = "build/field_tree_1g2/views/field_tree_slow.lib", typical = "build/field_tree_1g2/views/field_tree_typical.lib", fast = "build/field_tree_1g2/views/field_tree_fast.lib" }
 
 [[macro]]

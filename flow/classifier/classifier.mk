@@ -137,13 +137,16 @@ IR_POWER_TSV ?= $(BUILD)/signoff/$(TOP_LEVEL)/power/instances.tsv
 IR_PARTITION_REPORT ?= $(BUILD)/signoff/$(FIELD_LEVEL)/report.json
 IR_TOP_RUN ?= the top's last sign-off run in this build
 IR_PARTITION_RUN ?= the partition's last sign-off run in this build
+# each rule memory at the level's own figure, as sign-off's power check takes it
+IR_RULE_MACRO_MW ?= $(shell python3 -c 'import sys, tomllib; \
+	print(tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"]["fakeram7_256x256"])' signoff/$(TOP_LEVEL).limits.toml)
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 classifier_ir:
 	mkdir -p $(TOP)/ir
 	python3 scripts/ir_instances.py split-lef $(FIELD_VIEWS)/field_tree.lef $(TOP)/ir/field_tree_ir.lef
 	partition_mw=$$(python3 scripts/ir_instances.py partition-power $(IR_PARTITION_REPORT)) && \
 	IR_DEF=$(IR_DEF) IR_OUT=$(TOP)/ir IR_BUMPS=$(TOP)/bumps PLATFORM_DIR=$(ASAP7) IR_SCALE=$(IR_SCALE) \
-	IR_POWER_TSV=$(IR_POWER_TSV) IR_PARTITION_MW=$$partition_mw IR_RULE_MACRO_MW=4.8 IR_SDC=$(PROJECT_ROOT)/$(TOP_SDC) \
+	IR_POWER_TSV=$(IR_POWER_TSV) IR_PARTITION_MW=$$partition_mw IR_RULE_MACRO_MW=$(IR_RULE_MACRO_MW) IR_SDC=$(PROJECT_ROOT)/$(TOP_SDC) \
 	IR_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(ASAP7)/lef/fakeram7_256x256.lef $(TOP)/ir/field_tree_ir.lef" \
 	IR_LIBS="$(sort $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_*.lib*)) $(BUILD)/views/fakeram7_256x256.lib \
