@@ -39,7 +39,7 @@ signoff_classifier: classifier_final
 # views committed in views/, which sign-off holds equal to these
 # the derivative's views stand in a folder of their own
 RELEASE_VIEWS := $(BUILD)/release_views
-RELEASE_VIEWS_TARGET := release_views$(if $(LEVEL_SUFFIX), LEAF=$(LEAF))
+RELEASE_VIEWS_TARGET := release_views$(if $(filter-out 4096,$(LEAF)), LEAF=$(LEAF))$(if $(filter-out 1g06,$(GRADE)), GRADE=$(GRADE))
 release_views:
 	python3 scripts/release_views.py --target "$(RELEASE_VIEWS_TARGET)" --out $(RELEASE_VIEWS)$(if $(LEVEL_SUFFIX),/$(FIELD_LEVEL)) \
 		$(FIELD_VIEWS)/field_tree.lef $(foreach corner,slow typical fast,$(FIELD_VIEWS)/field_tree_$(corner).lib)

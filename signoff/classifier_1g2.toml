@@ -93,3 +93,8 @@ reason = "the snapshot is held while the acknowledge is high, and the ring takes
 scheme = "static"
 from = ["scan_in"]
 reason = "scan inputs move only in shift; in the functional and BIST modes scan_en is 0 and every flop takes its D input"
+
+# committed abstract, equal to a rebuild; the top's Liberty (4.2 MB a corner) is built only
+[[rebuilt]]
+committed = "views/classifier_1g2/classifier.lef"
+built = "build/release_views/classifier_1g2/classifier.lef"

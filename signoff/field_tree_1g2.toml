@@ -71,3 +71,12 @@ model = ["model/macros/fakeram7_256x256.v"]
 # the design, whose bench names the instance that gives the partition's power; the comparison of the two
 # 32-bit fields runs the power check again on a copy that names the other (make partition_power)
 field_design = "designs/field_tree_1g2.json"
+
+# committed views, equal to a rebuild
+[[rebuilt]]
+committed = "views/field_tree_1g2/field_tree.lef"
+built = "build/release_views/field_tree_1g2/field_tree.lef"
+
+[[rebuilt]]
+committed = "views/field_tree_1g2/field_tree_*.lib"
+built = "build/release_views/field_tree_1g2/field_tree_*.lib"
