@@ -17,6 +17,24 @@ classifier,setup_slack_ns,0.060596
 classifier,synth_cells,16914
 classifier,timed_endpoints,36152
 classifier,wire_length_um,775077
+classifier_1g2,bench_latency_cycles,17
+classifier_1g2,bench_lookups_per_cycle,1
+classifier_1g2,bench_peak_from_ns,481645
+classifier_1g2,bench_peak_to_ns,484977
+classifier_1g2,cell_area_um2,4632.88
+classifier_1g2,core_area_um2,126633
+classifier_1g2,die_area_um2,126633
+classifier_1g2,excepted_endpoints,4706
+classifier_1g2,exceptions,27
+classifier_1g2,hold_slack_ns,0.015479
+classifier_1g2,lookup_rate_gps,1.20048
+classifier_1g2,max_delays_ns,0.833
+classifier_1g2,period_ns,0.833
+classifier_1g2,power_mw,153.99
+classifier_1g2,setup_slack_ns,0.004889
+classifier_1g2,synth_cells,17235
+classifier_1g2,timed_endpoints,36152
+classifier_1g2,wire_length_um,772343
 classifier_2k,bench_latency_cycles,17
 classifier_2k,bench_lookups_per_cycle,1
 classifier_2k,bench_peak_from_ns,328937
@@ -51,6 +69,22 @@ field_tree,setup_slack_ns,0.078571
 field_tree,synth_cells,14292
 field_tree,timed_endpoints,29302
 field_tree,wire_length_um,190836
+field_tree_1g2,bench_latency_cycles,17
+field_tree_1g2,bench_lookups_per_cycle,1
+field_tree_1g2,bench_peak_from_ns,481645
+field_tree_1g2,bench_peak_to_ns,484977
+field_tree_1g2,cell_area_um2,3427.76
+field_tree_1g2,core_area_um2,19864.1
+field_tree_1g2,die_area_um2,20169.7
+field_tree_1g2,excepted_endpoints,0
+field_tree_1g2,exceptions,5
+field_tree_1g2,hold_slack_ns,0.017397
+field_tree_1g2,period_ns,0.833
+field_tree_1g2,power_mw,26.2848
+field_tree_1g2,setup_slack_ns,0.029065
+field_tree_1g2,synth_cells,15135
+field_tree_1g2,timed_endpoints,29302
+field_tree_1g2,wire_length_um,193026
 field_tree_2k,bench_latency_cycles,17
 field_tree_2k,bench_lookups_per_cycle,1
 field_tree_2k,bench_peak_from_ns,328937
