@@ -36,8 +36,9 @@ SPARE = re.compile(r"^spare_")
 SYNTHESIZED = re.compile(r"^_\d+_$")
 # names the resizer gives the buffers and inverters of design and timing repair
 REPAIR = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire|fanout|split|remap)\d+$")
-# port buffers of the flow, and the reset port buffer that the top's clock hook puts back
-PORT_BUFFER = re.compile(r"^(input|output)\d+$|_port\d*$")
+# port buffers of the flow, the reset port buffer that the top's clock hook puts back, and the routed ECO's buffer
+# on a port wire that no driver could bring under the slew limit (eco_port_buffer)
+PORT_BUFFER = re.compile(r"^(input|output)\d+$|_port\d*$|^eco_port_buffer\d*$")
 
 
 class Failure(Exception):
