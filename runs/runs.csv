@@ -102,3 +102,6 @@ tr-04b,classifier_1g2,2026-12-26,4062cbb,cts,-1.7,-2,13.1,,,,76.3,"as tr-04 with
 tr-05,field_tree_1g2,2026-12-26,4062cbb,cts,36.3,0,,,,,53.7,"as tr-04 with label outputs held 30 ps inside the top's share: routed 54.7%, flat -7.8 ps; dropped"
 tr-06,field_tree_1g2,2026-12-26,a9893b1,slack,29.1,0,17.4,,,,53.8,"tr-04's routed partition, sign-off's slack check alone at 0.833 ns: every mode and corner met; flops 18.2/19.2 ps; SLVT 9.2%"
 tr-06,classifier_1g2,2026-12-26,a9893b1,slack,5.0,0,15.5,,,,76.6,"top routed on tr-06's partition views, sign-off's slack check alone: met; flat +11.3/+7.6 ps on sign-off's extraction; block flops 37.7/35.3 ps over 27; 5,383 hold buffers; SLVT 17.6%"
+ft1g2-01,field_tree_1g2,2026-12-26,848b4f9,signoff,29.1,0,17.4,,0,3428,53.8,"tr-04's settings to the final database, signed off whole in the peak window at 0.833 ns with --record: SIGNOFF PASS (28 passed), 26.28 mW (u_field_1 26.28), IR 0.245%; floorplan check all passed; SLVT 9.2%; DRC seeds 1 to 4 pass"
+top1g2-00,classifier_1g2,2026-12-26,7fcb37d,slack,4.4,0,15.5,,,,,"routed ECO balances the partitions' clocks (western two on LVT leaves, eastern two through an SLVT delay buffer; BUFx2 at u_field_3): block flops 24.0/24.7 ps (tr-06 37.7/35.3); top setup +4.4 ps on u_field_3's label into u_rule_ram2's address; flat +5.35/+12.67 ps"
+top1g2-01,classifier_1g2,2026-12-26,398e16b,signoff,4.9,0,15.5,,0,4633,76.4,"as top1g2-00 with BUFx3 at u_field_3: SIGNOFF PASS (30 passed) in the peak window at 0.833 ns, block 153.99 mW, IR 1.126%; block flops 23.5/25.9 ps; 5,381 hold buffers; flat +5.4/+12.7 ps; worst instance drop 9.44 mV; SLVT 17.6%"
