@@ -167,7 +167,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The 4,096 top repairs the key and payload inputs from 20 ps ahead of the mean arrival, for a shift-mode check between the clocks that no longer exists, where the derivative top has dropped that lead (6,305 hold buffers against 4,328). The routed repair's delay cell on ``key_in_valid`` to ``u_key.buffer[2][116]`` left the 4,096 flat setup at +62.0 ps, under release 1.3's +64.1 ps.
      - low
      - The speed grade's top repairs those inputs from the mean arrival once the tree is built, with the kit's delay cell, and holds at most 6,809 hold buffers. The 1.06 GHz top stays as released, with its open row.
-     - the speed grade top's sign-off run, with hold buffers by endpoint class and flat timing
+     - top1g2-01, SIGNOFF PASS with 5,381 hold buffers by endpoint class (1,506 on the key and payload inputs), and flat timing at +5.4 ps of setup and +12.7 ps of hold
    * - R32
      - The bench counted its crossing spans in core edges at 5.302 core cycles a ring cycle (26, 37, 47, 84) and found each quarter of the core period by waiting at most 40 ring cycles for the phase to drift. At 0.833 ns the snapshot handshake ends 29 or 30 core edges in and the phase drifts 2 ps a ring cycle, so the reset and snapshot runs fail at both levels, and with them the speed grade's netlist runs and mutants.
      - high
@@ -176,8 +176,8 @@ The plan was reviewed against the requirements before design work, by working co
    * - R33
      - The plan counted a memory's useful skew inside the block's 27 ps spread of flops. The rule memories sit 46 to 61 ps after the top's flops' mean by design, so the released top would fail that rule, and the partition would lose the memory-clock room that its compare-into-address paths need.
      - high
-     - Flops alone are held to 27 ps. Each memory stays 0 to 70 ps after the mean of its level's flops, as in the released clock check, and may move within that window.
-     - the clock check of both speed grade levels at SS and FF on sign-off's parasitics
+     - Flops alone are held to 27 ps. Each memory stays 0 to 70 ps after the mean of its level's flops, as in the released clock check, and may move within that window. The grade's routed ECO balances each partition's clock to the top's registers, since the tree builder balances a partition by its latest flop.
+     - the clock check of ft1g2-01 and top1g2-01 at SS and FF on sign-off's parasitics: the block's flops within 23.5 and 25.9 ps (37.7 and 35.3 ps in tr-06), memories 1.7 to 60.1 ps after their level's flops' mean
    * - R34
      - At the top a rule memory sits between the path into its address (+60.6 ps or less at 0.943 ns) and the path out of its read data (about +80 ps). Both lose 110 ps at 0.833 ns, and their sum, about -80 to -106 ps, is the same wherever the memory is clocked, so moving the memory's clock cannot close it.
      - high

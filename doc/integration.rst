@@ -3,7 +3,7 @@ Integration
 
 The classifier is handed over as one hardened block, ``classifier``, which contains four placed instances of the hardened partition ``field_tree``. The chip sees only the top's ports, outline and bumps. Its ports, registers and reset behaviour are specified in Interface, and its structure and budgets in Plan.
 
-This is release 1.4 of the block, at commit f302c5f. It holds two builds of the same RTL, that of release 1.2: the 4,096-interval build and the 2,048-interval derivative, whose levels are signed off as ``classifier_2k`` and ``field_tree_2k`` (Interface and Plan, sections Derivative at 2,048 leaf intervals). Release 1.4 gives every power and IR figure at the peak workload, the window of the bench's back-to-back keys (Plan, section Power), where releases 1.0 to 1.3 gave means over the whole workload run. The 4,096 top's routed layout changed in its clock ECO only, and the derivative top was laid out again with a new hold repair. The ports, pin sides, outlines, bumps and the partitions' layouts and views are those of release 1.3. Both builds keep the module names ``classifier`` and ``field_tree``, their ports and their pin sides, so a chip takes the views of one build only. Their views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.4, whose hand-off packages' ``MANIFEST`` files name the same commit; the layouts are those that sign-off passed in runs ft-11 and top-so6 (4,096 build) and ft2k-03 and top2k-04 (derivative). Release 1.3 stays at commit 95fc92b, release 1.2 at 81c3886, release 1.1 at 8056632 and release 1.0 at e813560. The release notes give the figures.
+This is release 1.5 of the block, at commit d5eb46e. It holds three builds of the same RTL, that of release 1.2: the 4,096-interval build and the 2,048-interval derivative at 1.06 GHz, whose levels are signed off as ``field_tree`` and ``classifier``, and ``field_tree_2k`` and ``classifier_2k`` (Interface and Plan, sections Derivative at 2,048 leaf intervals), and the 4,096 build's speed grade at 1.20 GHz, signed off as ``field_tree_1g2`` and ``classifier_1g2`` (section Speed grade at 1.20 GHz below). The 1.06 GHz builds' layouts, views and figures are those of release 1.4, rebuilt byte for byte, and every power and IR figure is given at the peak workload, the window of the bench's back-to-back keys (Plan, section Power). Every build keeps the module names ``classifier`` and ``field_tree``, their ports and their pin sides, so a chip takes the views of one build only. Their views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.5, whose hand-off packages' ``MANIFEST`` files name the same commit; the layouts are those that sign-off passed in runs ft-11 and top-so6 (4,096 build), ft2k-03 and top2k-04 (derivative) and ft1g2-01 and top1g2-01 (speed grade). Release 1.4 stays at commit f302c5f, release 1.3 at 95fc92b, release 1.2 at 81c3886, release 1.1 at 8056632 and release 1.0 at e813560. The release notes give the figures.
 
 The derivative's top is 379.782 x 254.340 um against 424.062 x 298.62 um, with 35 bumps on the same 50 um pattern from its lower-left corner, and its register map adds the build register at 0x018. Software that serves both builds reads ``ID`` and the build register, and masks ``BIST_DONE`` and ``BIST_FAIL`` with the present mask (0 at 0x018 means all 24 macros).
 
@@ -21,7 +21,7 @@ SPEF     top, partition   SS, TT, FF         extracted parasitics (one file a co
 SDC      top, partition   func, shift, bist  constraints by mode
 =======  ===============  =================  ===================================================
 
-``make signoff`` writes one package for each build, ``build/handoff/leaf_4096`` and ``build/handoff/leaf_2048``, each with one folder a level (``field_tree`` and ``classifier``, or ``field_tree_2k`` and ``classifier_2k``) and a ``MANIFEST`` that lists each file with its size and sha256, the commit, the run and that build's sign-off verdicts. Beside the views, the top's folder holds the bump plan (``bump_plan.txt``, ``bump_plan.csv``, ``bump_pads.csv``), the grid plan (``power_grid.rst`` and the strap and via tables), the IR report at 1.25 times the peak window's power (``instances.rpt``), the power report of the peak window (``power.rpt``), the scan chain list (``scan_chains.csv``) and a summary of the sign-off timing reports for each mode and corner (``timing_summary.csv``). The partition's LEF and Liberty and the top's LEF are also committed in ``views/`` (the derivative's in ``views/field_tree_2k`` and ``views/classifier_2k``), and sign-off holds them equal to a rebuild. The top's Liberty (4.2 MB a corner) is built only.
+``make signoff`` writes one package for each build, ``build/handoff/leaf_4096``, ``build/handoff/leaf_2048`` and ``build/handoff/leaf_4096_1g2``, each with one folder a level (``field_tree`` and ``classifier``, ``field_tree_2k`` and ``classifier_2k``, or ``field_tree_1g2`` and ``classifier_1g2``) and a ``MANIFEST`` that lists each file with its size and sha256, the commit, the run and that build's sign-off verdicts. Beside the views, the top's folder holds the bump plan (``bump_plan.txt``, ``bump_plan.csv``, ``bump_pads.csv``), the grid plan (``power_grid.rst`` and the strap and via tables), the IR report at 1.25 times the peak window's power (``instances.rpt``), the power report of the peak window (``power.rpt``), the scan chain list (``scan_chains.csv``) and a summary of the sign-off timing reports for each mode and corner (``timing_summary.csv``). The partition's LEF and Liberty and the top's LEF are also committed in ``views/`` (the derivative's in ``views/field_tree_2k`` and ``views/classifier_2k``, the speed grade's in ``views/field_tree_1g2`` and ``views/classifier_1g2``), and sign-off holds them equal to a rebuild. The top's Liberty (4.2 MB a corner) is built only.
 
 Timing views by use:
 
@@ -83,7 +83,7 @@ Clocks and resets
 ==============  ==================================================================================
 Port            Chip must provide
 ==============  ==================================================================================
-``clk``         1.06 GHz (0.943 ns) in use, the shift clock in scan shift
+``clk``         1.06 GHz (0.943 ns) in use, or 1.20 GHz (0.833 ns) in the speed grade, and the shift clock in scan shift
 ``ring_clk``    200 MHz, asynchronous to ``clk``, period at least four ``clk`` periods
 ``rst_n``       low for at least 8 ``clk`` cycles, with ``clk`` running
 ``ring_rst_n``  low for at least 4 ``ring_clk`` cycles, with ``ring_clk`` running
@@ -214,6 +214,52 @@ The following rehearsals were run on copies of a routed layout. Nothing of them 
      - 4,096 top
      - final top of release 1.4, judged on its own sign-off extraction
      - one flop
+
+Speed grade at 1.20 GHz
+-----------------------
+
+The speed grade is the 4,096 build with ``clk`` at 0.833 ns (1.20 GHz), signed off as ``field_tree_1g2`` and ``classifier_1g2`` in runs ft1g2-01 and top1g2-01 and handed over in ``build/handoff/leaf_4096_1g2``, with one folder a level. Its modules are ``classifier`` and ``field_tree``, with the 4,096 build's ports, outline, pin sides, bumps and grid, so a chip takes the views of one build only. The register map and the reset, BIST and table-loading rules are the 4,096 build's. Its committed views stand in ``views/field_tree_1g2`` and ``views/classifier_1g2``.
+
+.. list-table:: What differs from the 4,096 build
+   :header-rows: 1
+
+   * - Item
+     - 4,096 build
+     - Speed grade
+   * - ``clk`` in use
+     - 0.943 ns (1.06 GHz)
+     - 0.833 ns (1.20 GHz), at least 1.20 G lookups/s
+   * - ``ring_clk`` and the shift clock
+     - 200 MHz, 100 MHz at most
+     - the same
+   * - rule memory power, each of four
+     - 4.8 mW
+     - 5.44 mW
+   * - partition memory power, each
+     - 2.2 and 2.6 mW
+     - 2.50 and 2.95 mW
+   * - block power in the peak window, TT
+     - 134.93 mW
+     - 153.99 mW
+   * - worst drop at a partition instance, 1.25 times the window's power
+     - 9.52 mV
+     - 9.44 mV
+   * - the top's port budgets (external delay, ns)
+     - key 0.380, action 0.425, payload 0.470, ring 2.0
+     - the same in ns, so the block keeps 110 ps less of each path inside
+   * - the partition's port budgets inside the block
+     - 0.565 ns
+     - 0.500 ns, 60% of the period
+   * - hold of the key and payload inputs
+     - repaired from 20 ps ahead of the registers' mean clock arrival
+     - repaired from the mean arrival, with the kit's delay cell
+   * - partition clocks
+     - SLVT leaf buffers
+     - LVT leaves, and an SLVT delay buffer at ``u_field_2/clk`` and ``u_field_3/clk``
+
+The grade's mode constraints set the period (``set ::core_period 833``) and source the 4,096 build's, which the package carries unchanged in ``base/`` beside them. A timing run of the grade must read the grade's files, since the shared ones alone take 943 ps. The Liberty views were written at 0.833 ns, each in a session with its own corner only.
+
+The external delays that the chip must meet are the 4,096 build's in ns. Each input must hold for at least the 4,096 build's minimum external delay (0 ns) after the registers' mean clock arrival, as the timing views state. The 4,096 block had 20 ps more on its key and payload inputs, which the grade gives up for 924 fewer hold buffers. The grade's flow settings are listed in Plan, section Speed grade at 1.20 GHz. A metal-only fix of the grade must keep the two partition clock delay buffers (``u_field_2_clock_delay*``, ``u_field_3_clock_delay*``, marked dont_touch), because the block's flops on ``clk`` spread over 23.5 ps at SS and 25.9 ps at FF only with them, against 27 ps. The grade's top keeps +4.9 ps of setup at SS on a partition's label into a rule memory's address and +5.1 ps on the payload input, so a change on those paths needs the grade's sign-off again.
 
 Known weaknesses
 ----------------

@@ -1,6 +1,73 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 adds a third product, the speed grade at 1.20 GHz: the 4,096 build with a 0.833 ns core clock, signed off as ``field_tree_1g2`` and ``classifier_1g2`` beside the two 1.06 GHz builds, from the same commit and the same RTL. Its function, latency, outlines, pins, grid and bumps are the 4,096 build's, and it has a hand-off package of its own (``build/handoff/leaf_4096_1g2``). The two 1.06 GHz builds keep release 1.4's layouts, byte for byte.
+
+Changes from 1.4
+~~~~~~~~~~~~~~~~
+
+* The testbench derives its crossing spans and ring edges from the two clocks' periods as it measures them and places each swept request by stretching one ring clock half-period, so it runs at any core period. It gives release 1.4's results and figures at 0.943 ns and is held fixed from here on (review finding R32).
+* The grade's levels set the period in their own constraints and read the shared ones, and their flow settings include the 4,096 levels' with the changes listed in Plan, section Speed grade at 1.20 GHz. The trial at placement kept 0.833 ns (R34, R35).
+* The grade's top repairs its key and payload inputs' hold from the mean clock arrival with the kit's delay cell, as the derivative top does, and holds 5,381 hold buffers against the 4,096 top's 6,305 (R31).
+* The grade's routed ECO balances each partition's clock to the top's registers, through an SLVT delay buffer at the two eastern partitions' clock pins. The block's flops lie within 23.5 ps at SS and 25.9 ps at FF, against 27 ps (R33).
+* The grade's top reads the partition's own sign-off report, so the block's power and the drop at each instance are sign-off's figures.
+* ``make signoff`` builds, signs off, checks and packages all three builds.
+
+Figures of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: 1.20 GHz grade against the 4,096 build at 1.06 GHz
+   :header-rows: 1
+
+   * - Figure
+     - 4,096 build, release 1.4 (ft-11, top-so6)
+     - Speed grade (ft1g2-01, top1g2-01)
+   * - core clock
+     - 0.943 ns
+     - 0.833 ns
+   * - sign-off verdict, whole run with ``--record``
+     - SIGNOFF PASS (29 and 30 passed)
+     - SIGNOFF PASS (28 and 30 passed)
+   * - lookup rate and latency
+     - 1.0604 G/s, 17 cycles (at most 20 behind writes)
+     - 1.2005 G/s, 17 cycles (at most 20 behind writes)
+   * - setup at SS, partition, top and flat
+     - +78.6, +60.6, +62.0 ps
+     - +29.1, +4.9, +5.4 ps
+   * - hold at FF, partition, top and flat
+     - +17.4, +16.9, +17.0 ps
+     - +17.4, +15.5, +12.7 ps
+   * - every flop of the block on ``clk``, SS and FF (at most 27.0 ps)
+     - 26.5 and 26.3 ps
+     - 23.5 and 25.9 ps
+   * - top hold buffers (at most 6,809)
+     - 6,305
+     - 5,381
+   * - block power in the peak window, TT
+     - 134.93 mW
+     - 153.99 mW
+   * - partition power in the peak window, ``u_field_0`` / ``u_field_1``
+     - 22.94 / 22.92 mW
+     - 26.28 / 26.28 mW
+   * - sign-off's drop in the window, partition and top
+     - 0.165% and 1.067%
+     - 0.245% and 1.126%
+   * - worst drop at a partition instance, 1.25 times the power (at most 21.0 mV)
+     - 9.52 mV
+     - 9.44 mV
+   * - SLVT share, partition and top (at most 28%)
+     - 7.7% and 11.5%
+     - 9.2% and 17.6%
+   * - routed partition utilization
+     - 53.3%
+     - 53.8%
+   * - placed cells in the block, spare cells apart
+     - 115,516
+     - 121,161
+
 Release 1.4
 -----------
 
