@@ -2,6 +2,7 @@
 CI := $(BUILD)/ci
 FIELD_MACROS := fakeram7_64x256 fakeram_256x128
 CI_STEPS := ci_function_field_tree ci_function_classifier ci_function_field_tree_2k ci_function_classifier_2k \
+	ci_function_field_tree_1g2 ci_function_classifier_1g2 \
 	ci_place_gate ci_place_gate_selftest \
 	ci_equiv ci_equiv_selftest ci_early_field_tree ci_early_classifier ci_floorplan ci_floorplan_selftest \
 	reset_x_sim reset_x_sim_selftest ci_scan_shift scan_shift_sim_selftest ci_slvt_share slvt_share_selftest \
@@ -17,7 +18,8 @@ ci_list:
 
 # steps that .ci/run starts beside the others, in chains joined by +
 ci_background_list:
-	@echo ci_function_classifier+ci_function_field_tree_2k ci_function_classifier_2k+ci_function_field_tree
+	@echo ci_function_classifier+ci_function_field_tree_2k+ci_function_field_tree_1g2 \
+		ci_function_classifier_2k+ci_function_field_tree+ci_function_classifier_1g2
 
 # bench, coverage, mutants and design rules at both levels
 ci_function_field_tree:
@@ -31,6 +33,13 @@ ci_function_field_tree_2k:
 
 ci_function_classifier_2k:
 	signoff run signoff/classifier_2k.toml --only lock,design,bench,coverage,mutants --out $(CI)/top_2k_function
+
+# the speed grade's bench at its own period; its coverage and mutants are those of the 4,096 levels' RTL and bench
+ci_function_field_tree_1g2:
+	signoff run signoff/field_tree_1g2.toml --only lock,design,bench --out $(CI)/field_1g2_function
+
+ci_function_classifier_1g2:
+	signoff run signoff/classifier_1g2.toml --only lock,design,bench --out $(CI)/top_1g2_function
 
 # partition flow through global placement
 ci_place_gate: field_tree_place
