@@ -105,3 +105,9 @@ tr-06,classifier_1g2,2026-12-26,a9893b1,slack,5.0,0,15.5,,,,76.6,"top routed on 
 ft1g2-01,field_tree_1g2,2026-12-26,848b4f9,signoff,29.1,0,17.4,,0,3428,53.8,"tr-04's settings to the final database, signed off whole in the peak window at 0.833 ns with --record: SIGNOFF PASS (28 passed), 26.28 mW (u_field_1 26.28), IR 0.245%; floorplan check all passed; SLVT 9.2%; DRC seeds 1 to 4 pass"
 top1g2-00,classifier_1g2,2026-12-26,7fcb37d,slack,4.4,0,15.5,,,,,"routed ECO balances the partitions' clocks (western two on LVT leaves, eastern two through an SLVT delay buffer; BUFx2 at u_field_3): block flops 24.0/24.7 ps (tr-06 37.7/35.3); top setup +4.4 ps on u_field_3's label into u_rule_ram2's address; flat +5.35/+12.67 ps"
 top1g2-01,classifier_1g2,2026-12-26,398e16b,signoff,4.9,0,15.5,,0,4633,76.4,"as top1g2-00 with BUFx3 at u_field_3: SIGNOFF PASS (30 passed) in the peak window at 0.833 ns, block 153.99 mW, IR 1.126%; block flops 23.5/25.9 ps; 5,381 hold buffers; flat +5.4/+12.7 ps; worst instance drop 9.44 mV; SLVT 17.6%"
+rel-1.5,field_tree,2026-12-26,d5eb46e,release,78.6,0,17.4,,0,3328,53.3,"release 1.5: signoff --release SIGNOFF PASS (30 passed, record 18/18); DEF equal ft-11"
+rel-1.5,classifier,2026-12-26,d5eb46e,release,60.6,0,16.9,,0,4621,76.4,"release 1.5: signoff --release SIGNOFF PASS (31 passed, record 20/20) after the first run's sign-off was ended by lack of memory; own checks and hand-off (44 files) pass; DEF equal top-so6"
+rel-1.5,field_tree_2k,2026-12-26,d5eb46e,release,76.2,0,17.8,,0,3096,53.3,"release 1.5: signoff --release SIGNOFF PASS (30 passed, record 18/18); DEF equal ft2k-03"
+rel-1.5,classifier_2k,2026-12-26,d5eb46e,release,63.9,0,16.0,,0,4545,,"release 1.5: signoff --release SIGNOFF PASS (31 passed, record 20/20); own checks and hand-off (44 files) pass; DEF equal top2k-04"
+rel-1.5,field_tree_1g2,2026-12-26,d5eb46e,release,29.1,0,17.4,,0,3428,53.8,"release 1.5: signoff --release SIGNOFF PASS (30 passed, rebuilt 4/4, record 18/18); DEF equal ft1g2-01"
+rel-1.5,classifier_1g2,2026-12-26,d5eb46e,release,4.9,0,15.5,,0,4633,76.4,"release 1.5: signoff --release SIGNOFF PASS (31 passed, record 20/20) after the first run's sign-off was ended by lack of memory; own checks and hand-off (53 files) pass; DEF equal top1g2-01"
