@@ -217,7 +217,25 @@ Beside the whole run's draw, sign-off's drc group ran with seeds 1 to 4 on the p
      - 0, 0, 0, 0
      - 18,591, 18,161, 18,149 and 18,028
 
-The unjudged markers lie in the same rules as release 1.1's (``V4.M5.AUX.2``, ``V2.M3.AUX.2``, ``LIG.S.4-5``, ``M1.S.2``, ``M4.S.5``, ``LIG.LISD.S.7``, ``V0.S.1``, ``M4.S.3``, ``M4.S.4``, ``GATE.S.1``).
+The top's drc group ran with the same four seeds on top1g2-01's layout, one run at a time after the release run:
+
+.. list-table:: Top DRC runs, 258 of 1,290 windows each
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Markers in judged rules
+     - Markers in rules that stock blocks also break
+   * - top1g2-01, the whole run's draw
+     - pass
+     - 0
+     - 560,926 in 14 rules
+   * - seeds 1 to 4
+     - pass, pass, pass, pass
+     - 0, 0, 0, 0
+     - 544,060, 555,478, 558,322 and 552,257
+
+The partition's unjudged markers lie in the same rules as release 1.1's (``V4.M5.AUX.2``, ``V2.M3.AUX.2``, ``LIG.S.4-5``, ``M1.S.2``, ``M4.S.5``, ``LIG.LISD.S.7``, ``V0.S.1``, ``M4.S.3``, ``M4.S.4``, ``GATE.S.1``).
 
 Layout
 ------
@@ -237,5 +255,4 @@ Not checked
 -----------
 
 * Flat timing ran at SS and FF, not at TT.
-* The top's DRC ran on the whole run's draw only; its seed runs were not part of this record.
 * The hand-off package's mode constraints were read in a timing session with the package's netlist (``clk`` at 0.833 ns); as for the 1.06 GHz packages, their port budgets need sign-off's SDC helper to count from the propagated clock's mean arrival, which that session did not give.
