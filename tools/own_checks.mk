@@ -154,13 +154,17 @@ FLAT_MACRO_LIBS := $(BUILD)/views/fakeram7_64x256.lib $(BUILD)/views/fakeram_256
 	$(BUILD)/views/fakeram7_256x256.lib
 FLAT_SPEF_SLOW ?= slow
 FLAT_SPEF_FAST ?= fast
-FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_FIELD_NETLIST) $(foreach corner,$(FLAT_SPEF_SLOW) $(FLAT_SPEF_FAST),\
-	$(FLAT_TOP_SPEF)/$(corner).spef $(FLAT_FIELD_SPEF)/$(corner).spef) $(FLAT_MACRO_LIBS)
+FLAT_SPEF_TYPICAL ?= typical
+# every mode at the three corners of sign-off
+FLAT_CORNERS ?= slow typical fast
+flat_spef = $(if $(filter slow,$(1)),$(FLAT_SPEF_SLOW),$(if $(filter typical,$(1)),$(FLAT_SPEF_TYPICAL),$(FLAT_SPEF_FAST)))
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_FIELD_NETLIST) $(foreach corner,$(FLAT_CORNERS),\
+	$(FLAT_TOP_SPEF)/$(call flat_spef,$(corner)).spef $(FLAT_FIELD_SPEF)/$(call flat_spef,$(corner)).spef) $(FLAT_MACRO_LIBS)
 
 # $(1) mode, $(2) SDC, $(3) log
 flat_run = FLAT_TOP=classifier FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_FIELD_NETLIST)" \
 	FLAT_PARTITIONS="u_field_0 u_field_1 u_field_2 u_field_3" FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	FLAT_PARTITION_SPEF=$(FLAT_FIELD_SPEF) FLAT_SPEF_NAMES="slow $(FLAT_SPEF_SLOW) fast $(FLAT_SPEF_FAST)" FLAT_SDC=$(2) FLAT_MODE=$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	FLAT_PARTITION_SPEF=$(FLAT_FIELD_SPEF) FLAT_SPEF_NAMES="slow $(FLAT_SPEF_SLOW) typical $(FLAT_SPEF_TYPICAL) fast $(FLAT_SPEF_FAST)" FLAT_SDC=$(2) FLAT_MODE=$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	MACRO_LIBS="$(FLAT_MACRO_LIBS)" $(if $(FLAT_DUMP_DIR),FLAT_DUMP_DIR=$(FLAT_DUMP_DIR)) \
 	$(LAYPNR) -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl \
 	> $(3) 2>&1
@@ -174,7 +178,7 @@ flat_check_inputs = missing=0; for input in $(1); do \
 flat_inputs:
 	@$(call flat_check_inputs,$(FLAT_INPUTS))
 
-flat_modes = mkdir -p $(FLAT) && failed=0; for mode in $(FLAT_MODES); do for corner in slow fast; do \
+flat_modes = mkdir -p $(FLAT) && failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 		READ_CORNERS=$$corner $(call flat_run,$$mode,$(FLAT_SDC_DIR)/$$mode.sdc,$(FLAT)/$${mode}_$$corner.log) || failed=1; \
 		grep "^flat " $(FLAT)/$${mode}_$$corner.log || { tail -5 $(FLAT)/$${mode}_$$corner.log; failed=1; }; done; done; \
 	if [ $$failed = 1 ]; then echo "flat_timing: fail"; exit 1; else echo "flat_timing: pass"; fi
@@ -206,6 +210,8 @@ flat_timing_trial: FLAT_TOP_NETLIST = $(FLAT_TRIAL)/classifier/classifier.v
 flat_timing_trial: FLAT_FIELD_NETLIST = $(FLAT_TRIAL)/field_tree/field_tree.v
 flat_timing_trial: FLAT_TOP_SPEF = $(FLAT_TRIAL)/classifier
 flat_timing_trial: FLAT_FIELD_SPEF = $(FLAT_TRIAL)/field_tree
+# the estimate is written at the slow and fast corners
+flat_timing_trial: FLAT_CORNERS = slow fast
 flat_timing_trial:
 	@$(call flat_estimate,field_tree,$(TRIAL_FIELD_ODB),$(FIELD_SDC_DIR)/func.sdc,flow/field_tree/rc.tcl)
 	@$(call flat_estimate,classifier,$(TRIAL_TOP_ODB),$(TOP_SDC_DIR)/func.sdc,$(FLOW_HOME)/platforms/asap7/setRC.tcl)
