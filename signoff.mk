@@ -20,21 +20,29 @@ signoff:
 	for build in $(SIGNOFF_BUILDS); do \
 		leaf=$${build%%_*}; grade=1g06; case $$build in *_*) grade=$${build#*_};; esac; \
 		for step in $(SIGNOFF_STEPS); do \
-			echo "== LEAF=$$leaf GRADE=$$grade $$step"; \
+			echo "== $$(date -u +%H:%M:%S) LEAF=$$leaf GRADE=$$grade $$step"; \
 			$(MAKE) --no-print-directory $$step LEAF=$$leaf GRADE=$$grade HANDOFF_RUN=$(SIGNOFF_RUN) || \
 				failed="$$failed $$build:$$step"; \
 		done; \
 	done; \
+	echo "== $$(date -u +%H:%M:%S) end"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: all passed"
 
 # the release bars by default: nothing may be open
 SIGNOFF_FLAGS ?= --release
 
+# Each level's sign-off runs under a meter of its memory (scripts/peak_memory.py): the peak of its processes' resident
+# memory and of the machine's memory in use, with its wall time, in $(SIGNOFF_MEMORY)/LEVEL.txt. Three tops' sign-off
+# at once ran out of the machine's 47 GB in release 1.5's run.
+SIGNOFF_MEMORY := $(BUILD)/signoff_memory
+signoff_metered = python3 scripts/peak_memory.py --out $(SIGNOFF_MEMORY)/$(1).txt --label "signoff run $(1)" -- \
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS)
+
 signoff_field_tree: field_tree
-	signoff run signoff/$(FIELD_LEVEL).toml $(SIGNOFF_FLAGS)
+	$(call signoff_metered,$(FIELD_LEVEL))
 
 signoff_classifier: classifier_final
-	signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS)
+	$(call signoff_metered,$(TOP_LEVEL))
 
 # views committed in views/, which sign-off holds equal to these
 # the derivative's views stand in a folder of their own
@@ -85,7 +93,7 @@ own_clock:
 
 own_flat:
 	$(MAKE) --no-print-directory flat_timing FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/$(TOP_LEVEL)/layout/final.v \
-		FLAT_FIELD_NETLIST=$(SIGNOFF_OUT)/$(FIELD_LEVEL)/layout/final.v FLAT_SPEF_SLOW=SS FLAT_SPEF_FAST=FF
+		FLAT_FIELD_NETLIST=$(SIGNOFF_OUT)/$(FIELD_LEVEL)/layout/final.v FLAT_SPEF_SLOW=SS FLAT_SPEF_TYPICAL=TT FLAT_SPEF_FAST=FF
 
 own_floorplan:
 	FLOORPLAN_DEF=$(FIELD)/final/field_tree.def FLOORPLAN_CONFIG=$(FIELD_CONFIG) \

@@ -9,7 +9,7 @@ foreach netlist $::env(FLAT_NETLISTS) {
 link_design -hier $::env(FLAT_TOP)
 
 # parasitics files by corner: sign-off names them after the kit's corners
-set spef_names {slow slow fast fast}
+set spef_names {slow slow typical typical fast fast}
 if {[info exists ::env(FLAT_SPEF_NAMES)]} {
   set spef_names $::env(FLAT_SPEF_NAMES)
 }
