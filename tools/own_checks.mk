@@ -1,6 +1,7 @@
 # project checks beside sign-off: reset X, scan shift, SLVT share and clock tree, flat timing
 .PHONY: reset_x_sim reset_x_sim_selftest scan_cells scan_netlist scan_shift_sim scan_shift_sim_selftest slvt_share slvt_share_selftest \
-	clock_tree clock_tree_selftest clock_spare_selftest flat_inputs flat_timing flat_timing_selftest flat_timing_trial trial_timing
+	clock_tree clock_tree_selftest clock_spare_selftest flat_inputs flat_timing flat_timing_selftest flat_timing_trial trial_timing \
+	path_legs
 
 OWN := $(BUILD)/own$(LEVEL_SUFFIX)
 OWN_THREADS ?= 2
@@ -310,3 +311,20 @@ trial_timing:
 		python3 scripts/trial_groups.py $(level) $(TRIAL)/$(level)/func_slow.tsv > $(TRIAL)/$(level)/groups.txt && \
 		cat $(TRIAL)/$(level)/groups.txt && \
 		$(foreach period,$(TRIAL_PERIODS),$(call trial_run,$(level),func,slow,constraints/$(level)/func.sdc,func_slow_$(period),$(period)) &&) true;)
+
+# the worst setup and hold path through each leg of the cell that drives one endpoint, on the routed netlists and
+# sign-off's parasitics, a mode and a corner a session (scripts/path_legs.tcl); PATH_LEGS_ZERO names cells whose
+# arcs are also timed at zero delay, for the estimate without them
+PATH_LEGS := $(OWN)/path_legs
+PATH_LEGS_MODES ?= func bist
+path_legs: flat_inputs
+	@test -n "$(PATH_LEGS_TO)" || { echo "path_legs: name the endpoint pin in PATH_LEGS_TO"; exit 1; }
+	@mkdir -p $(PATH_LEGS) && for mode in $(PATH_LEGS_MODES); do for corner in slow fast; do \
+		PATH_LEGS_TO="$(PATH_LEGS_TO)" PATH_LEGS_THROUGH="$(PATH_LEGS_THROUGH)" PATH_LEGS_ZERO="$(PATH_LEGS_ZERO)" \
+		READ_CORNERS=$$corner FLAT_TOP=classifier FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_FIELD_NETLIST)" \
+		FLAT_PARTITIONS="u_field_0 u_field_1 u_field_2 u_field_3" FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+		FLAT_PARTITION_SPEF=$(FLAT_FIELD_SPEF) FLAT_SPEF_NAMES="slow $(FLAT_SPEF_SLOW) typical $(FLAT_SPEF_TYPICAL) fast $(FLAT_SPEF_FAST)" \
+		FLAT_SDC=$(FLAT_SDC_DIR)/$$mode.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
+		$(LAYPNR) -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/path_legs.tcl > $(PATH_LEGS)/$${mode}_$$corner.log 2>&1 || \
+		{ tail -5 $(PATH_LEGS)/$${mode}_$$corner.log; echo "path_legs: fail at $$mode $$corner"; exit 1; }; \
+		grep "^leg\|^legs" $(PATH_LEGS)/$${mode}_$$corner.log; done; done
