@@ -111,6 +111,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # delay line at +10.97 ps, so the routed layout's ECO takes the endpoints under 15 ps on the extracted wires.
 export HOLD_SLACK_MARGIN = 13
 export ECO_HOLD_MARGIN = 15
+# The key and payload inputs are repaired from the core clock's mean arrival once the tree is built, which is all
+# that func and shift check since shift mode cut hold between the clocks. The 20 ps lead of releases 1.0 to 1.5
+# took about 2,000 more hold buffers than the derivative's repair from the mean arrival, and its routed delay cell
+# on key_in_valid held flat setup at +62.0 ps.
+export KEY_PAYLOAD_HOLD_LEAD = 0
+# the kit's largest delay cell for hold repair before routing (post_cts.tcl, global_route.tcl), as in the derivative
+# top; a trial of release 1.4 without the lead and without the delay cell moved the repair to global route and took
+# 7,946 hold buffers
+export HOLD_DELAY_CELLS = HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 5
 
 # routing: signals up to M7, M8 and M9 carry power only
@@ -124,6 +133,19 @@ export ECO_SLEW_LIMIT = 220
 # twice the hold it must keep
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_KEEP = 15
+# With the inputs repaired from the mean arrival, sign-off read setup at +59.7 ps on key_in_valid into the key
+# buffer's rows, with 102 ps of hold cells (HB2xp67 and BUFx2) on the valid's stem and an HB1xp67 ahead of row 0's
+# enable, while hold at FF on those rows stood at +41 ps and over. The setup step therefore reads every endpoint
+# within 70 ps, and may take out delay cells too, wherever the cell's output keeps 25 ps of hold without it. With
+# 20 ps the HB1xp67 came out and flat timing read row 0's hold at +14.4 ps, since the flat block's mean arrival
+# differs from the top's.
+export ECO_SETUP_HOLD_CELLS = BUF* HB*
+export ECO_SETUP_HOLD_MARGIN = 70
+export ECO_SETUP_HOLD_KEEP = 25
+# Flat timing then read the write word's check bits from the copy registers at +60.2 ps (the flow's own +50.7),
+# where release 1.5 had +65.0, and row 0 of the key buffer stays near +59 ps. The paths under 75 ps by the flow's
+# extraction take SLVT cells.
+export ECO_SLVT_SWAP_SLACK = 75
 
 # GDS: the partition's own layout is merged in; the fakeram macros have an abstract only
 export FIELD_TREE_GDS ?= $(PROJECT_ROOT)/build/field_tree/final/field_tree.gds

@@ -398,22 +398,80 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   puts "eco: $added hold buffers added on the routed layout"
 }
 
+# A level that names cell masters in ECO_SETUP_HOLD_CELLS looks at the endpoints within ECO_SETUP_HOLD_MARGIN of
+# setup instead, and takes out the hold cell nearest the endpoint whose output keeps ECO_SETUP_HOLD_KEEP of hold at
+# every corner once the cell's least delay is gone. A hold cell often
+# drives a whole register row, so the pin's own hold slack is read, not the endpoint's. A path with a cell
+# already taken out is left alone, so that no two cells of one path come out together.
+proc take_out_shared_hold_cell {path endpoint setup} {
+  upvar removed removed merged merged
+  set points [lreverse [get_property $path points]]
+  foreach point $points {
+    set inst [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$inst ne "" && [get_full_name $inst] in $removed} {
+      return
+    }
+  }
+  set seen {}
+  foreach point $points {
+    set inst [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$inst eq ""} {
+      continue
+    }
+    set name [get_full_name $inst]
+    if {![string match hold* $name] || $name in $seen} {
+      continue
+    }
+    lappend seen $name
+    set master [get_property $inst ref_name]
+    set listed 0
+    foreach pattern $::env(ECO_SETUP_HOLD_CELLS) {
+      if {[string match $pattern $master]} {
+        set listed 1
+      }
+    }
+    if {!$listed} {
+      continue
+    }
+    set delay 0
+    foreach edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]] {
+      set delay [expr {max($delay, [get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
+    }
+    set hold [get_property [get_pins $name/Y] slack_min]
+    if {$hold - $delay < $::env(ECO_SETUP_HOLD_KEEP)} {
+      puts [format "eco: %s setup %.1f ps, %s %s hold %.1f ps less %.1f ps, kept" $endpoint $setup $name $master \
+        $hold $delay]
+      continue
+    }
+    lappend merged [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+    lappend removed $name
+    puts [format "eco: %s setup %.1f ps, %s %s hold %.1f ps less %.1f ps: out" $endpoint $setup $name $master \
+      $hold $delay]
+    return
+  }
+}
+
 # setup misses that hold buffers cause
-# The flow repairs input hold 20 ps ahead of the mean clock arrival for shift mode, and on a few key input paths
-# those buffers, with the references taken again from the routed tree, leave setup at SS a few ps short at
-# sign-off. For each endpoint within ECO_SETUP_MARGIN of setup, the hold buffer nearest the endpoint on its
-# worst path comes out if the endpoint keeps ECO_HOLD_KEEP of hold at every corner; the two nets become one and
-# are routed again, and fill takes the buffer's place.
+# On a few key input paths the hold buffers, with the references taken again from the routed tree, leave setup at
+# SS a few ps short at sign-off. For each endpoint within ECO_SETUP_MARGIN of setup, the hold buffer nearest the
+# endpoint on its worst path comes out if the endpoint keeps ECO_HOLD_KEEP of hold at every corner; the two nets
+# become one and are routed again, and fill takes the buffer's place.
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set removed {}
 set merged {}
+set shared_cells [expr {[info exists ::env(ECO_SETUP_HOLD_CELLS)] && $::env(ECO_SETUP_HOLD_CELLS) ne ""}]
+set setup_margin [expr {$shared_cells ? $::env(ECO_SETUP_HOLD_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack] {
+    -slack_max $setup_margin -sort_by_slack] {
   set endpoint [get_full_name [get_property $path endpoint]]
   set hold [get_property [get_pins $endpoint] slack_min]
   set setup [get_property $path slack]
+  if {$shared_cells} {
+    take_out_shared_hold_cell $path $endpoint $setup
+    continue
+  }
   if {$hold < 2 * $::env(ECO_HOLD_KEEP)} {
     puts [format "eco: %s setup %.1f ps, hold %.1f ps, kept" $endpoint $setup $hold]
     continue
@@ -459,6 +517,52 @@ if {[llength $removed] > 0} {
   puts $hold_report
   if {![regexp {worst slack min (\S+)} $hold_report -> worst_hold] || $worst_hold < 0} {
     error "eco: hold missed after the buffers came out"
+  }
+}
+
+# threshold swaps on the routed layout
+# A level that sets ECO_SLVT_SWAP_SLACK gives every cell on the paths still under that setup slack its SLVT twin,
+# which keeps the footprint and pins and so needs no new routing. Hold cells, registers, clock gates and clock
+# buffers (any cell on a clock net), dont_touch cells and partitions keep their masters.
+if {[info exists ::env(ECO_SLVT_SWAP_SLACK)] && $::env(ECO_SLVT_SWAP_SLACK) ne ""} {
+  set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SLVT_SWAP_SLACK)]
+  set swapped {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] ||
+          [string match hold* [$inst getName]] || [$inst getName] in $swapped} {
+        continue
+      }
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {$clocked || ![regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL twin]} {
+        continue
+      }
+      set master [[ord::get_db] findMaster $twin]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        lappend swapped [$inst getName]
+        puts "eco: [$inst getName] to $twin"
+      }
+    }
+  }
+  puts "eco: [llength $swapped] cells to SLVT on [llength $paths] paths under $::env(ECO_SLVT_SWAP_SLACK) ps"
+  report_worst_slack -max
+  with_output_to_variable hold_report {report_worst_slack -min}
+  puts $hold_report
+  if {![regexp {worst slack min (\S+)} $hold_report -> worst_hold] || $worst_hold < 0} {
+    error "eco: hold missed after the threshold swaps"
   }
 }
 

@@ -15,6 +15,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/classifier_1g2/flow.sdc
 export KEY_PAYLOAD_HOLD_LEAD = 0
 export HOLD_DELAY_CELLS = HB4xp67_ASAP7_75t_R
 
+# the routed ECO's setup step takes out hold buffers as in release 1.5, and swaps no thresholds
+export ECO_SETUP_HOLD_CELLS =
+export ECO_SLVT_SWAP_SLACK =
+
 # repair after the tree
 # At 0.833 ns the first repair starts with the top's scan outputs 374 ps short, takes fewer steps and ends 86 ps
 # short with the write word, the partitions' configuration inputs and the key input still failing. A second pass
