@@ -34,6 +34,14 @@ foreach corner $corners {
   set hold_tns [total_negative_slack -min -corner $corner]
   puts [format "flat %-5s %-4s setup wns %9.2f tns %11.2f hold wns %9.2f tns %11.2f" $::env(FLAT_MODE) $corner \
     $setup_wns $setup_tns $hold_wns $hold_tns]
+  foreach {check delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] 0]
+    if {$path ne ""} {
+      puts [format "flat %-5s %-4s worst %-5s %9.2f from %s to %s" $::env(FLAT_MODE) $corner $check \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
   if {$setup_wns < 0 || $hold_wns < 0} {
     incr negative
     report_checks -path_delay [expr {$setup_wns < 0 ? "max" : "min"}] -corner $corner -format end -group_path_count 5
