@@ -1675,6 +1675,6 @@ Each grade level has its own design file, sign-off configuration, constraints an
 
 The trial at placement (runs tr-00 to tr-05) reads +37.3 ps in the partition and +10.3 ps at the top after the tree, at SS in func and bist, so the grade keeps 0.833 ns. The placed partition meets timing down to 0.796 ns, limited by the level-1 word correction, and the placed top down to 0.823 ns, limited by the partitions' configuration inputs. The flat block reads 8.1 ps short on the rule memories' address from the west column's labels at placement. The top's SLVT share after the tree is 26.7%, under the limit of 28%, and the routed partition holds 53.8%. Routed on the same settings (run tr-06), both levels pass sign-off's slack check at 0.833 ns (partition +29.1 ps setup and +17.4 ps hold, top +5.0 ps and +15.5 ps) and the flat block reads +11.3 ps and +7.6 ps, while the block's flops spread over 37.7 ps at SS against 27 ps, the partitions' flops 10 to 20 ps ahead of the top's.
 
-Both levels were then laid out to their final databases and signed off whole at 0.833 ns (runs ft1g2-01 and top1g2-01), with power and IR in the peak window. The partition keeps +29.1 ps of setup and +17.4 ps of hold, the top +4.9 ps and +15.5 ps, and flat timing of the block +5.4 ps and +12.7 ps. The top's worst setup runs from a partition's label through the hash into a rule memory's address, whose hold cell takes 138 ps at SS. With the partitions' clocks balanced in the routed ECO, the block's flops lie within 23.5 ps at SS and 25.9 ps at FF, and every memory stays in its level's window. The top holds 5,381 hold buffers, the block draws 153.99 mW in the peak window, the worst drop at a partition instance is 9.44 mV, and the SLVT shares are 9.2% and 17.6%.
+Both levels were then laid out to their final databases and signed off whole at 0.833 ns (runs ft1g2-01 and top1g2-01), with power and IR in the peak window. The partition keeps +29.1 ps of setup and +17.4 ps of hold, the top +4.9 ps and +15.5 ps, and flat timing of the block +5.4 ps and +12.7 ps. The top's worst setup runs from a partition's label through the hash into a rule memory's address, whose hold cell on the address mux's output takes 108 ps at SS. With the partitions' clocks balanced in the routed ECO, the block's flops lie within 23.5 ps at SS and 25.9 ps at FF, and every memory stays in its level's window. The top holds 5,381 hold buffers, the block draws 153.99 mW in the peak window, the worst drop at a partition instance is 9.44 mV, and the SLVT shares are 9.2% and 17.6%.
 
 The testbench measures both clocks' periods and derives its crossing checks from them, so it runs at any core period (Verification).

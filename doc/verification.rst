@@ -803,6 +803,6 @@ Speed grade checks of release 1.5
 The grade's levels run the same sign-off configurations as the 4,096 build's, with the bench at 0.833 ns, and the same own checks through ``make signoff``. Its top reads the partition's own sign-off report (``[[macro]] report``), so the block's power and the drop at each instance are sign-off's. Both final databases were shown equivalent to the RTL (``make GRADE=1g2 field_tree_equiv`` with the final database, ``make GRADE=1g2 classifier_equiv_layout``), and sign-off's DRC ran on both levels with four further seeds, every run passing with no marker in a judged rule (runs/grade-1g2-signoff.rst).
 
 * The partition clock cells of the grade's routed ECO (``ECO_PARTITION_CLOCK``) were chosen from tr-06's sign-off figures and the flow's delay of each candidate. They are fixed settings, not a search, so a change upstream of the ECO can move the block's spread, and only the clock check of that layout would show it. top1g2-01 leaves 3.5 ps of the 27 ps at SS and 1.1 ps at FF.
-* The top's worst setup (+4.9 ps) and flat timing's (+5.4 ps) run through a 138 ps ``HB4xp67`` that the hold repair before routing put on a partition label's branch of a rule memory's address mux. The routed ECO removes only buffers, not the kit's delay cells, from paths close to setup, so this margin was left as it is.
+* The top's worst setup (+4.9 ps) and flat timing's (+5.4 ps) run through a 108 ps ``HB4xp67`` that the hold repair at global route put on the output of a rule memory's address mux, which every leg of the mux passes. The grade's routed ECO removes only buffers, not the kit's delay cells, from paths close to setup, so this margin was left as it is. The path's legs are read in the grade's run record, section Rule memory address path.
 * The flat block was timed at SS and FF only.
 * The hand-off's mode constraints of the grade source the shared ones from ``base/``. They were read in a timing session with the package's netlist, which gave ``clk`` at 0.833 ns. The port budgets count from the mean clock arrival through sign-off's SDC helper, as in the 1.06 GHz packages.

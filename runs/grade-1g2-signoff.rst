@@ -112,10 +112,99 @@ Timing
 
 Shift at TT and bist at TT equal func at TT at both levels. Two figures lie under +5 ps:
 
-* The top's worst setup, +4.9 ps at SS in func, runs from ``u_field_1/label_out_label`` through the hash and the address mux into ``u_rule.u_rule_ram0.u_ram/addr_in``. Its largest cell is an ``HB4xp67`` of 138 ps that the hold repair put on the label's branch of the mux, since the memory's address needs 50 ps of hold at FF. The same path reads +5.4 ps in flat timing (``u_field_1/label_out_label[5]`` to ``addr_in[7]``, 11 stages), the flat block's worst.
+* The top's worst setup, +4.9 ps at SS in func, runs from ``u_field_1/label_out_label`` through the hash and the address mux into ``u_rule.u_rule_ram0.u_ram/addr_in``. Its largest cell is the ``HB4xp67`` ``hold17846`` on the address mux's output, 108.1 ps on this path, which every leg of the mux passes (section Rule memory address path). The first edition of this record gave the cell 138 ps and put it on the label's branch, and the path legs' reports show neither. The same path reads +5.4 ps in flat timing (``u_field_1/label_out_label[5]`` to ``addr_in[7]``, 11 stages), the flat block's worst.
 * The top's bist setup of +5.1 ps is ``pay_in_data[200]`` to ``u_payload.stage1[200]``, three cells and four hold cells (``HB1xp67``, ``HB2xp67``, ``HB4xp67``, ``HB1xp67``) after the input port, whose hold is repaired from the mean clock arrival. In func the same path reads +5.1 ps, second to the label path.
 
 The flat block's worst hold, +12.7 ps at FF in every mode, is ``pay_in_data`` into ``u_payload.stage1[257]``, and its worst shift setup is ``scan_in[63]`` into ``u_field_3``'s chain. Flat timing ran at SS and FF only.
+
+Rule memory address path
+------------------------
+
+The top's worst setup in func at SS ends at ``u_rule.u_rule_ram0.u_ram/addr_in[7]``. The figures below come from release 1.5's layout of the grade, equal to top1g2-01, timed flat with sign-off's extraction by ``scripts/path_legs.tcl``, one corner a session (``make path_legs GRADE=1g2 PATH_LEGS_MODES="func bist flow" PATH_LEGS_TO=u_rule.u_rule_ram0.u_ram/addr_in[7] PATH_LEGS_THROUGH="_19027_/A1 _19027_/A2 _19027_/B" PATH_LEGS_ZERO=hold17846`` with the sign-off netlists and parasitics named as for ``make own_flat``). The script walks back from the pin through single-input cells to the cell that drives it and reports the worst setup and hold path through each input of that cell.
+
+The pin is driven by the AO32x1 ``_19292_`` through two hold cells, ``hold17846`` (``HB4xp67_ASAP7_75t_R``) and ``hold14858`` (``BUFx2_ASAP7_75t_R``). Each of the three nets between them has exactly one load. ``_19292_`` is the memory's BIST mux for address bit 7. Its inputs A2 and A3 take the functional address from the OAI21x1 ``_19027_``, where the hash bit (A1), the lookup marker (A2, and B through the NAND2 ``_19026_``) and the configuration write address ``u_command.copy_index[7]`` (B through ``_19026_``) meet. Its input B2 takes the BIST address ``u_rule.g_ram[0].u_bist.row[7]``, and A1 and B1 take the BIST select ``u_rule.bist_select[0]``. Func times the functional side and bist the BIST side, because both hold the select by case analysis. The select itself is timed only by the layout flow's own constraints (``flow.sdc``), which leave it free.
+
+The ``HB4xp67`` is therefore on the mux's output and not on the label's branch, so it delays every leg alike. In flat timing it takes 84.8 ps rising and 108.0 ps falling on late paths at SS, and 35.3 ps rising and 41.7 ps falling on early paths at FF. Sign-off's report gives it 108.1 ps, falling, on the worst path at SS. The memory's other seven address bits each have their own AO32x1, five of them have hold cells of their own (``BUFx2``, ``HB1xp67`` and ``HB2xp67``), and none of them passes through ``hold17846``.
+
+.. list-table:: Legs into ``addr_in[7]``, flat timing on sign-off's extraction, slack (arrival / required) in ps
+   :header-rows: 1
+
+   * - Leg, its pin and start point
+     - Mode
+     - Setup, SS
+     - Hold, FF
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF, without the ``HB4xp67`` (estimate)
+     - Binds
+   * - Hash of label and protocol, ``_19027_/A1``, from ``u_field_1/label_out_label[5]`` (setup) and ``u_delay.data[10][7]`` (hold)
+     - func
+     - +5.4 (1,196.3 / 1,201.7)
+     - +119.5 (458.4 / 338.9)
+     - +295.2 (822.7 / 527.5)
+     - +357.8 (667.1 / 1,024.9)
+     - +77.9
+     - setup at SS
+   * - Lookup marker, ``_19027_/A2`` and ``_19026_/B``, from ``u_delay.marker[10]``
+     - func
+     - +263.1 (971.0 / 1,234.1)
+     - +89.2 (420.5 / 331.3)
+     - +233.8 (748.2 / 514.4)
+     - +507.4 (537.1 / 1,044.5)
+     - +53.9
+     - neither
+   * - Configuration write address, ``_19026_/A``, from ``u_command.copy_index[7]``
+     - func
+     - +294.1 (931.9 / 1,226.1)
+     - +59.4 (395.2 / 335.8)
+     - +196.3 (718.7 / 522.4)
+     - +532.8 (507.2 / 1,039.9)
+     - +24.1
+     - hold at FF
+   * - BIST address, ``_19292_/B2``, from ``u_rule.g_ram[0].u_bist.row[7]``
+     - bist
+     - +367.8 (879.6 / 1,247.4)
+     - +73.2 (397.7 / 324.5)
+     - +225.5 (726.6 / 501.1)
+     - +578.2 (473.0 / 1,051.2)
+     - +37.0
+     - both in bist, where it is the only leg
+   * - BIST select, ``_19292_/A1`` and ``_19292_/B1``, from ``u_rule.bist_select[0]``
+     - flow's constraints only
+     - +249.0 (991.2 / 1,240.3)
+     - +84.6 (412.6 / 328.1)
+     - +225.3 (733.5 / 508.2)
+     - +511.6 (536.0 / 1,047.7)
+     - +49.3
+     - neither
+
+The label's leg binds setup at SS through 11 stages, and the configuration write address binds hold at FF through four cells (``INVx2``, ``NAND2xp67``, ``OAI21x1``, ``AO32x1``) and the two hold cells. Sign-off read the same endpoint in func at +4.9 ps setup and +196.7 ps hold at SS and at +363.1 ps setup and +59.4 ps hold at FF, and in bist at +367.3, +225.5, +578.1 and +73.2 ps. The memory's hold requirement is the view's 50 ps at every corner. The column without the ``HB4xp67`` is an estimate from a second pass with the cell's arcs set to zero delay, which keeps its pin load and wires. It agrees within 1 ps with the cell's delay subtracted from each hold path.
+
+The cell first appears after global route (``5_1_grt.odb``), where the hold repair before routing runs. It went onto the net to which the repair after the tree had already given two ``BUFx2`` (``hold14858`` and ``hold14859``). The routed ECO then read this endpoint 20.9 ps short of setup and took out ``hold14859``. It takes out ``BUF`` cells only (``flow/classifier/eco.tcl``), so the ``HB4xp67`` stayed. The repair's log gives no figures by endpoint, so the hold that it read on this endpoint at global route, and which leg was short then, could not be obtained. On sign-off's extraction no leg needs the cell, because without it the least hold at FF is +24.1 ps by the estimate, on the write address, above the flow's 13 ps hold margin.
+
+Lines from the reports::
+
+  4_cts.odb: _06408_ -> _19292_(AO32x1_ASAP7_75t_R)/Y hold14858(BUFx2_ASAP7_75t_R)/A
+  5_1_grt.odb: _06408_ -> _19292_(AO32x1_ASAP7_75t_R)/Y hold17846(HB4xp67_ASAP7_75t_R)/A
+  eco: u_rule.u_rule_ram0.u_ram/addr_in[7] setup -20.9 ps, hold 73.9 ps: hold14859 out
+       1    0.7038    0.0338    0.1081    1.1444 v hold17846/Y (HB4xp67_ASAP7_75t_R)
+
+Short-leg fix for the next revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without the ``HB4xp67`` every leg keeps at least +24.1 ps of hold at FF by the estimate, so no short leg needs a delay to meet the flow's margin. To keep today's hold on the short legs instead, a delay of about 35 ps at FF would go on each of them. It would go at ``_19026_/A`` for the write address (net ``_05728_``, between the ``INVx2`` ``_18630_`` and the NAND2), at ``_19027_/A2`` and ``_19026_/B`` for the marker, and at ``_19292_/B2`` for the BIST address, where ``hold13229`` (``BUFx2``) already sits. The select's legs already pass through ``HB4xp67`` cells of their own (``hold13214``, ``hold13216`` and ``hold17705``). The marker's nets have 14 and 17 loads, so a delay for this bit alone belongs at the pins. Without the cell these legs have 355.6 to 475.3 ps of setup to spare at SS.
+
+The label's leg would gain the cell's delay at SS, 84.7 ps in flat timing (from +5.4 to +90.1 ps) and 108.1 ps by sign-off's report. The top's setup in func at SS would then be bound by ``pay_in_data[200]`` into ``u_payload.stage1[200]`` at +5.1 ps.
+
+Release 1.6 gave the 4,096 top's routed ECO a step that takes out delay cells as well as buffers wherever the cell's output keeps enough hold without it (``ECO_SETUP_HOLD_CELLS``). That step is the grade's candidate for this cell. The grade's configuration keeps it off, so its layout stays as released.
+
+Left open on this path
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The hold that the global route repair read on this endpoint was not obtained.
+* Removing the cell was estimated in flat timing only. Sign-off's own timing of the top on the partition's views was not run without it.
+* ``_19026_`` also drives ``_19588_``, and ``_19027_`` also drives ``_19029_``, so a delay at ``_19026_/A`` would reach other address muxes, whose slacks were not examined.
+* TT was not run.
 
 Hold buffers
 ------------
