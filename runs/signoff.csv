@@ -3,20 +3,20 @@ classifier,bench_latency_cycles,17
 classifier,bench_lookups_per_cycle,1
 classifier,bench_peak_from_ns,497832
 classifier,bench_peak_to_ns,501604
-classifier,cell_area_um2,4620.61
+classifier,cell_area_um2,4423.28
 classifier,core_area_um2,126633
 classifier,die_area_um2,126633
 classifier,excepted_endpoints,4706
 classifier,exceptions,27
-classifier,hold_slack_ns,0.016947
+classifier,hold_slack_ns,0.017044
 classifier,lookup_rate_gps,1.06045
 classifier,max_delays_ns,0.943
 classifier,period_ns,0.943
-classifier,power_mw,134.931
-classifier,setup_slack_ns,0.060596
+classifier,power_mw,133.893
+classifier,setup_slack_ns,0.078356
 classifier,synth_cells,16914
 classifier,timed_endpoints,36152
-classifier,wire_length_um,775077
+classifier,wire_length_um,765327
 classifier_1g2,bench_latency_cycles,17
 classifier_1g2,bench_lookups_per_cycle,1
 classifier_1g2,bench_peak_from_ns,481645
