@@ -146,6 +146,10 @@ export ECO_SETUP_HOLD_KEEP = 25
 # where release 1.5 had +65.0, and row 0 of the key buffer stays near +59 ps. The paths under 75 ps by the flow's
 # extraction take SLVT cells.
 export ECO_SLVT_SWAP_SLACK = 75
+# The lone leaf that the ECO takes onto a nearer driver clocks u_delay.data[8][20], which came out as the top's
+# latest flop at both corners (395.5 ps at SS, 255.1 ps at FF), and the block's flops spread over 27.2 ps at FF
+# against 27 with the partitions' earliest at 227.9 ps. The moved leaf takes its SLVT twin as well.
+export ECO_LONE_LEAF_TWIN = 1
 
 # GDS: the partition's own layout is merged in; the fakeram macros have an abstract only
 export FIELD_TREE_GDS ?= $(PROJECT_ROOT)/build/field_tree/final/field_tree.gds

@@ -161,6 +161,18 @@ if {$lone_leaf_distance > 0} {
         }
       }
     }
+
+    # The flow reads a moved leaf's new wire from estimates, and sign-off can still find its flops the latest.
+    # A level that sets ECO_LONE_LEAF_TWIN gives the moved leaf its SLVT twin too.
+    if {[info exists ::env(ECO_LONE_LEAF_TWIN)] && $::env(ECO_LONE_LEAF_TWIN) ne ""} {
+      foreach move $moves {
+        set inst [lindex $move 0]
+        if {[regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL twin]} {
+          $inst swapMaster [[ord::get_db] findMaster $twin]
+          puts "eco: [$inst getName], moved, to $twin"
+        }
+      }
+    }
   }
   puts "eco: [llength $lone_leaves] lone clock leaves, [llength $moves] taken onto another driver"
 }

@@ -15,9 +15,11 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/classifier_1g2/flow.sdc
 export KEY_PAYLOAD_HOLD_LEAD = 0
 export HOLD_DELAY_CELLS = HB4xp67_ASAP7_75t_R
 
-# the routed ECO's setup step takes out hold buffers as in release 1.5, and swaps no thresholds
+# the routed ECO's setup step takes out hold buffers as in release 1.5, swaps no thresholds and keeps the moved
+# clock leaf's cell
 export ECO_SETUP_HOLD_CELLS =
 export ECO_SLVT_SWAP_SLACK =
+export ECO_LONE_LEAF_TWIN =
 
 # repair after the tree
 # At 0.833 ns the first repair starts with the top's scan outputs 374 ps short, takes fewer steps and ends 86 ps
