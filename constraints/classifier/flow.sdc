@@ -23,8 +23,8 @@ set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get
 # Shift mode has since cut hold between the two clocks (shift.sdc), so the key and payload inputs reach the core
 # flops with the core clock's reference alone, as in func. A level can lower their lead with KEY_PAYLOAD_HOLD_LEAD
 # once the tree is built, where hold repair starts. Before the tree the lead stays, because the floorplan's and the
-# placement's sizing read it too. The 4,096 top keeps 20 ps: without it, its repair moved to global route and took
-# 7,946 buffers.
+# placement's sizing read it too. Every top now sets it to 0 with the kit's delay cell for the repair; without that
+# cell the 4,096 top's repair moved to global route and took 7,946 buffers.
 set key_payload_lead 20
 if {[info exists ::env(KEY_PAYLOAD_HOLD_LEAD)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
   set key_payload_lead $::env(KEY_PAYLOAD_HOLD_LEAD)
