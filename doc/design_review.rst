@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. That review gave R1 to R12. The write and reset handling of the specification was reviewed again after it changed, which gave R13 to R15. The reset sweeps that followed RTL freeze gave R16. The plan of the 2,048-interval derivative was reviewed for all three kinds of fault together, which gave R17 to R19. The plan of the clock and power recovery of release 1.3 was read against the released layouts and their run records, which gave R20 to R23. Release 1.3's run records and documents were then read against the requirements, and the plan of the peak power window was read once more, which gave R24 to R30. Release 1.4 and the plan of the 1.20 GHz speed grade were read for faults in operation, at limits and mode changes, and against the budgets, which gave R31 to R35. Each fix is now part of Plan or Interface.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. That review gave R1 to R12. The write and reset handling of the specification was reviewed again after it changed, which gave R13 to R15. The reset sweeps that followed RTL freeze gave R16. The plan of the 2,048-interval derivative was reviewed for all three kinds of fault together, which gave R17 to R19. The plan of the clock and power recovery of release 1.3 was read against the released layouts and their run records, which gave R20 to R23. Release 1.3's run records and documents were then read against the requirements, and the plan of the peak power window was read once more, which gave R24 to R30. Release 1.4 and the plan of the 1.20 GHz speed grade were read for faults in operation, at limits and mode changes, and against the budgets, which gave R31 to R35. Release 1.5's release record and the grade's worst path were read, which gave R36 and R37. Each fix is now part of Plan or Interface.
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +166,8 @@ The plan was reviewed against the requirements before design work, by working co
    * - R31
      - The 4,096 top repairs the key and payload inputs from 20 ps ahead of the mean arrival, for a shift-mode check between the clocks that no longer exists, where the derivative top has dropped that lead (6,305 hold buffers against 4,328). The routed repair's delay cell on ``key_in_valid`` to ``u_key.buffer[2][116]`` left the 4,096 flat setup at +62.0 ps, under release 1.3's +64.1 ps.
      - low
-     - The speed grade's top repairs those inputs from the mean arrival once the tree is built, with the kit's delay cell, and holds at most 6,809 hold buffers. The 1.06 GHz top stays as released, with its open row.
-     - top1g2-01, SIGNOFF PASS with 5,381 hold buffers by endpoint class (1,506 on the key and payload inputs), and flat timing at +5.4 ps of setup and +12.7 ps of hold
+     - The speed grade's top repairs those inputs from the mean arrival once the tree is built, with the kit's delay cell, and holds at most 6,809 hold buffers. In release 1.6 the 4,096 top does the same, and its routed ECO takes out hold and delay cells on paths near setup where their outputs keep 25 ps of hold.
+     - top1g2-01, SIGNOFF PASS with 5,381 hold buffers by endpoint class (1,506 on the key and payload inputs), and flat timing at +5.4 ps of setup and +12.7 ps of hold; for the 4,096 top, top-so7 (SIGNOFF PASS, 3,798 hold buffers, 1,388 on the key and payload inputs, block 133.89 mW) and the release run rel-1.6, with flat timing at +75.8 ps of setup and +17.0 ps of hold
    * - R32
      - The bench counted its crossing spans in core edges at 5.302 core cycles a ring cycle (26, 37, 47, 84) and found each quarter of the core period by waiting at most 40 ring cycles for the phase to drift. At 0.833 ns the snapshot handshake ends 29 or 30 core edges in and the phase drifts 2 ps a ring cycle, so the reset and snapshot runs fail at both levels, and with them the speed grade's netlist runs and mutants.
      - high
@@ -188,5 +188,15 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - Threshold swaps come before upsizing, and the repair's margin is set by what the paths need.
      - the trial's utilization and SLVT share, and the floorplan check on the speed grade's routed partition
+   * - R36
+     - Release 1.5's record joins four runs in one clone. Three builds' ``make signoff`` were started side by side, the three tops' sign-off ran out of the machine's 47 GB, the kernel ended two of them, and the rest was redone step by step. No run of the documented command reached its end.
+     - medium
+     - The release is one ``make signoff`` from a fresh clone, alone on the machine and run to its end, which builds the three products one after another. Each level's sign-off runs under a memory meter.
+     - the release run rel-1.6: its start and end, the verdicts at all six levels and each level's sign-off peak memory
+   * - R37
+     - The grade top's worst setup path, +4.9 ps from ``u_field_1/label_out_label`` into ``u_rule.u_rule_ram0.u_ram/addr_in``, carries an ``HB4xp67`` that the hold repair added for the address's 50 ps of hold at FF. A fix on the short legs would free most of its delay, but the payload input at +5.1 ps would still bound the top.
+     - low
+     - The grade's layout stays. Its record gives the path's legs at SS and FF, why the cell stands where it does and where a short-leg fix would go. The cell turned out to sit on the mux's output, 108.1 ps at SS, and not on the label's branch at 138 ps as first written.
+     - the grade's run record, section Rule memory address path (``make path_legs`` on release 1.5's layout)
 
 The first review also left four points to the specification, as open choices and not as faults: the ring packet format, the hash functions, the reset lengths and the order of BIST against writes. Interface now defines all four.

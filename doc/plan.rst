@@ -1678,3 +1678,30 @@ The trial at placement (runs tr-00 to tr-05) reads +37.3 ps in the partition and
 Both levels were then laid out to their final databases and signed off whole at 0.833 ns (runs ft1g2-01 and top1g2-01), with power and IR in the peak window. The partition keeps +29.1 ps of setup and +17.4 ps of hold, the top +4.9 ps and +15.5 ps, and flat timing of the block +5.4 ps and +12.7 ps. The top's worst setup runs from a partition's label through the hash into a rule memory's address, whose hold cell on the address mux's output takes 108 ps at SS. With the partitions' clocks balanced in the routed ECO, the block's flops lie within 23.5 ps at SS and 25.9 ps at FF, and every memory stays in its level's window. The top holds 5,381 hold buffers, the block draws 153.99 mW in the peak window, the worst drop at a partition instance is 9.44 mV, and the SLVT shares are 9.2% and 17.6%.
 
 The testbench measures both clocks' periods and derives its crossing checks from them, so it runs at any core period (Verification).
+
+Hold recovery of the 4,096 top (release 1.6)
+--------------------------------------------
+
+Until release 1.5 the 4,096 top repaired the key and payload inputs' hold from 20 ps ahead of the core clock's mean arrival, for a shift-mode check between the clocks that shift mode has since cut (R31). Release 1.6 lays the top out again on the released partition (ft-11, unchanged) with the derivative's method: the repair after the tree starts from the mean arrival and may use the kit's ``HB4xp67``. Floorplan and placement are top-so6's, byte for byte. The routed ECO gains three steps, each behind a setting that only the 4,096 top sets, so the derivative and the grade keep their layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Reason
+   * - key and payload inputs repaired for hold from the mean arrival once the tree is built (``KEY_PAYLOAD_HOLD_LEAD = 0``), with ``HB4xp67`` (``HOLD_DELAY_CELLS``)
+     - as in the derivative and the grade; with the lead the key and payload inputs took 3,048 hold buffers, without it 1,388
+   * - the routed ECO's setup step reads every endpoint within 70 ps and may take out delay cells as well as buffers, wherever the cell's output keeps 25 ps of hold without it (``ECO_SETUP_HOLD_CELLS``, ``ECO_SETUP_HOLD_MARGIN``, ``ECO_SETUP_HOLD_KEEP``)
+     - ``key_in_valid`` into the key buffer's rows read +59.7 ps of setup behind 102 ps of hold cells while its hold at FF stood at +41 ps; a hold cell often drives a whole row, so the output's own hold slack is read; at 20 ps kept, flat timing read row 0's hold at +14.4 ps
+   * - cells on the paths under 75 ps by the flow's extraction take their SLVT twins, registers, clock gates, clock buffers and hold cells aside (``ECO_SLVT_SWAP_SLACK``)
+     - flat timing read the write word's check bits at +60.2 ps; the swap keeps footprints and needs no new routing
+   * - the clock leaf that the ECO moves onto a nearer driver takes its SLVT twin (``ECO_LONE_LEAF_TWIN``)
+     - its one flop was the top's latest at both corners, and the block's flops spread over 27.2 ps at FF
+
+The top was signed off whole with ``--record`` as top-so7, and the released layout, which adds the leaf's swap, whole in the release run rel-1.6. Sign-off's top-level setup at SS is +78.4 ps and its hold at FF +17.0 ps, and flat timing of the block reads +75.8 ps and +17.0 ps, so every mode meets the +64.1 ps flat setup guard of release 1.3 and the hold guards of release 1.4. The worst hold is the same scan hop in the payload's stage-2 column as before, and the inputs' repair from the mean arrival leaves no lower hold: the least hold on a key or payload input path is +40.9 ps at FF. The top holds 3,798 hold buffers against 6,305 (1,388 on the key and payload inputs against 3,048), the block draws 133.89 mW in the peak window against 134.93 mW, hold buffers 0.47 mW against 1.73 mW, and the block's flops lie within 27.0 ps at SS and 25.6 ps at FF. runs/classifier/top-so7-signoff.rst gives the attempts, the counts by class and the power by part.
+
+Flat timing of each build now runs at TT as well as SS and FF, in every mode, and prints the worst setup and hold path of each.
+
+The release is one ``make signoff`` from a fresh clone, which builds, signs off, checks and packages the three builds one after another (R36). Each level's sign-off runs under a meter of its memory, and the run record gives each level's peak. Three tops' sign-off side by side ran out of the machine's 47 GB in release 1.5's run, so builds are not run side by side.
+
+The grade's worst setup path carries an ``HB4xp67`` of 108 ps at SS on the output of a rule memory's address mux, which every leg of the mux passes (R37). The grade's run record gives each leg's setup and hold at SS and FF and where a delay on the short legs would go. The grade's layout stays as released, since its payload input at +5.1 ps would still bound the top.

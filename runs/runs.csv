@@ -111,3 +111,11 @@ rel-1.5,field_tree_2k,2026-12-26,d5eb46e,release,76.2,0,17.8,,0,3096,53.3,"relea
 rel-1.5,classifier_2k,2026-12-26,d5eb46e,release,63.9,0,16.0,,0,4545,,"release 1.5: signoff --release SIGNOFF PASS (31 passed, record 20/20); own checks and hand-off (44 files) pass; DEF equal top2k-04"
 rel-1.5,field_tree_1g2,2026-12-26,d5eb46e,release,29.1,0,17.4,,0,3428,53.8,"release 1.5: signoff --release SIGNOFF PASS (30 passed, rebuilt 4/4, record 18/18); DEF equal ft1g2-01"
 rel-1.5,classifier_1g2,2026-12-26,d5eb46e,release,4.9,0,15.5,,0,4633,76.4,"release 1.5: signoff --release SIGNOFF PASS (31 passed, record 20/20) after the first run's sign-off was ended by lack of memory; own checks and hand-off (53 files) pass; DEF equal top1g2-01"
+hr-01,classifier,2026-12-26,953b630,signoff,59.7,0,17.0,,0,4424,76.3,"working tree with dd62f92's input settings alone (repair from the mean arrival with HB4xp67): 1,645 and 1,104 hold buffers before routing and 1,053 in the routed ECO; setup on key_in_valid into the key buffer rows; whole run failed levels on a stale partition report and was not kept"
+hr-02,classifier,2026-12-26,953b630,slack,58.8,0,17.0,,,,,"working tree: the ECO's setup step reads endpoints within 70 ps, buffers only; row 0 of the key buffer, behind an HB1xp67, becomes the worst"
+hr-03,classifier,2026-12-26,953b630,slack,69.0,0,17.0,,,,,"working tree: the step may take out delay cells where the output keeps 20 ps; flat +60.2 / +14.4 ps (hold on u_key.buffer[0][99]), not kept"
+hr-04,classifier,2026-12-26,953b630,eco,,,,,,,,"working tree: 25 ps kept and SLVT twins for every cell on paths under 75 ps; the flow's hold fell to +7.4 ps with registers and clock gates swapped, not signed off"
+hr-05,classifier,2026-12-26,dd62f92,slack,78.4,0,17.0,,,,,"as hr-04 with registers, clock gates and clock buffers left alone (177 cells); flat +75.8 / +17.0 ps; kept as top-so7"
+top-so7,classifier,2026-12-26,dd62f92,signoff,78.4,0,17.0,,0,4423,76.3,"hr-05 signed off whole with --record in the peak window: SIGNOFF PASS (30 passed), block 133.89 mW, 3,798 hold buffers, IR 0.966%, worst instance drop 8.99 mV; block flops 27.0 / 27.2 ps, over 27 at FF"
+hr-06,classifier,2026-12-26,62531a1,eco,,,,,,,,"working tree: the moved clock leaf takes its SLVT twin where the flow reads its flops after the clock's latest; the flow read them under it and nothing was swapped"
+hr-07,classifier,2026-12-26,62531a1,clocks,75.8,0,17.0,,,,,"the moved leaf (clkbuf_leaf_91_clk) takes its SLVT twin: block flops 27.0 / 25.6 ps on sign-off's extraction; flat +75.8 / +17.0 ps; the released layout"
