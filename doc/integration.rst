@@ -3,7 +3,7 @@ Integration
 
 The classifier is handed over as one hardened block, ``classifier``, which contains four placed instances of the hardened partition ``field_tree``. The chip sees only the top's ports, outline and bumps. Its ports, registers and reset behaviour are specified in Interface, and its structure and budgets in Plan.
 
-This is release 1.5 of the block, at commit d5eb46e. It holds three builds of the same RTL, that of release 1.2: the 4,096-interval build and the 2,048-interval derivative at 1.06 GHz, whose levels are signed off as ``field_tree`` and ``classifier``, and ``field_tree_2k`` and ``classifier_2k`` (Interface and Plan, sections Derivative at 2,048 leaf intervals), and the 4,096 build's speed grade at 1.20 GHz, signed off as ``field_tree_1g2`` and ``classifier_1g2`` (section Speed grade at 1.20 GHz below). The 1.06 GHz builds' layouts, views and figures are those of release 1.4, rebuilt byte for byte, and every power and IR figure is given at the peak workload, the window of the bench's back-to-back keys (Plan, section Power). Every build keeps the module names ``classifier`` and ``field_tree``, their ports and their pin sides, so a chip takes the views of one build only. Their views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.5, whose hand-off packages' ``MANIFEST`` files name the same commit; the layouts are those that sign-off passed in runs ft-11 and top-so6 (4,096 build), ft2k-03 and top2k-04 (derivative) and ft1g2-01 and top1g2-01 (speed grade). Release 1.4 stays at commit f302c5f, release 1.3 at 95fc92b, release 1.2 at 81c3886, release 1.1 at 8056632 and release 1.0 at e813560. The release notes give the figures.
+This is release 1.6 of the block, at commit 4b303e5. It holds three builds of the same RTL, that of release 1.2: the 4,096-interval build and the 2,048-interval derivative at 1.06 GHz, whose levels are signed off as ``field_tree`` and ``classifier``, and ``field_tree_2k`` and ``classifier_2k`` (Interface and Plan, sections Derivative at 2,048 leaf intervals), and the 4,096 build's speed grade at 1.20 GHz, signed off as ``field_tree_1g2`` and ``classifier_1g2`` (section Speed grade at 1.20 GHz below). The 4,096 top was laid out again in release 1.6 with its key and payload inputs' hold repaired from the registers' mean clock arrival, and its views are unchanged. The other levels' layouts, views and figures are those of release 1.5, rebuilt byte for byte, and every power and IR figure is given at the peak workload, the window of the bench's back-to-back keys (Plan, section Power). Every build keeps the module names ``classifier`` and ``field_tree``, their ports and their pin sides, so a chip takes the views of one build only. Their views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.6, whose hand-off packages' ``MANIFEST`` files name the same commit; the layouts are those that sign-off passed in runs ft-11, and top-so7 and rel-1.6 (4,096 build), ft2k-03 and top2k-04 (derivative) and ft1g2-01 and top1g2-01 (speed grade). Release 1.5 stays at commit d5eb46e, release 1.4 at f302c5f, release 1.3 at 95fc92b, release 1.2 at 81c3886, release 1.1 at 8056632 and release 1.0 at e813560. The release notes give the figures.
 
 The derivative's top is 379.782 x 254.340 um against 424.062 x 298.62 um, with 35 bumps on the same 50 um pattern from its lower-left corner, and its register map adds the build register at 0x018. Software that serves both builds reads ``ID`` and the build register, and masks ``BIST_DONE`` and ``BIST_FAIL`` with the present mask (0 at 0x018 means all 24 macros).
 
@@ -122,7 +122,7 @@ The block has one supply, VDD at 0.70 V, and ground VSS. Bump centres are at (25
 
 Each pad is a 16 um square on M9, centred on its bump and slotted into five vertical stripes of 2.0 um at a 3.5 um pitch, joined by bars along its top and bottom edges, because the deck allows no M9 shape wider than 2.0 um. The stripes meet the block's M8 straps under them through V8 arrays. The package's bump lands on the whole footprint and joins every stripe. ``bump_plan.txt`` gives the geometry, and ``bump_pads.csv`` every shape.
 
-The specification limits static IR drop to 3% of 0.70 V per rail at 1.25 times the peak workload's power, measured from the bumps to the cells of every partition instance. The share of each level is given in Plan, section IR budget, and ``instances.rpt`` gives the top's drop at each instance's pins, the partition's own drop and their sum, at 1.25 times the power of the peak window (at most 9.52 mV, 1.36%, in top-so6, and 8.95 mV in the derivative, top2k-04). Drop in the package and in the chip ahead of the bumps is outside that limit. In the peak window at TT the block draws 134.9 mW (top-so6) and the derivative 107.8 mW (top2k-04), of which the SRAM macros draw 69.6 mW and 48.8 mW by the specification's per-instance figures and about 2.3 mW more in each build from their pins' switching. The figures of releases 1.0 to 1.3 (107.5 and 84.9 mW in release 1.3) were means over the whole workload run, most of it start-up and table loading, and do not describe the peak.
+The specification limits static IR drop to 3% of 0.70 V per rail at 1.25 times the peak workload's power, measured from the bumps to the cells of every partition instance. The share of each level is given in Plan, section IR budget, and ``instances.rpt`` gives the top's drop at each instance's pins, the partition's own drop and their sum, at 1.25 times the power of the peak window (at most 8.99 mV, 1.28%, in the 4,096 build's release run rel-1.6, and 8.95 mV in the derivative, top2k-04). Drop in the package and in the chip ahead of the bumps is outside that limit. In the peak window at TT the block draws 133.9 mW (top-so7 and rel-1.6) and the derivative 107.8 mW (top2k-04), of which the SRAM macros draw 69.6 mW and 48.8 mW by the specification's per-instance figures and about 2.3 mW more in each build from their pins' switching. The figures of releases 1.0 to 1.3 (107.5 and 84.9 mW in release 1.3) were means over the whole workload run, most of it start-up and table loading, and do not describe the peak.
 
 Memory BIST
 -----------
@@ -239,10 +239,10 @@ The speed grade is the 4,096 build with ``clk`` at 0.833 ns (1.20 GHz), signed o
      - 2.2 and 2.6 mW
      - 2.50 and 2.95 mW
    * - block power in the peak window, TT
-     - 134.93 mW
+     - 133.89 mW
      - 153.99 mW
    * - worst drop at a partition instance, 1.25 times the window's power
-     - 9.52 mV
+     - 8.99 mV
      - 9.44 mV
    * - the top's port budgets (external delay, ns)
      - key 0.380, action 0.425, payload 0.470, ring 2.0
@@ -251,15 +251,15 @@ The speed grade is the 4,096 build with ``clk`` at 0.833 ns (1.20 GHz), signed o
      - 0.565 ns
      - 0.500 ns, 60% of the period
    * - hold of the key and payload inputs
-     - repaired from 20 ps ahead of the registers' mean clock arrival
-     - repaired from the mean arrival, with the kit's delay cell
+     - repaired from the registers' mean clock arrival, with the kit's delay cell (since release 1.6)
+     - the same
    * - partition clocks
      - SLVT leaf buffers
      - LVT leaves, and an SLVT delay buffer at ``u_field_2/clk`` and ``u_field_3/clk``
 
 The grade's mode constraints set the period (``set ::core_period 833``) and source the 4,096 build's, which the package carries unchanged in ``base/`` beside them. A timing run of the grade must read the grade's files, since the shared ones alone take 943 ps. The Liberty views were written at 0.833 ns, each in a session with its own corner only.
 
-The external delays that the chip must meet are the 4,096 build's in ns. Each input must hold for at least the 4,096 build's minimum external delay (0 ns) after the registers' mean clock arrival, as the timing views state. The 4,096 block had 20 ps more on its key and payload inputs, which the grade gives up for 924 fewer hold buffers. The grade's flow settings are listed in Plan, section Speed grade at 1.20 GHz. A metal-only fix of the grade must keep the two partition clock delay buffers (``u_field_2_clock_delay*``, ``u_field_3_clock_delay*``, marked dont_touch), because the block's flops on ``clk`` spread over 23.5 ps at SS and 25.9 ps at FF only with them, against 27 ps. The grade's top keeps +4.9 ps of setup at SS on a partition's label into a rule memory's address and +5.1 ps on the payload input, so a change on those paths needs the grade's sign-off again.
+The external delays that the chip must meet are the 4,096 build's in ns. Each input must hold for at least the 4,096 build's minimum external delay (0 ns) after the registers' mean clock arrival, as the timing views state. Until release 1.5 the 4,096 block held 20 ps more on its key and payload inputs than its views state. Release 1.6 gives that up, as the derivative and the grade do, so a chip that relied on it must now meet the views' hold on those inputs. The grade's flow settings are listed in Plan, section Speed grade at 1.20 GHz. A metal-only fix of the grade must keep the two partition clock delay buffers (``u_field_2_clock_delay*``, ``u_field_3_clock_delay*``, marked dont_touch), because the block's flops on ``clk`` spread over 23.5 ps at SS and 25.9 ps at FF only with them, against 27 ps. The grade's top keeps +4.9 ps of setup at SS on a partition's label into a rule memory's address and +5.1 ps on the payload input, so a change on those paths needs the grade's sign-off again.
 
 Known weaknesses
 ----------------

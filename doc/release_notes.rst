@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 recovers hold margin and power in the 4,096 top and closes the 4,096 build's last open row. The top was laid out again on the released partition (ft-11) with the derivative's hold method at the key and payload inputs, and its flat setup at SS is now +75.8 ps against the +64.1 ps guard. The 4,096 partition, the derivative and the speed grade keep release 1.5's layouts byte for byte. The RTL and the bench are unchanged. All three products come from the release commit 4b303e5, and the release run rel-1.6 built, signed off, checked and packaged them in one ``make signoff`` from a fresh clone, alone on the machine.
+
+Changes from 1.5
+~~~~~~~~~~~~~~~~
+
+* The 4,096 top repairs its key and payload inputs' hold from the registers' mean clock arrival, with the kit's delay cell, as the derivative and the grade do. Its hold buffers fall from 6,305 to 3,798 (review finding R31).
+* The 4,096 top's routed ECO takes out hold and delay cells on paths near setup wherever their outputs keep 25 ps of hold, gives the cells of the paths still under 75 ps their SLVT twins, and gives the clock leaf that it moves its SLVT twin. Each step stands behind a setting that only the 4,096 top sets.
+* Flat timing runs every mode at TT as well as SS and FF and names the worst setup and hold path of each.
+* ``make signoff`` meters each level's sign-off memory and stamps each step's start, and the release is one such run, alone on the machine (R36).
+* ``make path_legs`` times each leg of the cell that drives one endpoint. The grade's run record reads its worst setup path by leg, and the hold cell on it turned out to sit on the address mux's output, 108 ps at SS (R37).
+
+.. list-table:: 4,096 build, release 1.5 against release 1.6
+   :header-rows: 1
+
+   * - Figure
+     - Target or guard
+     - Release 1.5 (top-so6)
+     - Release 1.6 (top-so7, rel-1.6)
+   * - setup at SS, top and flat
+     - at least +60.6 and +64.1 ps
+     - +60.6, +62.0 ps
+     - +78.4, +75.8 ps
+   * - hold at FF, top and flat
+     - at least +16.9 and +17.0 ps
+     - +16.9, +17.0 ps
+     - +17.0, +17.0 ps
+   * - top hold buffers
+     - fewer than 6,305
+     - 6,305 (3,048 on the key and payload inputs)
+     - 3,798 (1,388)
+   * - block power in the peak window, TT
+     - under 134.93 mW
+     - 134.93 mW (hold buffers 1.73 mW)
+     - 133.89 mW (hold buffers 0.47 mW)
+   * - every flop of the block on ``clk``, SS and FF
+     - within 27.0 ps
+     - 26.5, 26.3 ps
+     - 27.0, 25.6 ps
+   * - top tree levels
+     - at most 12
+     - 12
+     - 12
+   * - worst drop at a partition instance, 1.25 times the power
+     - at most 21.0 mV
+     - 9.52 mV
+     - 8.99 mV
+   * - SLVT share, partition and top
+     - at most 28%
+     - 7.7%, 11.5%
+     - 7.7%, 12.3%
+   * - placed cells in the block, spare cells apart
+     -
+     - 115,516
+     - 112,986
+
 Release 1.5
 -----------
 

@@ -804,5 +804,17 @@ The grade's levels run the same sign-off configurations as the 4,096 build's, wi
 
 * The partition clock cells of the grade's routed ECO (``ECO_PARTITION_CLOCK``) were chosen from tr-06's sign-off figures and the flow's delay of each candidate. They are fixed settings, not a search, so a change upstream of the ECO can move the block's spread, and only the clock check of that layout would show it. top1g2-01 leaves 3.5 ps of the 27 ps at SS and 1.1 ps at FF.
 * The top's worst setup (+4.9 ps) and flat timing's (+5.4 ps) run through a 108 ps ``HB4xp67`` that the hold repair at global route put on the output of a rule memory's address mux, which every leg of the mux passes. The grade's routed ECO removes only buffers, not the kit's delay cells, from paths close to setup, so this margin was left as it is. The path's legs are read in the grade's run record, section Rule memory address path.
-* The flat block was timed at SS and FF only.
+* The flat block was timed at SS and FF only in release 1.5. Release 1.6 times it at TT too.
 * The hand-off's mode constraints of the grade source the shared ones from ``base/``. They were read in a timing session with the package's netlist, which gave ``clk`` at 0.833 ns. The port budgets count from the mean clock arrival through sign-off's SDC helper, as in the 1.06 GHz packages.
+
+Hold recovery checks of release 1.6
+-----------------------------------
+
+The 4,096 top of release 1.6 runs the same sign-off configuration and own checks as before, through ``make signoff``. top-so7 was signed off whole with ``--record``, and its final netlist was shown equivalent to the RTL (``make classifier_equiv_layout``). The released layout adds one clock leaf's threshold swap (hr-07) and was signed off whole in the release run. Flat timing now runs every mode at SS, TT and FF and names the worst setup and hold path of each. Each level's sign-off in ``make signoff`` runs under a memory meter (``scripts/peak_memory.py``), which sums the resident memory of the command's processes every two seconds and also reads the machine's memory in use. It is a measurement, not a check, and it fails only when it cannot read ``/proc`` or start the command.
+
+* The ECO's setup step judges each hold or delay cell by the hold slack at its output, less the cell's least delay, in the flow's own extraction. The top's view of a key input's hold differs from the flat block's, whose mean clock arrival includes the partitions' flops, so 25 ps is kept where flat timing lost up to 9 ps against the top (hr-03). Two cells taken out on one path could still add up, since only paths with a cell already taken out are skipped.
+* The threshold step swaps cells on paths under 75 ps by the flow's extraction, which reads the write word's paths about 10 ps under flat timing. The threshold was set from one layout's figures.
+* The moved clock leaf takes its SLVT twin whatever its arrival, because the flow reads its new wire from estimates. The block's flops lie within 27.0 ps at SS, at the budget, and 25.6 ps at FF.
+* Sign-off's drc group ran with seeds 1 and 2 on top-so7's layout. The seeds on the released layout are in the release record.
+* The path legs of the grade's worst setup path were read from the layout with the cell's arcs set to zero delay, which keeps its pin load and wires. Removing the cell was not laid out.
+
