@@ -115,7 +115,7 @@ Shift at TT and bist at TT equal func at TT at both levels. Two figures lie unde
 * The top's worst setup, +4.9 ps at SS in func, runs from ``u_field_1/label_out_label`` through the hash and the address mux into ``u_rule.u_rule_ram0.u_ram/addr_in``. Its largest cell is the ``HB4xp67`` ``hold17846`` on the address mux's output, 108.1 ps on this path, which every leg of the mux passes (section Rule memory address path). The first edition of this record gave the cell 138 ps and put it on the label's branch, and the path legs' reports show neither. The same path reads +5.4 ps in flat timing (``u_field_1/label_out_label[5]`` to ``addr_in[7]``, 11 stages), the flat block's worst.
 * The top's bist setup of +5.1 ps is ``pay_in_data[200]`` to ``u_payload.stage1[200]``, three cells and four hold cells (``HB1xp67``, ``HB2xp67``, ``HB4xp67``, ``HB1xp67``) after the input port, whose hold is repaired from the mean clock arrival. In func the same path reads +5.1 ps, second to the label path.
 
-The flat block's worst hold, +12.7 ps at FF in every mode, is ``pay_in_data`` into ``u_payload.stage1[257]``, and its worst shift setup is ``scan_in[63]`` into ``u_field_3``'s chain. Flat timing ran at SS and FF only.
+The flat block's worst hold, +12.7 ps at FF in every mode, is ``pay_in_data`` into ``u_payload.stage1[257]``, and its worst shift setup is ``scan_in[63]`` into ``u_field_3``'s chain. Flat timing ran at SS and FF only in this run. The release run rel-1.6 also ran it at TT on the same layout, where the block reads +125.6 ps of setup (``pay_in_data[200]`` into ``u_payload.stage1[200]``) and +24.7 ps of hold (a scan hop in the payload's stage-2 column) in every mode.
 
 Rule memory address path
 ------------------------

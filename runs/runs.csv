@@ -119,3 +119,9 @@ hr-05,classifier,2026-12-26,dd62f92,slack,78.4,0,17.0,,,,,"as hr-04 with registe
 top-so7,classifier,2026-12-26,dd62f92,signoff,78.4,0,17.0,,0,4423,76.3,"hr-05 signed off whole with --record in the peak window: SIGNOFF PASS (30 passed), block 133.89 mW, 3,798 hold buffers, IR 0.966%, worst instance drop 8.99 mV; block flops 27.0 / 27.2 ps, over 27 at FF"
 hr-06,classifier,2026-12-26,62531a1,eco,,,,,,,,"working tree: the moved clock leaf takes its SLVT twin where the flow reads its flops after the clock's latest; the flow read them under it and nothing was swapped"
 hr-07,classifier,2026-12-26,62531a1,clocks,75.8,0,17.0,,,,,"the moved leaf (clkbuf_leaf_91_clk) takes its SLVT twin: block flops 27.0 / 25.6 ps on sign-off's extraction; flat +75.8 / +17.0 ps; the released layout"
+rel-1.6,field_tree,2026-12-26,4b303e5,release,78.6,0,17.4,,0,3328,53.3,"release 1.6, one make signoff alone from 20:08:50 to 22:19:30: signoff --release SIGNOFF PASS (30 passed, record 18/18), peak 16.11 GB; DEF equal ft-11"
+rel-1.6,classifier,2026-12-26,4b303e5,release,78.4,0,17.0,,0,4423,76.3,"release 1.6: signoff --release SIGNOFF PASS (31 passed, record 20/20), peak 23.61 GB; DEF equal hr-07; block 133.89 mW; flat +75.8 / +17.0 ps, TT +209.0 / +30.1 ps; own checks and hand-off (44 files) pass"
+rel-1.6,field_tree_2k,2026-12-26,4b303e5,release,76.2,0,17.8,,0,3096,53.3,"release 1.6: signoff --release SIGNOFF PASS (30 passed, record 18/18), peak 15.50 GB; DEF equal ft2k-03"
+rel-1.6,classifier_2k,2026-12-26,4b303e5,release,63.9,0,16.0,,0,4545,,"release 1.6: signoff --release SIGNOFF PASS (31 passed, record 20/20), peak 20.20 GB; DEF equal top2k-04; flat TT +200.1 / +27.1 ps; own checks and hand-off (44 files) pass"
+rel-1.6,field_tree_1g2,2026-12-26,4b303e5,release,29.1,0,17.4,,0,3428,53.8,"release 1.6: signoff --release SIGNOFF PASS (30 passed, rebuilt 4/4, record 18/18), peak 17.01 GB; DEF equal ft1g2-01"
+rel-1.6,classifier_1g2,2026-12-26,4b303e5,release,4.9,0,15.5,,0,4633,76.4,"release 1.6: signoff --release SIGNOFF PASS (31 passed, record 20/20), peak 22.35 GB; DEF equal top1g2-01; flat TT +125.6 / +24.7 ps; own checks and hand-off (53 files) pass"
