@@ -815,6 +815,6 @@ The 4,096 top of release 1.6 runs the same sign-off configuration and own checks
 * The ECO's setup step judges each hold or delay cell by the hold slack at its output, less the cell's least delay, in the flow's own extraction. The top's view of a key input's hold differs from the flat block's, whose mean clock arrival includes the partitions' flops, so 25 ps is kept where flat timing lost up to 9 ps against the top (hr-03). Two cells taken out on one path could still add up, since only paths with a cell already taken out are skipped.
 * The threshold step swaps cells on paths under 75 ps by the flow's extraction, which reads the write word's paths about 10 ps under flat timing. The threshold was set from one layout's figures.
 * The moved clock leaf takes its SLVT twin whatever its arrival, because the flow reads its new wire from estimates. The block's flops lie within 27.0 ps at SS, at the budget, and 25.6 ps at FF.
-* Sign-off's drc group ran with seeds 1 and 2 on top-so7's layout. The seeds on the released layout are in the release record.
+* Sign-off's drc group ran with seeds 1 and 2 on top-so7's layout and with seeds 1 to 4 on the released layout, every run passing with no marker in a judged rule. The other levels' seeds were not run again, since their layouts equal release 1.5's.
 * The path legs of the grade's worst setup path were read from the layout with the cell's arcs set to zero delay, which keeps its pin load and wires. Removing the cell was not laid out.
 

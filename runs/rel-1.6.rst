@@ -155,7 +155,25 @@ Bist equals func at every corner but the grade's SS setup, +14.3 ps on ``pay_in_
 DRC seeds
 ---------
 
-Sign-off's drc group then ran with seeds 1 to 4 on this run's 4,096 top (``--only drc --seed N``, each in its own output folder), four at once, after the run had ended.
+Sign-off's drc group then ran with seeds 1 to 4 on this run's 4,096 top (``--only drc --seed N``, each in its own output folder), four at once after the run had ended, each for about 40 minutes at 8.7 GB. Every run passed, counted with ``scripts/drc_markers.py``:
+
+.. list-table:: Top DRC runs on the released layout, 258 of 1,290 windows each
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Markers in judged rules
+     - Markers in the 14 rules that stock blocks also break
+   * - rel-1.6, the whole run's draw
+     - pass
+     - 0
+     - 555,625
+   * - seeds 1 to 4
+     - pass, pass, pass, pass
+     - 0, 0, 0, 0
+     - 543,521, 553,096, 554,498 and 549,803
+
+Seeds 1 and 2 gave the same counts on top-so7's layout, which differs from this one by one clock leaf's threshold.
 
 Not checked
 -----------

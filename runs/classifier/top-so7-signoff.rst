@@ -209,5 +209,5 @@ On top-so7's layout, with the make targets of ``make signoff``: the window check
 Not checked on top-so7
 ----------------------
 
-* Seeds 3 and 4 were stopped on top-so7's layout when hr-07 superseded it. The release run's layout is checked with the four seeds in the release record.
+* Seeds 3 and 4 were stopped on top-so7's layout when hr-07 superseded it. The released layout passed all four seeds with no marker in a judged rule (runs/rel-1.6.rst).
 * hr-02 to hr-05 were judged by sign-off's timing group and flat timing before top-so7's whole run, and hr-07 by flat timing and the clock check only. The released layout's full sign-off is the release run's.
