@@ -178,4 +178,5 @@ Seeds 1 and 2 gave the same counts on top-so7's layout, which differs from this 
 Not checked
 -----------
 
-* CI ran after the release run, on the documents' commit, and not beside it.
+* CI ran after the release run and the DRC seeds, on commit 473dd31 (39 passed, 0 failed, 13.0 minutes), and not beside either.
+* The own checks' power runs of the other 32-bit field are sign-off runs of their own (``--only power,ir``) and were not metered one by one. The whole run's meter covers them.
