@@ -15,8 +15,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 
 # mode
-# scan shift, which also enables every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# Nothing is held by case analysis. scan_en is timed as an input, like every other port, at the scan flops' enable
+# pins and at the clock gates' test enables, where its arrival and hold decide the change between shift and capture.
+# With scan_en free the clock gates pass the clock in timing, so the functional paths are timed at the shift period too.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

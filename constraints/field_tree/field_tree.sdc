@@ -46,8 +46,8 @@ switch $::sdc_mode {
     set_case_analysis [expr {$bist_select_inverted ? 1 : 0}] $bist_select_pin
   }
   shift {
-    # scan shift: every flop takes its scan input and every clock gate is open
-    set_case_analysis 1 [get_ports scan_en]
+    # scan shift: nothing held, so scan_en is timed as an input at the scan flops' enable pins and at the clock
+    # gates' test enables, where its arrival and hold decide the change between shift and capture
   }
   bist {
     # at-speed memory BIST: scan shift off
@@ -78,7 +78,7 @@ set_output_delay {*}$outside -max $top_share [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # scan enable in the flow
-# sign-off times scan_en only in shift mode, at 10 ns with 3.0 ns outside; the flow times it at the core period,
+# sign-off times scan_en only in shift mode, at 10 ns with 6.0 ns outside; the flow times it at the core period,
 # so there the top's share is left out, to keep repair off a path that has nanoseconds in hand at sign-off
 if {$::sdc_mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
