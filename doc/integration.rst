@@ -98,7 +98,7 @@ Register ring
 
 The block is one node of the chip's 64-bit register ring on ``ring_clk``. ``ring_in_*`` comes from the upstream node and ``ring_out_*`` goes to the downstream node. Every packet leaves two ``ring_clk`` cycles after it enters, and packets for other nodes pass with their hop count less one. Software addresses the block by the hop count of its place on the ring, so the four classifiers of the NIC can share one ring at different hop counts.
 
-A ring reset of the block drops the packets in flight through it and any packet presented during the reset. The ring master must treat them as lost. ``ring_out_valid`` is 0 while the ring domain is in reset.
+A ring reset of the block drops the packets that have not left when the reset acts (Interface, section Clocks and resets). The ring master must treat them as lost. ``ring_out_valid`` is 0 while the ring domain is in reset.
 
 Scan
 ----
@@ -127,7 +127,7 @@ The specification limits static IR drop to 3% of 0.70 V per rail at 1.25 times t
 Memory BIST
 -----------
 
-All 24 macros (16 in the derivative) are tested by their own March C- engines on ``clk``, started over the register ring. Software writes ``BIST_START`` to ``COMMAND``, polls ``STATUS`` until busy falls, and reads the done and fail bits of each macro (Interface, sections Registers and Commands). Macro numbers 0 to 19 are the partitions' (five a partition), 20 to 23 the rule memories. A run takes under 3,000 ``clk`` cycles, lookups go on with the default action meanwhile, and every word is left at zero, so the tables must be reloaded and ``CLEAR_INVALID`` sent afterwards. ``scan_en`` must be 0 during a BIST.
+All 24 macros (16 in the derivative) are tested by their own March C- engines on ``clk``, started over the register ring. Software writes ``BIST_START`` to ``COMMAND``, then sends ``SNAPSHOT`` until ``CORE_FLAGS`` bit 1 reads 0, and reads ``BIST_DONE`` and ``BIST_FAIL`` (Interface, sections Registers and Commands). Macro numbers 0 to 19 are the partitions' (five a partition), 20 to 23 the rule memories. A run takes under 3,000 ``clk`` cycles, lookups go on with the default action meanwhile, and every word is left at zero, so the tables must be reloaded and ``CLEAR_INVALID`` sent afterwards. ``scan_en`` must be 0 during a BIST.
 
 Spare cells and metal-only ECO
 ------------------------------

@@ -1,7 +1,7 @@
 Interface
 =========
 
-The classifier takes one 128-bit key per core clock cycle and returns an action, a hit flag, an error flag and the key's context tag, 17 cycles later when no table write is in flight. Four field partitions (``field_tree``) turn the two IPv4 addresses and the two ports into 12-bit elementary-interval labels. The top (``classifier``) hashes the labels and the protocol two ways into a rule table and gives the action of the highest-priority matching entry. Software reaches the tables and the memory BIST through a 64-bit register ring on its own clock. A 576-bit payload bus passes through the block in exactly two core cycles.
+The classifier takes one 128-bit key per core clock cycle and returns an action, a hit flag, an error flag and the key's context tag, 17 cycles later while the slip buffer is empty. Four field partitions (``field_tree``) turn the two IPv4 addresses and the two ports into 12-bit elementary-interval labels. The top (``classifier``) hashes the labels and the protocol two ways into a rule table and gives the action of the highest-priority matching entry. Software reaches the tables and the memory BIST through a 64-bit register ring on its own clock. A 576-bit payload bus passes through the block in exactly two core cycles.
 
 Everything in this chapter can be observed at the top's ports. The partition's own ports are listed at the end for integration and for the partition's sign-off.
 
@@ -27,7 +27,7 @@ Clocks and resets
      - in
      - Ring reset, active low, asynchronous. Synchronized to ``ring_clk`` by two flops and applied synchronously.
 
-Both clocks must run while either reset is asserted. ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. The two resets may be asserted alone or together, in any order.
+Both clocks must run while either reset is asserted. ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. Each reset acts at the third rising edge of its clock at which its pin is low. Results and ring packets that leave before that edge are unaffected, and those still in flight are dropped. The two resets may be asserted alone or together, in any order.
 
 Key and action
 --------------
@@ -90,7 +90,7 @@ When ``act_out_valid`` is 0, the other four outputs are 0.
      - reserved
      - ignored
 
-A key presented in cycle *t* gives its result with ``act_out_valid`` high in cycle *t* + 17, when no write slot is pending. Each write slot taken ahead of a key delays it by one cycle, at most three (see Writes). The largest latency is therefore 20 cycles. Results always leave in key order and no key is dropped or duplicated.
+A key's result leaves 17 cycles after the key is presented, plus the cycles that the key waits in the slip buffer (0 to 3, see Writes). The largest latency is therefore 20 cycles. Results always leave in key order and no key is dropped or duplicated.
 
 After ``rst_n`` rises, the key presented in the cycle that ends with the third rising edge of ``clk`` at which ``rst_n`` is high is the first key that is taken. Earlier keys are ignored, and ``act_out_valid`` stays 0 until the first taken key comes out.
 
@@ -125,7 +125,7 @@ Tree search
 
 Each field is searched in an 8-way tree of four levels (1, 8, 64 and 512 nodes). A node holds seven 32-bit boundaries *b0* to *b6*, in ascending order among those that are used. An unused boundary is 0 and never counts, so 0 is never a real boundary.
 
-At each level the child index *c* is the number of boundaries *bj* with *bj* != 0 and *bj* <= *key field*. The node at level 1 is *c0*, at level 2 {*c0*, *c1*} and at level 3 {*c0*, *c1*, *c2*}. The label is {*c0*, *c1*, *c2*, *c3*}, with *c0* in bits 11:9. When software fills the tree from a sorted list of up to 4,095 boundaries, the label equals the rank of the elementary interval that holds the key field.
+At each level the child index *c* is the number of boundaries *bj* with *bj* != 0 and *bj* <= *key field*. The node at level 1 is *c0*, at level 2 {*c0*, *c1*} and at level 3 {*c0*, *c1*, *c2*}. The label is {*c0*, *c1*, *c2*, *c3*}, with *c0* in bits 11:9. When software fills the tree from a sorted list of up to 4,095 boundaries, the label equals the rank of the elementary interval that holds the key field. Node *n* of level *l* then holds *bj* = *B*\ [8^(3 - *l*) x (8\ *n* + *j* + 1) - 1], where *B*\ [0] is the smallest boundary, and 0 where the list has no such entry.
 
 Level 0 and level 1 are held in flops. Level 2 is one ``fakeram7_64x256`` at row {*c0*, *c1*}. Level 3 is two banks of two ``fakeram_256x128`` each; the bank is node index bit 8 (*c0* bit 2) and the row is node index bits 7:0.
 
@@ -309,7 +309,7 @@ Registers are 32 bits wide. An address that is not listed reads 0 and ignores wr
      - ``TARGET``
      - RW
      - 0
-     - Bits 2:0 table (0 to 3 the tree of field 0 to 3, 4 the rule table). Bits 5:4 tree level. Bits 25:16 index: the node within its level, or the bucket address {way, hash}.
+     - Bits 2:0 table (0 to 3 the tree of field 0 to 3, 4 the rule table). Bits 5:4 tree level (ignored for the rule table). Bits 25:16 index: the node within its level, or the bucket address {way, hash}. For a tree, index bits beyond the level's node count (1, 8, 64 or 512) are ignored. A ``WRITE`` that names table 5 to 7 takes its slot, changes nothing and is not refused.
    * - 0x005
      - ``INJECT``
      - RW
@@ -334,17 +334,19 @@ Registers are 32 bits wide. An address that is not listed reads 0 and ignores wr
      - ``ECC_CORRECTED``
      - RO
      - 0
-     - Lookups with a corrected single-bit error and no uncorrectable one, saturating at 0xFFFF.
+     - Lookups with a corrected single-bit error and no uncorrectable one, saturating at 0xFFFF. Lookups during a BIST are not counted.
    * - 0x013
      - ``ECC_UNCORRECTED``
      - RO
      - 0
-     - Lookups with an uncorrectable error, saturating at 0xFFFF.
+     - Lookups with an uncorrectable error, saturating at 0xFFFF. Lookups during a BIST are not counted.
    * - 0x014
      - ``CORE_FLAGS``
      - RO
      - 0
      - Bit 0 tables invalid, bit 1 BIST running.
+
+Bits that no field names read 0 and ignore writes.
 
 Registers 0x010 to 0x014 and ``STATUS`` bits 11:1 are a snapshot that the core returns with the acknowledge of every command. They show the core's state at the completion of the last command.
 
@@ -379,7 +381,7 @@ Commands
      - Sets the default action from ``DATA0``.
    * - 3
      - ``BIST_START``
-     - Sets the tables-invalid flag and starts the BIST of all 24 macros.
+     - Sets the tables-invalid flag and starts the BIST of all 24 macros. It completes once the engines have started.
    * - 4
      - ``CLEAR_INVALID``
      - Clears the tables-invalid flag.
@@ -406,7 +408,7 @@ A key presented in a cycle whose slot a marker takes waits in a slip buffer of t
 BIST
 ----
 
-``BIST_START`` starts one engine per macro, all on ``clk``. Each engine runs March C- over every row with the all-zeros and all-ones words (write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1 and write 0 down; read 0), then sets its done bit, and its fail bit if any read differed. The longest run takes under 3,000 ``clk`` cycles. A BIST leaves every word at zero, a valid codeword, so the tables-invalid flag stays set until software has reloaded the tables and the default action and sends ``CLEAR_INVALID``. Lookups go on during a BIST, at full rate, and each gives the default action with ``act_out_error`` set.
+``BIST_START`` starts one engine per macro, all on ``clk``. Each engine runs March C- over every row with the all-zeros and all-ones words (write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1 and write 0 down; read 0), then sets its done bit, and its fail bit if any read differed. ``BIST_START`` clears every done and fail bit. The longest run takes under 3,000 ``clk`` cycles. A BIST leaves every word at zero, a valid codeword, so the tables-invalid flag stays set until software has reloaded the tables and the default action and sends ``CLEAR_INVALID``. Lookups go on during a BIST, at full rate, and each gives the default action with ``act_out_error`` set.
 
 Resets
 ------
@@ -445,13 +447,17 @@ Outcomes where requests meet
    * - a BIST start during traffic
      - lookups go on; each result registered after the start and until ``CLEAR_INVALID`` has error set
    * - a ring reset between command and acknowledge
-     - the copied write completes unacknowledged; busy clears once the acknowledge seen in the ring domain is low
+     - the copied write completes unacknowledged, and busy is 0 from the first packet taken after the reset
    * - a core reset between command and acknowledge
      - the command runs again from the unchanged staging registers after the reset
    * - a core reset after the acknowledge, with the request still high
      - the acknowledge stays until the request falls, the ring side takes the snapshot of the completed command, and the command does not run again
    * - two writes to one word
      - carried out in command order, since the second command waits for the first acknowledge
+   * - ``CLEAR_COUNTERS`` or a snapshot during lookups
+     - one cut in key order, at a free point; lookups ahead of it are counted before it, the rest after
+   * - a register read behind a write of the same register
+     - returns the written value
 
 Derivative at 2,048 leaf intervals
 ----------------------------------

@@ -1207,12 +1207,12 @@ Between its two stages the payload bus has one full cycle, 915 ps, to cross abou
 Latency
 ~~~~~~~
 
-A key passes 17 registers (E0 to E16) from ``key_in_data`` to ``act_out_action``, so its latency is 17 cycles with no write pending. The slip buffer adds at most three, which gives at most 20 against the specification's limit of 21. The spare cycle is kept for one repeater stage, should a route need it. A stage added to one field's path must be added to all four fields and to the delay line of the tag, the protocol and the marker.
+A key passes 17 registers (E0 to E16) from ``key_in_data`` to ``act_out_action``, so its latency is 17 cycles while the slip buffer is empty. The slip buffer adds at most three, which gives at most 20 against the specification's limit of 21. The spare cycle is kept for one repeater stage, should a route need it. A stage added to one field's path must be added to all four fields and to the delay line of the tag, the protocol and the marker.
 
 Power
 -----
 
-The peak workload is back-to-back random keys with no write pending, every tree level and both rule ways read each cycle, and the payload bus at half toggle (fresh random data every cycle). It is a stretch of the testbench's workload run, which first starts the block and loads every table over the ring at 200 MHz, and then sends a key every cycle. After 200 cycles of keys, once the pipeline is full and the bench has seen no write pending, the bench measures 4,000 cycles, and it prints the simulation time in ns of their first and last clock edge (``FIGURE peak_from_ns``, ``FIGURE peak_to_ns``). Every level's power check reads only that window, in both builds. The window runs from 497,832 to 501,604 ns of a 501,634 ns run, which is 0.75% of it. The run's figures ``lookups_per_cycle`` (1.000) and ``latency_cycles`` (17, the largest latency with no write pending) feed the throughput and latency goals.
+The peak workload is back-to-back random keys with no write pending, every tree level and both rule ways read each cycle, and the payload bus at half toggle (fresh random data every cycle). It is a stretch of the testbench's workload run, which first starts the block and loads every table over the ring at 200 MHz, and then sends a key every cycle. After 200 cycles of keys, once the pipeline is full and the bench has seen no write pending, the bench measures 4,000 cycles, and it prints the simulation time in ns of their first and last clock edge (``FIGURE peak_from_ns``, ``FIGURE peak_to_ns``). Every level's power check reads only that window, in both builds. The window runs from 497,832 to 501,604 ns of a 501,634 ns run, which is 0.75% of it. The run's figures ``lookups_per_cycle`` (1.000) and ``latency_cycles`` (17, the largest latency in the window) feed the throughput and latency goals.
 
 Up to release 1.3 no level's power check had a window, so every power and IR figure of releases 1.0 to 1.3 was a mean over the whole run, in which the logic is nearly idle. Those figures stand only as whole-run means. The table shows what the window holds, from the power runs of the 4,096 partition and top on release 1.3's layouts (run win-00). A pin's toggles a cycle count both edges, so random data gives 0.5.
 

@@ -240,7 +240,7 @@ The four runs that CI adds took 24, 24, 9 and 10 s in the simulator, on four cor
    * - lookups per cycle
      - 1.000
      - bench workload
-   * - largest latency with no write pending
+   * - largest latency in the peak window, no write pending and the slip buffer empty
      - 17 cycles
      - bench workload
 
