@@ -1,7 +1,7 @@
 # project checks beside sign-off: reset X, scan shift, SLVT share and clock tree, flat timing
 .PHONY: reset_x_sim reset_x_sim_selftest scan_cells scan_netlist scan_shift_sim scan_shift_sim_selftest slvt_share slvt_share_selftest \
 	clock_tree clock_tree_selftest clock_spare_selftest flat_inputs flat_timing flat_timing_selftest flat_timing_trial trial_timing \
-	path_legs
+	path_legs scan_en_paths scan_en_paths_selftest
 
 OWN := $(BUILD)/own$(LEVEL_SUFFIX)
 OWN_THREADS ?= 2
@@ -328,3 +328,39 @@ path_legs: flat_inputs
 		$(LAYPNR) -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/path_legs.tcl > $(PATH_LEGS)/$${mode}_$$corner.log 2>&1 || \
 		{ tail -5 $(PATH_LEGS)/$${mode}_$$corner.log; echo "path_legs: fail at $$mode $$corner"; exit 1; }; \
 		grep "^leg\|^legs" $(PATH_LEGS)/$${mode}_$$corner.log; done; done
+
+# paths from scan_en in shift mode on sign-off's netlists and parasitics, at SS and FF, one corner a session
+# (scripts/scan_en_paths.tcl): the partition alone, the top alone with the partition's timing views, and the
+# flat block. SCAN_EN_SDC_COMMIT takes the constraints of that commit, for the record of an earlier state.
+SCAN_EN := $(OWN)/scan_en$(if $(SCAN_EN_SDC_COMMIT),_$(SCAN_EN_SDC_COMMIT))
+SCAN_EN_SDC_ROOT := $(if $(SCAN_EN_SDC_COMMIT),$(SCAN_EN)/sdc,$(PROJECT_ROOT))
+SCAN_EN_FIELD_NETLIST = $(SIGNOFF_OUT)/$(FIELD_LEVEL)/layout/final.v
+SCAN_EN_TOP_NETLIST = $(SIGNOFF_OUT)/$(TOP_LEVEL)/layout/final.v
+SCAN_EN_FIELD_SPEF = $(SIGNOFF_OUT)/$(FIELD_LEVEL)/parasitics
+SCAN_EN_TOP_SPEF = $(SIGNOFF_OUT)/$(TOP_LEVEL)/parasitics
+# $(1) label, $(2) corner, $(3) kit corner, $(4) netlists, $(5) top module, $(6) parasitics, $(7) SDC, $(8) libraries,
+# $(9) partition settings
+scan_en_run = mkdir -p $(SCAN_EN) && SCAN_EN_LABEL=$(1) READ_CORNERS=$(2) SCAN_EN_NETLISTS="$(4)" SCAN_EN_TOP=$(5) \
+	SCAN_EN_SPEF=$(6)/$(3).spef SCAN_EN_SDC=$(7) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MACRO_LIBS="$(8)" $(9) \
+	$(LAYPNR) -threads $(OWN_THREADS) -exit $(PROJECT_ROOT)/scripts/scan_en_paths.tcl > $(SCAN_EN)/$(1)_$(2).log 2>&1; \
+	status=$$?; grep "^scan_en\|^No paths" $(SCAN_EN)/$(1)_$(2).log || tail -5 $(SCAN_EN)/$(1)_$(2).log; \
+	test $$status = 0 || failed=1
+scan_en_paths:
+	@for input in $(SCAN_EN_FIELD_NETLIST) $(SCAN_EN_TOP_NETLIST) $(foreach corner,SS FF,$(SCAN_EN_FIELD_SPEF)/$(corner).spef \
+		$(SCAN_EN_TOP_SPEF)/$(corner).spef) $(foreach corner,slow fast,$(FIELD_VIEWS)/field_tree_$(corner).lib) \
+		$(FLAT_MACRO_LIBS); do test -f $$input || { echo "scan_en_paths: missing input $$input"; exit 1; }; done
+	@$(if $(SCAN_EN_SDC_COMMIT),rm -rf $(SCAN_EN)/sdc && mkdir -p $(SCAN_EN)/sdc && \
+		git -C $(PROJECT_ROOT) archive $(SCAN_EN_SDC_COMMIT) constraints | tar -x -C $(SCAN_EN)/sdc &&) true
+	@failed=0; for pair in slow:SS fast:FF; do corner=$${pair%%:*}; kit=$${pair##*:}; \
+		$(call scan_en_run,partition,$$corner,$$kit,$(SCAN_EN_FIELD_NETLIST),field_tree,$(SCAN_EN_FIELD_SPEF),$(SCAN_EN_SDC_ROOT)/$(FIELD_SDC_DIR)/shift.sdc,$(FLAT_MACRO_LIBS)); \
+		$(call scan_en_run,top,$$corner,$$kit,$(SCAN_EN_TOP_NETLIST),classifier,$(SCAN_EN_TOP_SPEF),$(SCAN_EN_SDC_ROOT)/$(TOP_SDC_DIR)/shift.sdc,$(FLAT_MACRO_LIBS) $(FIELD_VIEWS)/field_tree_$$corner.lib); \
+		$(call scan_en_run,flat,$$corner,$$kit,$(SCAN_EN_TOP_NETLIST) $(SCAN_EN_FIELD_NETLIST),classifier,$(SCAN_EN_TOP_SPEF),$(SCAN_EN_SDC_ROOT)/$(TOP_SDC_DIR)/shift.sdc,$(FLAT_MACRO_LIBS),SCAN_EN_PARTITIONS="u_field_0 u_field_1 u_field_2 u_field_3" SCAN_EN_PARTITION_SPEF=$(SCAN_EN_FIELD_SPEF)/$$kit.spef); \
+		done; if [ $$failed = 1 ]; then echo "scan_en_paths: fail"; exit 1; else echo "scan_en_paths: pass"; fi
+
+# the constraints of release 1.6, whose shift mode held scan_en at 1, must fail with no timed path
+SCAN_EN_BEFORE ?= e208e77
+scan_en_paths_selftest:
+	@if $(MAKE) --no-print-directory scan_en_paths SCAN_EN_SDC_COMMIT=$(SCAN_EN_BEFORE) > $(OWN)/scan_en_selftest.log 2>&1; then \
+		echo "selftest failed: scan_en held at 1 passed"; exit 1; fi
+	@grep -q "no timed path" $(OWN)/scan_en_selftest.log && grep -q "^No paths found" $(OWN)/scan_en_$(SCAN_EN_BEFORE)/partition_fast.log \
+		&& echo "selftest passed: with scan_en held at 1 no path from it is timed, and the check fails"
