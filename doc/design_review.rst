@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. That review gave R1 to R12. The write and reset handling of the specification was reviewed again after it changed, which gave R13 to R15. The reset sweeps that followed RTL freeze gave R16. The plan of the 2,048-interval derivative was reviewed for all three kinds of fault together, which gave R17 to R19. The plan of the clock and power recovery of release 1.3 was read against the released layouts and their run records, which gave R20 to R23. Release 1.3's run records and documents were then read against the requirements, and the plan of the peak power window was read once more, which gave R24 to R30. Release 1.4 and the plan of the 1.20 GHz speed grade were read for faults in operation, at limits and mode changes, and against the budgets, which gave R31 to R35. Release 1.5's release record and the grade's worst path were read, which gave R36 and R37. Each fix is now part of Plan or Interface.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. That review gave R1 to R12. The write and reset handling of the specification was reviewed again after it changed, which gave R13 to R15. The reset sweeps that followed RTL freeze gave R16. The plan of the 2,048-interval derivative was reviewed for all three kinds of fault together, which gave R17 to R19. The plan of the clock and power recovery of release 1.3 was read against the released layouts and their run records, which gave R20 to R23. Release 1.3's run records and documents were then read against the requirements, and the plan of the peak power window was read once more, which gave R24 to R30. Release 1.4 and the plan of the 1.20 GHz speed grade were read for faults in operation, at limits and mode changes, and against the budgets, which gave R31 to R35. Release 1.5's release record and the grade's worst path were read, which gave R36 and R37. Release 1.6's mode constraints were read against Plan, section Clocks, which gave R38. Each fix is now part of Plan or Interface.
 
 .. list-table::
    :header-rows: 1
@@ -198,5 +198,10 @@ The plan was reviewed against the requirements before design work, by working co
      - low
      - The grade's layout stays. Its record gives the path's legs at SS and FF, why the cell stands where it does and where a short-leg fix would go. The cell turned out to sit on the mux's output, 108.1 ps at SS, and not on the label's branch at 138 ps as first written.
      - the grade's run record, section Rule memory address path (``make path_legs`` on release 1.5's layout)
+   * - R38
+     - Shift mode held ``scan_en`` at 1 by case analysis at both levels of all three builds, so no sign-off mode timed it: a timer traces no path from a pin with a case value. A late ``scan_en``, or one that changes inside some flops' hold window, would corrupt the change between shift and capture on the tester, and no check would show it.
+     - medium
+     - Shift mode holds nothing by case analysis, so ``scan_en`` is timed as an input at the shift period at every scan flop's enable pin and clock gate's test enable, with 3.0 ns outside at the top and 6.0 ns at the partition.
+     - sign-off's shift mode at all six levels and flat timing; ``make scan_en_paths`` for the paths from ``scan_en`` before and after the change (release run rel-1.7)
 
 The first review also left four points to the specification, as open choices and not as faults: the ring packet format, the hash functions, the reset lengths and the order of BIST against writes. Interface now defines all four.
