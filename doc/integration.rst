@@ -3,7 +3,7 @@ Integration
 
 The classifier is handed over as one hardened block, ``classifier``, which contains four placed instances of the hardened partition ``field_tree``. The chip sees only the top's ports, outline and bumps. Its ports, registers and reset behaviour are specified in Interface, and its structure and budgets in Plan.
 
-This is release 1.6 of the block, at commit 4b303e5. It holds three builds of the same RTL, that of release 1.2: the 4,096-interval build and the 2,048-interval derivative at 1.06 GHz, whose levels are signed off as ``field_tree`` and ``classifier``, and ``field_tree_2k`` and ``classifier_2k`` (Interface and Plan, sections Derivative at 2,048 leaf intervals), and the 4,096 build's speed grade at 1.20 GHz, signed off as ``field_tree_1g2`` and ``classifier_1g2`` (section Speed grade at 1.20 GHz below). The 4,096 top was laid out again in release 1.6 with its key and payload inputs' hold repaired from the registers' mean clock arrival, and its views are unchanged. The other levels' layouts, views and figures are those of release 1.5, rebuilt byte for byte, and every power and IR figure is given at the peak workload, the window of the bench's back-to-back keys (Plan, section Power). Every build keeps the module names ``classifier`` and ``field_tree``, their ports and their pin sides, so a chip takes the views of one build only. Their views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.6, whose hand-off packages' ``MANIFEST`` files name the same commit; the layouts are those that sign-off passed in runs ft-11, and top-so7 and rel-1.6 (4,096 build), ft2k-03 and top2k-04 (derivative) and ft1g2-01 and top1g2-01 (speed grade). Release 1.5 stays at commit d5eb46e, release 1.4 at f302c5f, release 1.3 at 95fc92b, release 1.2 at 81c3886, release 1.1 at 8056632 and release 1.0 at e813560. The release notes give the figures.
+This is release 1.7 of the block, at commit 050834d. It holds three builds of the same RTL, that of release 1.2: the 4,096-interval build and the 2,048-interval derivative at 1.06 GHz, whose levels are signed off as ``field_tree`` and ``classifier``, and ``field_tree_2k`` and ``classifier_2k`` (Interface and Plan, sections Derivative at 2,048 leaf intervals), and the 4,096 build's speed grade at 1.20 GHz, signed off as ``field_tree_1g2`` and ``classifier_1g2`` (section Speed grade at 1.20 GHz below). Release 1.7 times ``scan_en`` in shift mode at sign-off and changes no layout or view: the 4,096 top is release 1.6's, laid out again then with its key and payload inputs' hold repaired from the registers' mean clock arrival, and the other levels' layouts, views and figures are those of release 1.5, rebuilt byte for byte, and every power and IR figure is given at the peak workload, the window of the bench's back-to-back keys (Plan, section Power). Every build keeps the module names ``classifier`` and ``field_tree``, their ports and their pin sides, so a chip takes the views of one build only. Their views and figures come from that commit, rebuilt from a clean clone in the release run rel-1.7, whose hand-off packages' ``MANIFEST`` files name the same commit; the layouts are those that sign-off passed in runs ft-11, and top-so7 and rel-1.6 (4,096 build), ft2k-03 and top2k-04 (derivative) and ft1g2-01 and top1g2-01 (speed grade). Release 1.6 stays at commit 4b303e5, release 1.5 at commit d5eb46e, release 1.4 at f302c5f, release 1.3 at 95fc92b, release 1.2 at 81c3886, release 1.1 at 8056632 and release 1.0 at e813560. The release notes give the figures.
 
 The derivative's top is 379.782 x 254.340 um against 424.062 x 298.62 um, with 35 bumps on the same 50 um pattern from its lower-left corner, and its register map adds the build register at 0x018. Software that serves both builds reads ``ID`` and the build register, and masks ``BIST_DONE`` and ``BIST_FAIL`` with the present mask (0 at 0x018 means all 24 macros).
 
@@ -271,6 +271,7 @@ These limits of the sign-off bear on integration. Verification, section Known we
 * LVS traces metal and vias to the pins of the cells, the macros and the partitions' LEF pins, and extracts no devices, because the kit has no device-level deck.
 * The Liberty views leave out exceptions given with ``-to``. The 943 ps bound and the hold exception on ``scan_out`` are not in the model, whose arcs to ``scan_out`` carry the plain path delay (about 0.60 ns from ``clk`` at SS). The chip must constrain ``scan_out`` itself. Exceptions given with ``-from`` on ``scan_in``, ``rst_n`` and ``ring_rst_n`` are in the model as setup arcs with no hold arc.
 * The partition's view reads hold on paths out of a partition 5 to 18 ps higher than flat timing. The worst such path has +43.6 ps flat.
+* The timing views are written in the functional mode, with ``scan_en`` at 0, so they hold no check at ``scan_en``. Sign-off times ``scan_en`` in shift mode at every scan flop and clock gate of the top, with 3.0 ns outside at the 10 ns shift clock and its hold from 0 ns after the mean clock arrival, and at the partitions' from their own budget; flat timing times the whole path. The chip must hold ``scan_en`` to the top's budget itself.
 
 What the chip must provide
 --------------------------
@@ -279,6 +280,6 @@ What the chip must provide
 * ``rst_n`` and ``ring_rst_n`` held low for at least their minimum lengths.
 * A key source on the west edge, an action sink on the east edge and the payload neighbours on both, within the external delays of Plan, section Timing budgets.
 * Upstream and downstream ring nodes at the north edge, and software that knows the block's hop count.
-* ``scan_en`` at 0 in use, and a shift clock of at most 100 MHz on both clock ports in scan shift.
+* ``scan_en`` at 0 in use, and in scan shift a shift clock of at most 100 MHz on both clock ports, with ``scan_en`` within the shift budget of Plan, section Timing budgets.
 * Package bumps on the pattern above, the block in R0, and no chip routing over the block.
 * Software that reloads the tables and sends ``CLEAR_INVALID`` after every core reset and every BIST.

@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 times ``scan_en`` at sign-off. Shift mode held it at 1 by case analysis at both levels of all three builds, so no sign-off mode checked its arrival or hold at a scan flop's enable pin or a clock gate's test enable (review finding R38). Shift mode now holds nothing by case analysis, and every other constraint is unchanged. The RTL, the bench and all six layouts are release 1.6's, byte for byte. All three products come from the release commit 050834d, and the release run rel-1.7 built, signed off, checked and packaged them in one ``make signoff`` from a fresh clone, alone on the machine.
+
+Changes from 1.6
+~~~~~~~~~~~~~~~~
+
+* Shift mode times ``scan_en`` as an input at the shift clock, with 3.0 ns outside at the top and 6.0 ns at the partition, and the clock gates pass the clock in timing, so the functional paths are timed at the shift period too. Each partition times 4,470 more endpoints (4,302 in the derivative's), each top 4,540 more, and the sign-off record is renewed for them.
+* ``make scan_en_paths`` reports the paths from ``scan_en`` for the partition, the top and the flat block, with the constraints of any commit.
+* Interface and Integration state the BIST read-out, the latency behind writes, when each reset acts and which register bits and table numbers are ignored as the RTL behaves, and give two more outcomes where requests meet.
+
+.. list-table:: Paths from ``scan_en`` in shift mode, worst setup at SS / worst hold at FF (ps), release run rel-1.7
+   :header-rows: 1
+
+   * - Build
+     - Partition alone
+     - Top alone
+     - Flat block
+   * - 4,096 build
+     - +3,279.8 / +33.5
+     - +6,184.6 / +40.7
+     - +5,792.0 / +33.5
+   * - 2,048 derivative
+     - +3,317.8 / +39.3
+     - +6,180.1 / +60.2
+     - +5,799.7 / +53.0
+   * - speed grade
+     - +3,335.8 / +24.3
+     - +6,185.8 / +38.0
+     - +5,718.8 / +32.2
+
+With release 1.6's constraints the timer reports no path from ``scan_en`` at any of these, in either check.
+
 Release 1.6
 -----------
 

@@ -818,3 +818,11 @@ The 4,096 top of release 1.6 runs the same sign-off configuration and own checks
 * Sign-off's drc group ran with seeds 1 and 2 on top-so7's layout and with seeds 1 to 4 on the released layout, every run passing with no marker in a judged rule. The other levels' seeds were not run again, since their layouts equal release 1.5's.
 * The path legs of the grade's worst setup path were read from the layout with the cell's arcs set to zero delay, which keeps its pin load and wires. Removing the cell was not laid out.
 
+Scan enable checks of release 1.7
+---------------------------------
+
+Release 1.7 changes only the shift mode's constraints at both levels: ``scan_en`` holds no case value there, so each level's sign-off times it as an input at the shift period, at every scan flop's enable pin and every clock gate's test enable, with the rest of the mode at SS, TT and FF. The layouts are release 1.6's, byte for byte, and the release run rel-1.7 signed off all six levels whole. ``make scan_en_paths`` reads the paths from ``scan_en`` on sign-off's netlists and parasitics at SS and FF, for the partition alone, the top alone with the partition's timing views, and the flat block. It walks the buffer tree of ``scan_en`` to its endpoints, sorts them into scan flops' enable pins, clock gates' test enables and partition pins, and fails where no path from ``scan_en`` is timed, an endpoint is left untimed or a slack is negative. Its self-test runs it with release 1.6's constraints, where the timer reports no path from ``scan_en``, and sees it fail.
+
+* The top's sign-off stops at the partitions' ``scan_en`` pins, because the partition's timing view is written in the functional mode and holds no check there. Each partition's own sign-off times its pin against the partition's 6.0 ns budget, and only flat timing, an own check, times the whole path from the top's port.
+* The report sorts endpoints by cell master: ``SDF*`` as scan flops, ``ICG*`` as clock gates, and ``BUF*``, ``INV*``, ``HB*`` and ``CKINV*`` with one input and one output as the tree's cells. A tree cell of any other master would end its walk as an endpoint of its own, which the report lists as other and fails when no path reaches it.
+* In shift mode the functional paths are now timed at the 10 ns shift clock as well. Their hold equals the functional mode's, which times them at speed.

@@ -125,3 +125,12 @@ rel-1.6,field_tree_2k,2026-12-26,4b303e5,release,76.2,0,17.8,,0,3096,53.3,"relea
 rel-1.6,classifier_2k,2026-12-26,4b303e5,release,63.9,0,16.0,,0,4545,,"release 1.6: signoff --release SIGNOFF PASS (31 passed, record 20/20), peak 20.20 GB; DEF equal top2k-04; flat TT +200.1 / +27.1 ps; own checks and hand-off (44 files) pass"
 rel-1.6,field_tree_1g2,2026-12-26,4b303e5,release,29.1,0,17.4,,0,3428,53.8,"release 1.6: signoff --release SIGNOFF PASS (30 passed, rebuilt 4/4, record 18/18), peak 17.01 GB; DEF equal ft1g2-01"
 rel-1.6,classifier_1g2,2026-12-26,4b303e5,release,4.9,0,15.5,,0,4633,76.4,"release 1.6: signoff --release SIGNOFF PASS (31 passed, record 20/20), peak 22.35 GB; DEF equal top1g2-01; flat TT +125.6 / +24.7 ps; own checks and hand-off (53 files) pass"
+sc-01,field_tree,2026-12-27,5579963,release,78.6,0,17.4,,0,3328,53.3,"first make signoff with scan_en timed in shift mode, from a fresh clone: SIGNOFF FAIL on record alone (timed_endpoints 33772 against 29302, exceptions 4 against 5); stopped at 08:41 in the derivative partition's sign-off, not a release run"
+sc-01,classifier,2026-12-27,5579963,release,78.4,0,17.0,,0,4423,76.3,"SIGNOFF FAIL on record (timed and excepted endpoints, exceptions) and levels (the partition's FAIL); every other check and every own check of the 4,096 build passed"
+rec-1.7,all six levels,2026-12-27,050834d,record,,,,,,,,"signoff run --only constrained,exceptions --record at each level on layouts equal to release 1.6's: partitions +4,470 timed endpoints (+4,302 derivative), tops +4,540, one exception less each; tops' excepted endpoints 4,706 to 9,246"
+rel-1.7,field_tree,2026-12-27,050834d,release,78.6,0,17.4,,0,3328,53.3,"release 1.7, one make signoff alone from 08:41:27 to 11:42:45: signoff --release SIGNOFF PASS (30 passed, record 18/18), peak 16.80 GB; DEF equal rel-1.6; scan_en in shift +3,279.8 ps SS / +33.5 ps FF"
+rel-1.7,classifier,2026-12-27,050834d,release,78.4,0,17.0,,0,4423,76.3,"release 1.7: signoff --release SIGNOFF PASS (31 passed, record 20/20), peak 22.98 GB; DEF equal rel-1.6; scan_en top +6,184.6 / +40.7 ps, flat +5,792.0 / +33.5 ps; own checks and hand-off (44 files) pass"
+rel-1.7,field_tree_2k,2026-12-27,050834d,release,76.2,0,17.8,,0,3096,53.3,"release 1.7: signoff --release SIGNOFF PASS (30 passed, record 18/18), peak 17.53 GB; DEF equal rel-1.6; scan_en +3,317.8 / +39.3 ps"
+rel-1.7,classifier_2k,2026-12-27,050834d,release,63.9,0,16.0,,0,4545,,"release 1.7: signoff --release SIGNOFF PASS (31 passed, record 20/20), peak 21.01 GB; DEF equal rel-1.6; scan_en top +6,180.1 / +60.2 ps, flat +5,799.7 / +53.0 ps; own checks and hand-off (44 files) pass"
+rel-1.7,field_tree_1g2,2026-12-27,050834d,release,29.1,0,17.4,,0,3428,53.8,"release 1.7: signoff --release SIGNOFF PASS (30 passed, record 18/18), peak 18.87 GB; DEF equal rel-1.6; scan_en +3,335.8 / +24.3 ps"
+rel-1.7,classifier_1g2,2026-12-27,050834d,release,4.9,0,15.5,,0,4633,76.4,"release 1.7: signoff --release SIGNOFF PASS (31 passed, record 20/20), peak 20.76 GB; DEF equal rel-1.6; scan_en top +6,185.8 / +38.0 ps, flat +5,718.8 / +32.2 ps; own checks and hand-off (53 files) pass"
