@@ -272,3 +272,4 @@ Not checked
 
 * The DRC seeds were not run again: the layouts equal release 1.6's, whose top passed seeds 1 to 4.
 * ``make scan_en_paths`` ran after the release run, on its sign-off folders, and not within it.
+* CI ran after the release run and the ``scan_en`` reports, on commit 050834d (39 passed, 0 failed, 16.4 minutes, its processes at 30.5 GB at most), and not beside either.
